@@ -11,3 +11,4 @@ all: ci
 -include tests/xcheck/xcheck.mk
 -include model/model.mk
 -include signoff/signoff.mk
+-include scripts/targets.mk

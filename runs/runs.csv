@@ -14,3 +14,4 @@ top-grt-1,2026-12-20,grt,-608.5,-78348.3,-190.8,49705,,7608,"global route of top
 top-place-2,2026-12-20,placed,29.5,0.0,-36.4,,,6189,"RTL 041c757, partitions by slice-place-3 views (48 entries); outline 581.04 x 295.92 um; rows beside the partitions removed (east end kept); 35,094 top cells; band 12.3% full; SLVT 2.9%; floorplan check passes"
 top-cts-2,2026-12-20,cts,-203.8,-482.7,-6.3,,,6971,"trunk to partition pins 297-330 ps (split 200); band balanced to pins plus 329 ps = 633 ps (limit 595); band flops 409-742 ps; 47 delay and 6,881 hold buffers; worst setup at request-queue clock-gate enables"
 top-grt-2,2026-12-20,grt,-311.1,-41753.4,-117.8,73,,6971,"M2 7, M3 25, M4 34, M5 7, M6 0, M7 0 (M7 1.4% used); none in the band, 39 of 39 overflow markers beside the partitions"
+target-check-1,2026-12-20,check,,,,,,,"make check-targets TARGETS_STAGE=cts on slice-place-3 and top-cts-2: partition utilization 57.33% FAIL (52 +- 1; placed 53.89%); SLVT partition 6.18%, top 5.71%, chip 6.12% (partition x8); outline 581.04 x 295.92 um (1.964); widest channel 9.94 um; IR split FAIL, no ir_drop_pct in either report"
