@@ -29,7 +29,7 @@ COMMON_RTL := rtl/common/wcb_pkg.sv $(filter-out rtl/common/wcb_pkg.sv,$(wildcar
 wcb_slice_RTL ?= $(COMMON_RTL) $(wildcard rtl/slice/*.sv)
 wcb_slice_PARAMETERS ?=
 wcb_slice_BLACKBOX :=
-wcb_slice_PLACE_DENSITY ?= 0.60
+wcb_slice_PLACE_DENSITY ?= 0.55
 wcb_slice_VALID_BANK ?= *valid_bank*
 wcb_slice_TOP_LAYER := M6
 wcb_slice_KEY_ENDPOINTS := u_match.hit_vector*_reg/D
@@ -45,6 +45,7 @@ wcb_top_ASYNC_INPUTS := rst_n axi_rst_n
 
 # The top places the partition by its abstract and times it by its models
 SLICE_VIEWS := $(FLOW_BUILD)/wcb_slice/views
+SLICE_VIEWS_SOURCE ?= final
 $(FLOW_BUILD)/wcb_top/%: export FLOW_BLOCK_LEFS = $(SLICE_VIEWS)/wcb_slice.lef
 $(FLOW_BUILD)/wcb_top/%: export FLOW_BLOCK_LIBS_SLOW = $(SLICE_VIEWS)/wcb_slice_slow.lib
 $(FLOW_BUILD)/wcb_top/%: export FLOW_BLOCK_LIBS_FAST = $(SLICE_VIEWS)/wcb_slice_fast.lib
@@ -57,8 +58,8 @@ $(FLOW_BUILD)/wcb_slice/%: export FLOW_ASYNC_INPUTS = $(wcb_slice_ASYNC_INPUTS)
 $(FLOW_BUILD)/wcb_slice/%: export FLOW_BLOCK_LEFS =
 $(FLOW_BUILD)/wcb_slice/%: export FLOW_BLOCK_LIBS_SLOW =
 $(FLOW_BUILD)/wcb_slice/%: export FLOW_BLOCK_LIBS_FAST =
-$(FLOW_BUILD)/wcb_top/%: export FLOW_BLOCK_FIGURES = $(FLOW_BUILD)/wcb_slice/cts.figures
-$(FLOW_BUILD)/wcb_top/cts.inputs: $(FLOW_BUILD)/wcb_slice/cts.figures
+$(FLOW_BUILD)/wcb_top/%: export FLOW_BLOCK_FIGURES = $(FLOW_BUILD)/wcb_slice/$(SLICE_VIEWS_SOURCE).figures
+$(FLOW_BUILD)/wcb_top/cts.inputs: $(FLOW_BUILD)/wcb_slice/$(SLICE_VIEWS_SOURCE).figures
 $(FLOW_BUILD)/wcb_top/floorplan.inputs: $(SLICE_VIEWS)/wcb_slice.lef $(SLICE_VIEWS)/wcb_slice_slow.lib \
   $(SLICE_VIEWS)/wcb_slice_fast.lib
 
@@ -125,9 +126,40 @@ $(FLOW_BUILD)/%/grt.inputs: $(FLOW_BUILD)/%/cts.odb $(LOAD_SCRIPTS) constraints/
 $(FLOW_BUILD)/%/grt.odb: $(FLOW_BUILD)/%/grt.inputs
 	$(call stage,grt,flow/grt.tcl)
 
-# Partition views for the top: abstract and timing models of the slice after its trial tree,
-# one session for each corner
-SLICE_VIEWS_SOURCE ?= cts
+# Detailed route
+$(FLOW_BUILD)/%/route.inputs: $(FLOW_BUILD)/%/grt.odb $(LOAD_SCRIPTS) constraints/%.sdc flow/route.tcl FORCE
+	$(checksum)
+$(FLOW_BUILD)/%/route.odb: $(FLOW_BUILD)/%/route.inputs
+	$(call stage,route,flow/route.tcl)
+
+# Fill, final database, DEF, netlist and SPEF
+$(FLOW_BUILD)/%/final.inputs: $(FLOW_BUILD)/%/route.odb $(LOAD_SCRIPTS) constraints/%.sdc flow/final.tcl FORCE
+	$(checksum)
+$(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/final.inputs
+	$(call stage,final,flow/final.tcl)
+
+# GDS: the DEF streamed with the kit's cell layouts and the partition's GDS
+# The register file has no layout and stays an empty cell. The technology file's
+# LEF paths are written absolute, so the DEF can be read from any folder.
+KIT_GDS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+wcb_slice_GDS :=
+wcb_top_GDS = $(FLOW_BUILD)/wcb_slice/final.gds
+wcb_slice_LEFS :=
+wcb_top_LEFS = $(SLICE_VIEWS)/wcb_slice.lef
+$(FLOW_BUILD)/wcb_top/final.gds: $(FLOW_BUILD)/wcb_slice/final.gds
+$(FLOW_BUILD)/%/final.gds: $(FLOW_BUILD)/%/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(@D)/klayout.lyt --lef-files $(KIT_LEFS) $($*_LEFS) --reference-dir $(@D) > /dev/null
+	GDS_ALLOW_EMPTY='fakeregfile_64x64' klayout -zz -rd design_name=$* -rd in_def=$(@D)/final.def \
+	  -rd in_files="$(KIT_GDS) $($*_GDS)" -rd seal_file= -rd out_file=$@.new -rd tech_file=$(@D)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || { tail -5 $(@D)/gds.log; exit 1; }
+	mv $@.new $@
+
+# Partition views for the top: abstract and timing models of the slice, one
+# session for each corner
 $(SLICE_VIEWS)/views.inputs: $(FLOW_BUILD)/wcb_slice/$(SLICE_VIEWS_SOURCE).odb $(LOAD_SCRIPTS) \
   constraints/wcb_slice.sdc flow/wcb_slice/views.tcl FORCE
 	$(call checksum,$(SLICE_VIEWS_SOURCE))
@@ -165,8 +197,10 @@ $(foreach level,$(LEVELS),$(eval floorplan-$(level): $(FLOW_BUILD)/wcb_$(level)/
 $(foreach level,$(LEVELS),$(eval place-$(level): $(FLOW_BUILD)/wcb_$(level)/placed.odb))
 $(foreach level,$(LEVELS),$(eval cts-$(level): $(FLOW_BUILD)/wcb_$(level)/cts.odb))
 $(foreach level,$(LEVELS),$(eval grt-$(level): $(FLOW_BUILD)/wcb_$(level)/grt.odb))
+$(foreach level,$(LEVELS),$(eval route-$(level): $(FLOW_BUILD)/wcb_$(level)/route.odb))
+$(foreach level,$(LEVELS),$(eval final-$(level): $(FLOW_BUILD)/wcb_$(level)/final.gds))
 views-slice: $(SLICE_VIEWS)/wcb_slice.lef
-.PHONY: $(foreach stage,synth floorplan place cts grt check-floorplan,$(addprefix $(stage)-,$(LEVELS))) \
+.PHONY: $(foreach stage,synth floorplan place cts grt route final check-floorplan,$(addprefix $(stage)-,$(LEVELS))) \
   views-slice image-slice
-.PRECIOUS: $(foreach stage,synth floorplan scan pdn gplace stitch placed cts grt,$(FLOW_BUILD)/%/$(stage).inputs) \
-  $(foreach stage,floorplan scan pdn gplace stitch placed cts grt,$(FLOW_BUILD)/%/$(stage).odb) $(FLOW_BUILD)/%/synth.v
+.PRECIOUS: $(foreach stage,synth floorplan scan pdn gplace stitch placed cts grt route final,$(FLOW_BUILD)/%/$(stage).inputs) \
+  $(foreach stage,floorplan scan pdn gplace stitch placed cts grt route final,$(FLOW_BUILD)/%/$(stage).odb) $(FLOW_BUILD)/%/synth.v

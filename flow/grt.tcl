@@ -1,18 +1,39 @@
-# Global route, overflow by layer and timing on routed-wire estimates
+# Global route, repair on routed-wire estimates, overflow by layer
 set ::clock_tree_built 1
 source flow/load.tcl
 source flow/report.tcl
 load_stage $out_dir/cts.odb
 set_propagated_clock [all_clocks]
 
-# A quarter of every layer is kept back for detailed routing
+# Track reserve by layer
+# The lower layers keep a quarter of their tracks for pin access and detailed
+# routing. M4 and up carry few pins and the main vertical buses run on M5, where
+# a quarter held back was the larger part of the overflow at the top of the
+# partition's macro stack, so those keep a tenth.
 set top_layer $::env(FLOW_TOP_LAYER)
-set_global_routing_layer_adjustment M2-$top_layer 0.25
-# Two rounds against overflow are enough to show where the band or a channel is
-# short of tracks, and what is left is reported rather than fought here.
-tee -file $out_dir/grt_usage.rpt [list global_route -allow_congestion -congestion_iterations 2 -verbose \
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-$top_layer 0.10
+tee -file $out_dir/grt_usage.rpt [list global_route -allow_congestion -congestion_iterations 10 -verbose \
   -congestion_report_file $out_dir/grt_congestion.rpt]
 estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair with global-route parasitics
+# Each round moves cells, so the nets they touch are routed again before the
+# next estimate.
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -hold -setup_margin 5 -hold_margin 3 -repair_tns 100
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/grt_congestion.rpt
+estimate_parasitics -global_routing
+check_placement -verbose
+global_connect
 
 # Overflow by layer from the congestion report, over the whole block and over the
 # region above the macros (the band at the top, the upper part of a partition)
@@ -30,12 +51,12 @@ set overflow {}
 set region_overflow {}
 set channel [open $out_dir/grt_congestion.rpt]
 while {[gets $channel line] >= 0} {
-  if {[regexp {^\s*bbox\s*=\s*\(\s*([-\d.]+),\s*([-\d.]+)\s*\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\s*\)\s*on Layer\s*(\S+)} \
-       $line -> x0 y0 x1 y1 layer]} {
-    dict incr overflow $layer
+  if {[regexp {^\s*bbox\s*=\s*\(\s*([-\d.]+),\s*([-\d.]+)\s*\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\s*\)} \
+       $line -> x0 y0 x1 y1]} {
+    dict incr overflow cells
     lassign $region rx0 ry0 rx1 ry1
     if {$x0 < $rx1 && $x1 > $rx0 && $y0 < $ry1 && $y1 > $ry0} {
-      dict incr region_overflow $layer
+      dict incr region_overflow cells
     }
   }
 }
@@ -44,3 +65,4 @@ close $channel
 report_stage grt [dict create overflow_cells $overflow region [format "%.1f %.1f %.1f %.1f" {*}$region] \
   region_overflow_cells $region_overflow]
 write_db $out_dir/grt.odb
+write_guides $out_dir/grt.guide

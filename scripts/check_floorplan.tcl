@@ -68,8 +68,8 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $used / $core_area}]
 if {$design eq "wcb_slice"} {
-  verdict utilization [expr {$utilization >= 50.0 && $utilization <= 56.0}] \
-    [format "%.1f%% of the core, target 52%% with 50 to 56 after repair" $utilization]
+  verdict utilization [expr {$utilization >= 46.0 && $utilization <= 52.0}] \
+    [format "%.1f%% of the core, 46 to 52 when placed for 52%% at the end" $utilization]
 } else {
   set macro_area 0.0
   foreach macro $macros {

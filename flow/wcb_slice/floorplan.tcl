@@ -29,14 +29,17 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The core holds the specification's 52% utilization with the scan flops in place.
+# The core holds the specification's 52% utilization at the final database. The
+# placement repair, the clock tree and hold repair grew the cell area by 15% over
+# the netlist with scan flops (slice-place-3), so the core is sized for that.
 # Its width is chosen so that the top, eight partitions in a row with 10 um
 # channels and 5 um edges (8w + 80) beside a 56 um band and strip (h + 56), is
 # twice as wide as tall: 8w^2 - 32w - 2A = 0 for a core area A.
 set utilization 0.52
 set margin_x 0.432
 set margin_y 0.54
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set growth 1.15
+set core_area [expr {($growth * $cell_area + $macro_area) / $utilization}]
 set width [expr {(32 + sqrt(1024 + 64 * $core_area)) / 16}]
 set width [expr {round($width / 0.432) * 0.432}]
 set core_width [expr {$width - 2 * $margin_x}]

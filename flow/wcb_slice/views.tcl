@@ -4,9 +4,14 @@
 set ::clock_tree_built 1
 source flow/load.tcl
 source flow/report.tcl
-load_stage $out_dir/$::env(FLOW_VIEWS_SOURCE).odb
+set source $::env(FLOW_VIEWS_SOURCE)
+load_stage $out_dir/$source.odb
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {$source eq "final"} {
+  read_spef $out_dir/final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # The model must not count the ports' driving cells into its arcs, which the top
 # adds again for its own drivers.

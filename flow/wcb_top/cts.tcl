@@ -84,7 +84,9 @@ foreach half {0 1} {
   }
 }
 
-# The band's sinks go to the band leaf nearest in x
+# The band's sinks go to the band leaf nearest in x. Clock gates hang on the
+# leaf itself, and the free flops on a buffer of their own, which stands in for a
+# gate's delay so both kinds of branch reach their flops at about the same depth.
 proc nearest_leaf {x} {
   set best 0
   foreach s {1 2 3 4 5 6 7} {
@@ -94,9 +96,21 @@ proc nearest_leaf {x} {
   }
   return $best
 }
+set free_nets {}
+foreach s {0 1 2 3 4 5 6 7} {
+  set leaf_net [lindex $leaf_nets $s]
+  lassign [[[lindex [$leaf_net getITerms] 0] getInst] getLocation] x y
+  dict set free_nets $s [trunk_buffer clk_free$s [expr {double($x) / $dbu + 2.0}] [expr {double($y) / $dbu}] \
+    $leaf_net]
+}
 foreach iterm $band_sinks {
   lassign [$iterm getAvgXY] found x y
-  $iterm connect [lindex $leaf_nets [nearest_leaf [expr {double($x) / $dbu}]]]
+  set s [nearest_leaf [expr {double($x) / $dbu}]]
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    $iterm connect [lindex $leaf_nets $s]
+  } else {
+    $iterm connect [dict get $free_nets $s]
+  }
 }
 
 # Double width and spacing on the trunk's nets
@@ -109,7 +123,7 @@ foreach net [$block getNets] {
 
 # Leaf trees: the band leaves, the register clock's own net (short, at the east
 # end) and every gated net behind them
-set tree_nets [lmap net $leaf_nets {$net getName}]
+set tree_nets [lmap net [concat $leaf_nets [dict values $free_nets]] {$net getName}]
 lappend tree_nets [[[$block findBTerm axi_clk] getNet] getName]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -133,13 +147,43 @@ set_propagated_clock [all_clocks]
 
 # Balance the band to the partitions
 # A partition's registers see its clock pin's arrival plus the partition's own
-# insertion (its trial tree's mean, from FLOW_BLOCK_FIGURES). The band's flops
-# must reach that same total, so each band leaf gets delay buffers in front of
-# it, in three rounds measured at the slow corner.
+# insertion (its mean, from FLOW_BLOCK_FIGURES). The tree builder balances each
+# tree under a clock gate or free buffer on its own, so each such tree whose
+# flops are on average more than 10 ps early gets delay buffers in front of its
+# root, in three rounds measured at the slow corner.
 set channel [open $::env(FLOW_BLOCK_FIGURES)]
 set partition_insertion [dict get [read $channel] insertion_mean_ps]
 close $channel
-set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+
+proc tree_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]] || \
+        [string match clk_free* [$driver getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+proc root_input {root} {
+  return [$root findITerm [expr {[string match ICG* [[$root getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+set band_flops {}
+foreach iterm $band_sinks {
+  if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend band_flops $iterm
+  }
+}
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
 set delays 0
 for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
@@ -148,25 +192,25 @@ for {set round 0} {$round < 3} {incr round} {
     lappend pin_times [pin_clock_arrival [get_pins [[$iterm getInst] getName]/clk] clk slow]
   }
   set target [expr {[tcl::mathop::+ {*}$pin_times] / [llength $pin_times] + $partition_insertion}]
-  set times {}
-  foreach pin [sta::all_registers -clock_pins] {
-    set inst [get_cells -of_objects $pin]
-    if {[get_property $inst ref_name] eq "wcb_slice"} {
+  set arrivals {}
+  foreach iterm $band_flops {
+    set root [tree_root $iterm]
+    if {$root eq ""} {
       continue
     }
-    set time [pin_clock_arrival $pin clk slow]
-    if {$time eq ""} {
-      continue
+    set time [pin_clock_arrival [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/CLK] clk slow]
+    if {$time ne ""} {
+      dict lappend arrivals $root $time
     }
-    lassign [[$block findInst [string map {[ \\[ ] \\]} [get_full_name $inst]]] getLocation] x y
-    dict lappend times [nearest_leaf [expr {double($x) / $dbu}]] $time
   }
-  dict for {s leaf_times} $times {
-    set leaf [$block findInst clk_band_$s]
-    set mean [expr {[tcl::mathop::+ {*}$leaf_times] / [llength $leaf_times]}]
-    set count [expr {int(($target - $mean) / 25.0)}]
-    lassign [$leaf getLocation] x y
-    set input [$leaf findITerm A]
+  dict for {root times} $arrivals {
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set count [expr {int(($target - $mean) / 14.0)}]
+    if {$target - $mean < 10.0 || $count < 1} {
+      continue
+    }
+    lassign [$root getLocation] x y
+    set input [root_input $root]
     for {set i 0} {$i < $count} {incr i} {
       set feed [$input getNet]
       set buffer [odb::dbInst_create $block $delay_master "clk_band_delay_[incr delays]"]
