@@ -35,7 +35,6 @@ module wcb_request_queue (
   logic                     pop;
   logic                     push;
   logic                     output_load;
-  logic                     output_clk;
   logic [37:0]              in_request;
   logic [37:0]              next_request;
 
@@ -89,16 +88,14 @@ module wcb_request_queue (
     end
   end
 
-  wcb_clock_gate u_output_gate (
-    .clk         (clk),
-    .enable      (output_load),
-    .test_enable (scan_en),
-    .gated_clk   (output_clk)
-  );
-
-  always_ff @(posedge output_clk) begin
-    sched_addr <= next_request[6 +: 31];
-    sched_tag <= next_request[5:0];
+  // The output register loads through an enable rather than a clock gate. Its
+  // load follows the scheduler's ready, which arrives late at the port, and a
+  // gate's enable must settle ahead of the gate's early clock.
+  always_ff @(posedge clk) begin
+    if (output_load) begin
+      sched_addr <= next_request[6 +: 31];
+      sched_tag <= next_request[5:0];
+    end
   end
 
   // Valid and write are reset, so no control output is unknown after reset
