@@ -1389,8 +1389,12 @@ module wcb_top_tb;
   endtask
 
   // Line A waits for its returns while whole lines B and C arrive. One return beat of A comes d cycles after B's
-  // last beat, so that for some d its valid-bank read falls in the cycle in which B's read is due. We see that
-  // from the ports as B's first drain beat leaving one cycle later than in the other runs.
+  // last beat, so that for one d its valid-bank read falls in the cycle in which B's read is due, and B's read must
+  // then slip by exactly one cycle. We find that d from the ports: B is read three cycles before its first drain
+  // beat leaves (select at t, read at t+2, beat 0 at t+5), the monitor sees a beat one cycle after it leaves, and a
+  // return beat on the pins in cycle p holds the read port in p+1. So the run with d = shortest latency - 5 is the
+  // read-port case. Earlier runs may also be delayed by the merge's hold on the write port while B's beats still
+  // wait in the queue, which is why a delay alone does not show the read-port case. Later runs must not be delayed.
   task automatic case_select_waits_for_read();
     key_t line_a;
     key_t line_b;
@@ -1404,6 +1408,7 @@ module wcb_top_tb;
     longint shortest;
     int delayed;
     int waited;
+    int port_d;
     for (int d = 0; d <= 12; d++) begin
       line_a = key_of(0, fresh_tag(0));
       line_b = key_of(0, fresh_tag(0));
@@ -1446,6 +1451,12 @@ module wcb_top_tb;
       end
       latency[d] = model.drained_beat0_cycle[0][index] - b_taken;
       spacing[d] = model.drained_beat0_cycle[0][index + 1] - model.drained_beat0_cycle[0][index];
+
+      // Whole lines drain without a DRAM read, whatever the merge does to the read port
+      if (model.golden[line_b].reads_total != 0 || model.golden[line_c].reads_total != 0) begin
+        fail($sformatf("S1 d=%0d: whole lines were read from DRAM (B %0d times, C %0d times)", d,
+                       model.golden[line_b].reads_total, model.golden[line_c].reads_total));
+      end
     end
 
     shortest = latency[0];
@@ -1464,6 +1475,27 @@ module wcb_top_tb;
       fail("S1: no return beat of A delayed the read of B, so the read-port case was not reached");
     end
     note($sformatf("S1: B's read was delayed by a return beat in %0d of 13 runs", delayed));
+
+    // The read-port case and the runs after it
+    port_d = int'(shortest) - 5;
+    if (port_d < 0 || port_d > 12) begin
+      fail($sformatf("S1: B drains %0d cycles after its last beat at best, so no run of d = 0 to 12 meets its read",
+                     shortest));
+    end else begin
+      if (latency[port_d] != shortest + 1) begin
+        fail($sformatf({"S1 d=%0d: A's return beat held the read port when B's read was due, but B drained %0d ",
+                        "cycles after its last beat, expected %0d"}, port_d, latency[port_d], shortest + 1));
+      end else begin
+        note($sformatf("S1 d=%0d: A's return beat held the read port when B's read was due, and B slipped one cycle",
+                       port_d));
+      end
+      for (int d = port_d + 1; d <= 12; d++) begin
+        if (latency[d] != shortest) begin
+          fail($sformatf("S1 d=%0d: B drained %0d cycles after its last beat, expected %0d after B's read had passed",
+                         d, latency[d], shortest));
+        end
+      end
+    end
   endtask
 
   // A is written whole twice. The second write request reaches the scheduler while the first still waits there,
@@ -1645,15 +1677,18 @@ module wcb_top_tb;
   endtask
 
   // Core reset while the scheduler holds A's read unanswered. B then takes entry 0 in the first cycle after the
-  // reset, and A's late returns must be dropped as stale.
+  // reset, and A's late returns must be dropped as stale. They arrive while partial line C holds entry 0 without
+  // waiting for a read, so a return that is wrongly taken shows in C's line.
   task automatic case_reset_drops_read();
     key_t line_a;
     key_t line_b;
+    key_t line_c;
     return_beat_t beat;
     coded_line_t old_a;
     longint lines_before;
     line_a = key_of(0, fresh_tag(0));
     line_b = key_of(0, fresh_tag(0));
+    line_c = key_of(0, fresh_tag(0));
     old_a = model.dram_get(line_a);
     model.hold_returns[0] = 1'b1;
     model.send_beat(0, line_a, 0, random_data(), 32'h0);
@@ -1687,7 +1722,10 @@ module wcb_top_tb;
       fail("S3: B did not drain once");
     end
 
-    // A's returns, offered late, are stale
+    // A's returns, offered late while C holds entry 0, are stale
+    model.send_beat(0, line_c, 1, random_data(), 32'h0000_FFFF);
+    wait_mesh_idle();
+    wait_cycles(4);
     lines_before = model.drain_lines[0];
     for (int n = 0; n < 2; n++) begin
       beat.beat = 1'(n);
@@ -1702,6 +1740,15 @@ module wcb_top_tb;
       fail("S3: a line drained after the stale returns of A");
     end
     reg_expect(REG_STALE_RETURN_COUNT, 32'd2, "S3 stale returns of A");
+
+    // C reads its own old line and drains once
+    flush_request();
+    wait_for_read(0, line_c, 200, "S3");
+    wait_settled();
+    if (model.golden[line_c].writes_total != 1 || model.golden[line_c].reads_total != 1) begin
+      fail($sformatf("S3: C drained %0d times after %0d reads, expected once after one read",
+                     model.golden[line_c].writes_total, model.golden[line_c].reads_total));
+    end
     model.final_check();
   endtask
 
