@@ -9,6 +9,8 @@ all: ci
 -include flow/flow.mk
 -include tests/codec/codec.mk
 -include tests/xcheck/xcheck.mk
+-include tests/scan/scan.mk
 -include model/model.mk
 -include signoff/signoff.mk
+-include scripts/flat.mk
 -include scripts/targets.mk

@@ -1,0 +1,138 @@
+# Scan shift through every chain of both levels on the final netlists
+
+FLOW_HOME ?= /opt/orfs/flow
+SCAN_DIR := build/scan
+FLOW_BUILD ?= build/flow
+SCAN_SLICE_NETLIST ?= build/flow/wcb_slice/final.v
+SCAN_TOP_NETLIST ?= build/flow/wcb_top/final.v
+SCAN_TOP_ASYNC_INPUTS = $(or $(wcb_top_ASYNC_INPUTS),$(error flow/flow.mk names no asynchronous inputs of wcb_top))
+
+# Cell models from the kit's typical Liberty, every Vt the flow uses
+SCAN_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SCAN_LIBS := $(foreach vt,LVT RVT SLVT, \
+	$(SCAN_LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+	$(SCAN_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+	$(SCAN_LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+	$(SCAN_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
+	$(SCAN_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
+SCAN_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# read_liberty leaves out the clock gate, whose statetable it cannot read, so
+# its model comes from sim/
+SCAN_MODELS := $(SCAN_DIR)/asap7_cells.v $(SCAN_DIR)/physical_cells.v \
+	sim/ICGx1_ASAP7_75t_R.sv sim/fakeregfile_64x64.sv
+SCAN_BENCH := tests/scan/wcb_scan_tb.sv
+SCAN_TRACE := python3 tests/scan/trace_chains.py $(foreach model,$(SCAN_MODELS),--models $(model))
+SCAN_VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps --x-initial unique \
+	-Wno-fatal -Wno-lint -Wno-style --top-module wcb_scan_tb
+SCAN_RUN_FLAGS := +verilator+rand+reset+2 +verilator+seed+7
+
+.PHONY: test-scan test-scan-slice test-scan-top test-scan-faulty test-scan-faulty-sync scan-slice-netlist scan-top-netlist
+
+test-scan: test-scan-slice test-scan-top
+
+scan-slice-netlist:
+	@test -f $(SCAN_SLICE_NETLIST) || { echo "SCAN FAIL: netlist $(SCAN_SLICE_NETLIST) is missing"; exit 1; }
+
+scan-top-netlist:
+	@test -f $(SCAN_TOP_NETLIST) || { echo "SCAN FAIL: netlist $(SCAN_TOP_NETLIST) is missing"; exit 1; }
+
+$(SCAN_DIR)/asap7_cells.v: $(SCAN_LIBS)
+	mkdir -p $(@D)
+	yosys -q -l $(SCAN_DIR)/asap7_cells.log -p '$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@'
+
+# Tap, filler and decap cells have supply pins alone, so their models are empty
+$(SCAN_DIR)/physical_cells.v: $(SCAN_LEFS)
+	mkdir -p $(@D)
+	awk '/^MACRO/ {name = $$2; signal = 0} \
+	  /^ +PIN/ && $$2 != "VDD" && $$2 != "VSS" {signal = 1} \
+	  /^END/ && $$2 == name {if (!signal) print "module " name "();\nendmodule"}' $^ > $@
+
+# Netlists after the clock tree, for runs ahead of routing
+$(SCAN_DIR)/%_cts.v: $(FLOW_BUILD)/%/cts.odb
+	mkdir -p $(@D)
+	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(SCAN_DIR)/$*_cts.tcl
+	openroad -no_init -no_splash -threads 1 -exit $(SCAN_DIR)/$*_cts.tcl > $(SCAN_DIR)/$*_cts.log
+
+# Trace the chains of one level, then shift through them
+# $(1) level, $(2) netlists, $(3) asynchronous inputs
+define scan_level
+	mkdir -p $(SCAN_DIR)/$(1)
+	$(SCAN_TRACE) --top $(1) $(foreach netlist,$(2),--netlist $(netlist)) --async-inputs "$(3)" \
+	  --chains $(SCAN_DIR)/$(1)/chains.txt > $(SCAN_DIR)/$(1)/trace.log; \
+	  status=$$?; cat $(SCAN_DIR)/$(1)/trace.log; exit $$status
+	$(SCAN_DIR)/$(1)/obj/wcb_scan_tb $(SCAN_RUN_FLAGS) +chains=$(SCAN_DIR)/$(1)/chains.txt \
+	  > $(SCAN_DIR)/$(1)/shift.log; status=$$?; cat $(SCAN_DIR)/$(1)/shift.log; exit $$status
+	grep -qx 'SCAN PASS' $(SCAN_DIR)/$(1)/shift.log
+endef
+
+test-scan-slice: scan-slice-netlist $(SCAN_DIR)/wcb_slice/obj/wcb_scan_tb
+	$(call scan_level,wcb_slice,$(SCAN_SLICE_NETLIST),)
+
+test-scan-top: scan-slice-netlist scan-top-netlist $(SCAN_DIR)/wcb_top/obj/wcb_scan_tb
+	$(call scan_level,wcb_top,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST),$(SCAN_TOP_ASYNC_INPUTS))
+
+$(SCAN_DIR)/wcb_slice/obj/wcb_scan_tb: $(SCAN_MODELS) $(wildcard $(SCAN_SLICE_NETLIST)) $(SCAN_BENCH) | scan-slice-netlist
+	mkdir -p $(SCAN_DIR)/wcb_slice
+	$(SCAN_VERILATOR) +define+SCAN_CHAINS=4 -Mdir $(@D) -o wcb_scan_tb $(SCAN_MODELS) $(SCAN_SLICE_NETLIST) \
+	  $(SCAN_BENCH) > $(SCAN_DIR)/wcb_slice/build.log
+
+# The top's netlist instantiates wcb_slice, so both netlists are simulated together
+$(SCAN_DIR)/wcb_top/obj/wcb_scan_tb: $(SCAN_MODELS) $(wildcard $(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST)) $(SCAN_BENCH) \
+	| scan-slice-netlist scan-top-netlist
+	mkdir -p $(SCAN_DIR)/wcb_top
+	$(SCAN_VERILATOR) +define+SCAN_CHAINS=36 +define+SCAN_TOP -Mdir $(@D) -o wcb_scan_tb $(SCAN_MODELS) \
+	  $(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST) $(SCAN_BENCH) > $(SCAN_DIR)/wcb_top/build.log
+
+# Faulty inputs must fail: a copy of the slice netlist with one flop's scan
+# enable tied low (the trace passes and the shift must fail), one with a flop's
+# scan input tied low (the trace must fail), and the true slice against
+# expectations one flop short on chain 0 and of the wrong parity on chain 2
+# (the shift must fail on those two chains alone).
+SCAN_FAULTY := $(SCAN_DIR)/faulty
+SCAN_FAULT_FLOP ?= 1000
+SCAN_BREAK := python3 tests/scan/break_netlist.py
+
+$(SCAN_FAULTY)/scan_enable.v $(SCAN_FAULTY)/scan_input.v: $(SCAN_DIR)/faulty/%.v: $(wildcard $(SCAN_SLICE_NETLIST)) tests/scan/break_netlist.py | scan-slice-netlist
+	mkdir -p $(@D)
+	$(SCAN_BREAK) --netlist $(SCAN_SLICE_NETLIST) --output $@ --flop $(SCAN_FAULT_FLOP) \
+	  --pin $(if $(filter scan_enable,$*),SE,SI)
+
+$(SCAN_FAULTY)/scan_enable/obj/wcb_scan_tb: $(SCAN_MODELS) $(SCAN_FAULTY)/scan_enable.v $(SCAN_BENCH)
+	mkdir -p $(SCAN_FAULTY)/scan_enable
+	$(SCAN_VERILATOR) +define+SCAN_CHAINS=4 -Mdir $(@D) -o wcb_scan_tb $(SCAN_MODELS) $(SCAN_FAULTY)/scan_enable.v \
+	  $(SCAN_BENCH) > $(SCAN_FAULTY)/scan_enable/build.log
+
+test-scan-faulty: $(SCAN_FAULTY)/scan_enable/obj/wcb_scan_tb $(SCAN_FAULTY)/scan_input.v $(SCAN_DIR)/wcb_slice/obj/wcb_scan_tb
+	$(SCAN_TRACE) --top wcb_slice --netlist $(SCAN_FAULTY)/scan_enable.v --chains $(SCAN_FAULTY)/scan_enable/chains.txt \
+	  > $(SCAN_FAULTY)/scan_enable/trace.log; status=$$?; cat $(SCAN_FAULTY)/scan_enable/trace.log; exit $$status
+	! $(SCAN_FAULTY)/scan_enable/obj/wcb_scan_tb $(SCAN_RUN_FLAGS) +chains=$(SCAN_FAULTY)/scan_enable/chains.txt \
+	  > $(SCAN_FAULTY)/scan_enable/shift.log 2>&1
+	cat $(SCAN_FAULTY)/scan_enable/shift.log
+	grep -qx 'SCAN FAIL' $(SCAN_FAULTY)/scan_enable/shift.log
+	! $(SCAN_TRACE) --top wcb_slice --netlist $(SCAN_FAULTY)/scan_input.v --chains $(SCAN_FAULTY)/scan_input_chains.txt \
+	  > $(SCAN_FAULTY)/scan_input_trace.log
+	cat $(SCAN_FAULTY)/scan_input_trace.log
+	grep -q 'cannot be traced: tied to' $(SCAN_FAULTY)/scan_input_trace.log
+	$(SCAN_TRACE) --top wcb_slice --netlist $(SCAN_SLICE_NETLIST) --chains $(SCAN_FAULTY)/chains.txt > /dev/null
+	awk '$$1 == 0 {$$2 -= 1} $$1 == 2 {$$3 += 1} {print}' $(SCAN_FAULTY)/chains.txt > $(SCAN_FAULTY)/wrong_chains.txt
+	! $(SCAN_DIR)/wcb_slice/obj/wcb_scan_tb $(SCAN_RUN_FLAGS) +chains=$(SCAN_FAULTY)/wrong_chains.txt \
+	  > $(SCAN_FAULTY)/wrong_chains.log 2>&1
+	cat $(SCAN_FAULTY)/wrong_chains.log
+	test "$$(grep -c '  FAIL: ' $(SCAN_FAULTY)/wrong_chains.log)" = 2
+	@echo "SCAN FAULTY PASS: every faulty slice input failed"
+
+# A copy of the top netlist whose chain 32 ends on the first stage of the core
+# reset synchronizer (core_first_n_reg, from the RTL's names) must be reported.
+SCAN_SYNC_FLOP ?= core_first_n_reg
+
+$(SCAN_FAULTY)/sync_end.v: $(wildcard $(SCAN_TOP_NETLIST)) tests/scan/break_netlist.py | scan-top-netlist
+	mkdir -p $(@D)
+	$(SCAN_BREAK) --netlist $(SCAN_TOP_NETLIST) --output $@ --chain 32 --end-flop $(SCAN_SYNC_FLOP)
+
+test-scan-faulty-sync: $(SCAN_FAULTY)/sync_end.v scan-slice-netlist
+	-$(SCAN_TRACE) --top wcb_top --netlist $(SCAN_FAULTY)/sync_end.v --netlist $(SCAN_SLICE_NETLIST) \
+	  --async-inputs "$(SCAN_TOP_ASYNC_INPUTS)" --chains $(SCAN_FAULTY)/sync_end_chains.txt > $(SCAN_FAULTY)/sync_end.log
+	cat $(SCAN_FAULTY)/sync_end.log
+	grep -q 'SYNC END FAIL: chain 32 ends on synchronizer first stage' $(SCAN_FAULTY)/sync_end.log
+	@echo "SCAN FAULTY PASS: the chain end on a synchronizer first stage was reported"
