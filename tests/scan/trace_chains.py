@@ -29,9 +29,14 @@ class Module:
 
 
 def tokens_of(text):
-    for token in TOKEN.findall(text):
+    line = 1
+    position = 0
+    for match in TOKEN.finditer(text):
+        line += text.count("\n", position, match.start())
+        position = match.start()
+        token = match.group()
         if not token.startswith("//") and not token.startswith("/*"):
-            yield token
+            yield token, line
 
 
 def constant_bits(token):
@@ -43,8 +48,9 @@ def constant_bits(token):
 class Parser:
     """Structural Verilog as OpenROAD and Yosys write it: ports, wires, assigns and instances."""
 
-    def __init__(self, text):
-        self.tokens = list(tokens_of(text))
+    def __init__(self, text, path):
+        self.path = path
+        self.tokens, self.lines = zip(*tokens_of(text)) if text.strip() else ((), ())
         self.position = 0
 
     def peek(self):
@@ -53,9 +59,10 @@ class Parser:
     def take(self, expected=None):
         token = self.peek()
         if token is None:
-            raise NetlistError("unexpected end of netlist")
+            raise NetlistError(f"{self.path}: unexpected end of netlist")
         if expected is not None and token != expected:
-            raise NetlistError(f"expected '{expected}', found '{token}' at token {self.position}")
+            line = self.lines[self.position]
+            raise NetlistError(f"{self.path}:{line}: cannot parse, expected '{expected}' and found '{token}'")
         self.position += 1
         return token
 
@@ -66,9 +73,9 @@ class Parser:
     def modules(self):
         modules = {}
         while self.peek() is not None:
-            if self.take() == "module":
-                module = self.module()
-                modules[module.name] = module
+            self.take("module")
+            module = self.module()
+            modules[module.name] = module
         return modules
 
     def module(self):
@@ -422,7 +429,7 @@ def main():
     modules = {}
     for path in args.netlist:
         with open(path) as handle:
-            modules.update(Parser(handle.read()).modules())
+            modules.update(Parser(handle.read(), path).modules())
     if args.top not in modules:
         print(f"SCAN TRACE FAIL: no module {args.top} in {' '.join(args.netlist)}")
         return 1
