@@ -27,7 +27,8 @@ SCAN_VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps --x-initi
 	-Wno-fatal -Wno-lint -Wno-style --top-module wcb_scan_tb
 SCAN_RUN_FLAGS := +verilator+rand+reset+2 +verilator+seed+7
 
-.PHONY: test-scan test-scan-slice test-scan-top test-scan-faulty test-scan-faulty-sync scan-slice-netlist scan-top-netlist
+.PHONY: test-scan test-scan-slice test-scan-top test-scan-faulty test-scan-faulty-sync scan-slice-netlist scan-top-netlist \
+  scan-database-check
 
 test-scan: test-scan-slice test-scan-top
 
@@ -48,11 +49,15 @@ $(SCAN_DIR)/physical_cells.v: $(SCAN_LEFS)
 	  /^ +PIN/ && $$2 != "VDD" && $$2 != "VSS" {signal = 1} \
 	  /^END/ && $$2 == name {if (!signal) print "module " name "();\nendmodule"}' $^ > $@
 
-# Netlists after the clock tree, for runs ahead of routing
-$(SCAN_DIR)/%_cts.v: $(FLOW_BUILD)/%/cts.odb
-	mkdir -p $(@D)
-	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(SCAN_DIR)/$*_cts.tcl
-	openroad -no_init -no_splash -threads 1 -exit $(SCAN_DIR)/$*_cts.tcl > $(SCAN_DIR)/$*_cts.log
+# Netlists after the clock tree, for runs ahead of routing. The database is not
+# a prerequisite, because its own rule would start the flow stages before it.
+$(SCAN_DIR)/%_cts.v: scan-database-check
+	@test -f $(FLOW_BUILD)/$*/cts.odb || { echo "SCAN FAIL: $(FLOW_BUILD)/$*/cts.odb is missing"; exit 1; }
+	test $@ -nt $(FLOW_BUILD)/$*/cts.odb || { mkdir -p $(@D) && \
+	  printf 'read_db %s\nwrite_verilog %s\n' $(FLOW_BUILD)/$*/cts.odb $@ > $(SCAN_DIR)/$*_cts.tcl && \
+	  openroad -no_init -no_splash -threads 1 -exit $(SCAN_DIR)/$*_cts.tcl > $(SCAN_DIR)/$*_cts.log; }
+
+scan-database-check:
 
 # Trace the chains of one level, then shift through them
 # $(1) level, $(2) netlists, $(3) asynchronous inputs
