@@ -90,8 +90,8 @@ $(SCAN_DIR)/wcb_top/obj/wcb_scan_tb: $(SCAN_MODELS) $(wildcard $(SCAN_SLICE_NETL
 	  $(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST) $(SCAN_BENCH) > $(SCAN_DIR)/wcb_top/build.log
 
 # Faulty inputs must fail: a copy of the slice netlist with one flop's scan
-# enable tied low (the trace passes and the shift must fail), one with a flop's
-# scan input tied low (the trace must fail), and the true slice against
+# enable tied low (the trace and, on the chains it wrote, the shift must fail),
+# one with a flop's scan input tied low (the trace must fail), and the true slice against
 # expectations one flop short on chain 0 and of the wrong parity on chain 2
 # (the shift must fail on those two chains alone).
 SCAN_FAULTY := $(SCAN_DIR)/faulty
@@ -109,8 +109,10 @@ $(SCAN_FAULTY)/scan_enable/obj/wcb_scan_tb: $(SCAN_MODELS) $(SCAN_FAULTY)/scan_e
 	  $(SCAN_BENCH) > $(SCAN_FAULTY)/scan_enable/build.log
 
 test-scan-faulty: $(SCAN_FAULTY)/scan_enable/obj/wcb_scan_tb $(SCAN_FAULTY)/scan_input.v $(SCAN_DIR)/wcb_slice/obj/wcb_scan_tb
-	$(SCAN_TRACE) --top wcb_slice --netlist $(SCAN_FAULTY)/scan_enable.v --chains $(SCAN_FAULTY)/scan_enable/chains.txt \
-	  > $(SCAN_FAULTY)/scan_enable/trace.log; status=$$?; cat $(SCAN_FAULTY)/scan_enable/trace.log; exit $$status
+	! $(SCAN_TRACE) --top wcb_slice --netlist $(SCAN_FAULTY)/scan_enable.v --chains $(SCAN_FAULTY)/scan_enable/chains.txt \
+	  > $(SCAN_FAULTY)/scan_enable/trace.log
+	cat $(SCAN_FAULTY)/scan_enable/trace.log
+	grep -q 'SCAN TRACE FAIL: 1 scan or test enables not driven by scan_en' $(SCAN_FAULTY)/scan_enable/trace.log
 	! $(SCAN_FAULTY)/scan_enable/obj/wcb_scan_tb $(SCAN_RUN_FLAGS) +chains=$(SCAN_FAULTY)/scan_enable/chains.txt \
 	  > $(SCAN_FAULTY)/scan_enable/shift.log 2>&1
 	cat $(SCAN_FAULTY)/scan_enable/shift.log

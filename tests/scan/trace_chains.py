@@ -375,6 +375,28 @@ def trace(level, index, subchains):
         return chain
 
 
+def enable_source(level, net):
+    """Port that drives a net through buffers alone, or what stops the walk."""
+    seen = set()
+    while net not in seen:
+        seen.add(net)
+        if net.startswith("1'b"):
+            return f"tied to {net}"
+        drivers = level.drivers.get(net, [])
+        if len(drivers) != 1:
+            return f"net {net} with {len(drivers)} drivers"
+        source, cell, pin = drivers[0]
+        if source == "port":
+            return pin
+        if source == "assign":
+            net = cell
+        elif kind_of(cell) == "buffer":
+            net = level.connections[source]["A"]
+        else:
+            return f"{cell} {source}.{pin}"
+    return f"a loop at net {net}"
+
+
 def first_stages(level, async_inputs):
     """Flops whose D sees an asynchronous input through buffers and inverters alone."""
     stages = set()
@@ -472,6 +494,24 @@ def main():
         failures.append(f"{len(shared)} scan flops on more than one chain")
     if other:
         failures.append(f"{len(other)} flops or latches without scan, for example {other[0]}")
+
+    # Scan enable of every scan flop, clock gate and partition
+    enables = {"scan_flop": "SE", "clock_gate": "SE"}
+    stray = []
+    checked = 0
+    for name, (cell, _) in level.module.instances.items():
+        pin = "scan_en" if cell in modules else enables.get(kind_of(cell))
+        if pin is None:
+            continue
+        checked += 1
+        source = enable_source(level, level.connections[name].get(pin, "unconnected"))
+        if source != "scan_en":
+            stray.append(f"{name}.{pin} from {source}")
+    print(f"scan enables from scan_en: {checked - len(stray)} of {checked} (scan flops, clock gates, partitions)")
+    for enable in stray[:10]:
+        print(f"  not from scan_en: {enable}")
+    if stray:
+        failures.append(f"{len(stray)} scan or test enables not driven by scan_en")
 
     # Chain ends on a synchronizer's first stage are reported, and do not stop the shift
     async_inputs = args.async_inputs.split()
