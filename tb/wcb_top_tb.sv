@@ -1483,8 +1483,8 @@ module wcb_top_tb;
                      shortest));
     end else begin
       if (latency[port_d] != shortest + 1) begin
-        fail($sformatf({"S1 d=%0d: A's return beat held the read port when B's read was due, but B drained %0d ",
-                        "cycles after its last beat, expected %0d"}, port_d, latency[port_d], shortest + 1));
+        fail($sformatf("S1 d=%0d: A's return beat met B's read, and B drained %0d cycles after its last beat, expected %0d",
+                       port_d, latency[port_d], shortest + 1));
       end else begin
         note($sformatf("S1 d=%0d: A's return beat held the read port when B's read was due, and B slipped one cycle",
                        port_d));
@@ -1722,10 +1722,11 @@ module wcb_top_tb;
       fail("S3: B did not drain once");
     end
 
-    // A's returns, offered late while C holds entry 0, are stale
+    // A's returns, offered late while C holds entry 0, are stale. C's beat takes fewer than ten cycles from the mesh
+    // port to its bank write, so the returns wait 30.
     model.send_beat(0, line_c, 1, random_data(), 32'h0000_FFFF);
     wait_mesh_idle();
-    wait_cycles(4);
+    wait_cycles(30);
     lines_before = model.drain_lines[0];
     for (int n = 0; n < 2; n++) begin
       beat.beat = 1'(n);
