@@ -7,7 +7,7 @@ SIGNOFF_EARLY_TOP := build/flow/wcb_top/synth.v
 ci: ci-bench test-codec ci-flow ci-early
 
 ci-bench:
-	signoff run signoff/wcb_top.toml --only lock,design,bench,mutants
+	signoff run signoff/wcb_top.toml --only lock,design,bench,mutants,coverage
 
 ci-flow: place-slice check-floorplan-slice synth-top
 
