@@ -27,16 +27,22 @@ SCAN_VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps --x-initi
 	-Wno-fatal -Wno-lint -Wno-style --top-module wcb_scan_tb
 SCAN_RUN_FLAGS := +verilator+rand+reset+2 +verilator+seed+7
 
-.PHONY: test-scan test-scan-slice test-scan-top test-scan-faulty test-scan-faulty-sync scan-slice-netlist scan-top-netlist \
-  scan-database-check
+.PHONY: test-scan test-scan-slice test-scan-top test-scan-faulty test-scan-faulty-sync scan-database-check
 
 test-scan: test-scan-slice test-scan-top
 
-scan-slice-netlist:
-	@test -f $(SCAN_SLICE_NETLIST) || { echo "SCAN FAIL: netlist $(SCAN_SLICE_NETLIST) is missing"; exit 1; }
+# Checksums of each level's netlists, rewritten only when they change, so that
+# a netlist from another path or run rebuilds the bench even if it is older
+SCAN_NETLISTS_wcb_slice = $(SCAN_SLICE_NETLIST)
+SCAN_NETLISTS_wcb_top = $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST)
 
-scan-top-netlist:
-	@test -f $(SCAN_TOP_NETLIST) || { echo "SCAN FAIL: netlist $(SCAN_TOP_NETLIST) is missing"; exit 1; }
+$(SCAN_DIR)/%/netlists.md5: scan-database-check
+	@for netlist in $(SCAN_NETLISTS_$*); do \
+	  test -f $$netlist || { echo "SCAN FAIL: netlist $$netlist is missing"; exit 1; }; \
+	done
+	mkdir -p $(@D)
+	md5sum $(SCAN_NETLISTS_$*) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SCAN_DIR)/asap7_cells.v: $(SCAN_LIBS)
 	mkdir -p $(@D)
@@ -71,34 +77,34 @@ define scan_level
 	grep -qx 'SCAN PASS' $(SCAN_DIR)/$(1)/shift.log
 endef
 
-test-scan-slice: scan-slice-netlist $(SCAN_DIR)/wcb_slice/obj/wcb_scan_tb
+test-scan-slice: $(SCAN_DIR)/wcb_slice/obj/wcb_scan_tb
 	$(call scan_level,wcb_slice,$(SCAN_SLICE_NETLIST),)
 
-test-scan-top: scan-slice-netlist scan-top-netlist $(SCAN_DIR)/wcb_top/obj/wcb_scan_tb
+test-scan-top: $(SCAN_DIR)/wcb_top/obj/wcb_scan_tb
 	$(call scan_level,wcb_top,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST),$(SCAN_TOP_ASYNC_INPUTS))
 
-$(SCAN_DIR)/wcb_slice/obj/wcb_scan_tb: $(SCAN_MODELS) $(wildcard $(SCAN_SLICE_NETLIST)) $(SCAN_BENCH) | scan-slice-netlist
+$(SCAN_DIR)/wcb_slice/obj/wcb_scan_tb: $(SCAN_MODELS) $(SCAN_DIR)/wcb_slice/netlists.md5 $(SCAN_BENCH)
 	mkdir -p $(SCAN_DIR)/wcb_slice
 	$(SCAN_VERILATOR) +define+SCAN_CHAINS=4 -Mdir $(@D) -o wcb_scan_tb $(SCAN_MODELS) $(SCAN_SLICE_NETLIST) \
 	  $(SCAN_BENCH) > $(SCAN_DIR)/wcb_slice/build.log
 
 # The top's netlist instantiates wcb_slice, so both netlists are simulated together
-$(SCAN_DIR)/wcb_top/obj/wcb_scan_tb: $(SCAN_MODELS) $(wildcard $(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST)) $(SCAN_BENCH) \
-	| scan-slice-netlist scan-top-netlist
+$(SCAN_DIR)/wcb_top/obj/wcb_scan_tb: $(SCAN_MODELS) $(SCAN_DIR)/wcb_top/netlists.md5 $(SCAN_BENCH)
 	mkdir -p $(SCAN_DIR)/wcb_top
 	$(SCAN_VERILATOR) +define+SCAN_CHAINS=36 +define+SCAN_TOP -Mdir $(@D) -o wcb_scan_tb $(SCAN_MODELS) \
 	  $(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST) $(SCAN_BENCH) > $(SCAN_DIR)/wcb_top/build.log
 
 # Faulty inputs must fail: a copy of the slice netlist with one flop's scan
 # enable tied low (the trace and, on the chains it wrote, the shift must fail),
-# one with a flop's scan input tied low (the trace must fail), and the true slice against
-# expectations one flop short on chain 0 and of the wrong parity on chain 2
-# (the shift must fail on those two chains alone).
+# one with a flop's scan input tied low (the trace must fail), and the true
+# slice against expectations one flop short on chain 0 and of the wrong parity
+# on chain 2 (the shift must fail on those two chains alone).
 SCAN_FAULTY := $(SCAN_DIR)/faulty
 SCAN_FAULT_FLOP ?= 1000
 SCAN_BREAK := python3 tests/scan/break_netlist.py
 
-$(SCAN_FAULTY)/scan_enable.v $(SCAN_FAULTY)/scan_input.v: $(SCAN_DIR)/faulty/%.v: $(wildcard $(SCAN_SLICE_NETLIST)) tests/scan/break_netlist.py | scan-slice-netlist
+$(SCAN_FAULTY)/scan_enable.v $(SCAN_FAULTY)/scan_input.v: $(SCAN_FAULTY)/%.v: $(SCAN_DIR)/wcb_slice/netlists.md5 \
+  tests/scan/break_netlist.py
 	mkdir -p $(@D)
 	$(SCAN_BREAK) --netlist $(SCAN_SLICE_NETLIST) --output $@ --flop $(SCAN_FAULT_FLOP) \
 	  --pin $(if $(filter scan_enable,$*),SE,SI)
@@ -133,11 +139,11 @@ test-scan-faulty: $(SCAN_FAULTY)/scan_enable/obj/wcb_scan_tb $(SCAN_FAULTY)/scan
 # reset synchronizer (core_first_n_reg, from the RTL's names) must be reported.
 SCAN_SYNC_FLOP ?= core_first_n_reg
 
-$(SCAN_FAULTY)/sync_end.v: $(wildcard $(SCAN_TOP_NETLIST)) tests/scan/break_netlist.py | scan-top-netlist
+$(SCAN_FAULTY)/sync_end.v: $(SCAN_DIR)/wcb_top/netlists.md5 tests/scan/break_netlist.py
 	mkdir -p $(@D)
 	$(SCAN_BREAK) --netlist $(SCAN_TOP_NETLIST) --output $@ --chain 32 --end-flop $(SCAN_SYNC_FLOP)
 
-test-scan-faulty-sync: $(SCAN_FAULTY)/sync_end.v scan-slice-netlist
+test-scan-faulty-sync: $(SCAN_FAULTY)/sync_end.v
 	-$(SCAN_TRACE) --top wcb_top --netlist $(SCAN_FAULTY)/sync_end.v --netlist $(SCAN_SLICE_NETLIST) \
 	  --async-inputs "$(SCAN_TOP_ASYNC_INPUTS)" --chains $(SCAN_FAULTY)/sync_end_chains.txt > $(SCAN_FAULTY)/sync_end.log
 	cat $(SCAN_FAULTY)/sync_end.log
