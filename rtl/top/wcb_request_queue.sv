@@ -35,6 +35,7 @@ module wcb_request_queue (
   logic                     pop;
   logic                     push;
   logic                     output_load;
+  logic                     entry_write;
   logic [37:0]              in_request;
   logic [37:0]              next_request;
 
@@ -46,11 +47,19 @@ module wcb_request_queue (
   assign push = in_valid & ~(output_free & empty);
   assign output_load = output_free & (~empty | in_valid);
 
+  // The entry at the write pointer takes every request that does not go
+  // straight to an idle output register. Its clock gate's enable then leaves out
+  // the scheduler's ready, which arrives late and would have to settle ahead of
+  // the gate's early clock. A request that goes to the output register in the
+  // cycle that the scheduler takes the old one is also written, into the free
+  // entry at the write pointer, which the pointers do not advance past.
+  assign entry_write = in_valid & ~(empty & ~output_valid);
+
   // FIFO
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     wcb_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push & (write_pointer == POINTER_WIDTH'(i))),
+      .enable      (entry_write & (write_pointer == POINTER_WIDTH'(i))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[i])
     );
