@@ -34,17 +34,27 @@ Runs
 The flow runs of 2026-12-20 started from commit ``a446c11`` with the working
 tree of that time, logged as ``slice_run6`` and ``top_run4``. Neither had
 reached its final netlist when this record was written, so the check ran on
-netlists written from their databases:
+the netlists that ``make build/scan/wcb_slice_cts.v build/scan/wcb_top_cts.v``
+writes from the clock-tree databases (``cts.odb`` of 23:47 and 00:44):
 
-==========  ==============================================  ==============  ========
-Level       Netlist                                         Source          Result
-==========  ==============================================  ==============  ========
-wcb_slice   ``build/scan/wcb_slice_cts.v``                  ``cts.odb``     PASS
-wcb_top     ``build/scan/dev/wcb_top_stitch.v`` with the    ``stitch.odb``  PASS
-            slice's ``wcb_slice_cts.v``
-==========  ==============================================  ==============  ========
+==========  ====================================================  =============
+Level       Netlists                                              Chains
+==========  ====================================================  =============
+wcb_slice   ``build/scan/wcb_slice_cts.v``                        4 of 4 PASS
+wcb_top     ``build/scan/wcb_top_cts.v`` and ``wcb_slice_cts.v``  36 of 36 PASS
+==========  ====================================================  =============
 
-Chains, identical in the stitched and the clock-tree netlists of the slice:
+The command was::
+
+    make test-scan SCAN_SLICE_NETLIST=build/scan/wcb_slice_cts.v \
+      SCAN_TOP_NETLIST=build/scan/wcb_top_cts.v
+
+and its last line for each level was ``SCAN PASS``.
+
+Before the top's tree was built, the same check passed on a netlist written by
+hand from the top's ``stitch.odb``, with the same chains.
+
+Chains, identical in the stitched and the clock-tree netlists:
 
 =========================  ==============  ==============================  ==============
 Chains                     Flops a chain   Inversions                      Lockup latches
@@ -77,34 +87,45 @@ not use), so hold on these shift paths rests on the balanced trees and on
 hold repair in shift mode, which the simulation cannot see, because it has no
 delays.
 
-Run time on 2 threads, from a clean ``build/scan``: the slice took 1 min 32 s
-(Verilator build about 85 s, trace 3.5 s, shift 0.06 s) and the top 6 min 9 s
-(build about 5.5 min, trace 6 s, shift 0.56 s for 5,104 cycles of 36 chains).
+Run time on 2 threads, with the cell models already written: ``make test-scan`` took
+8 min 19 s. The slice took about 1.5 min (Verilator build about 85 s, trace
+3.5 s, shift 0.06 s) and the top about 6.5 min (build about 6 min, trace 6 s,
+shift 0.58 s for 5,104 cycles of 36 chains).
 
 Faulty inputs
 -------------
 
 ``make test-scan-faulty`` and ``make test-scan-faulty-sync`` build faulty
 copies with ``tests/scan/break_netlist.py`` and pass only if each is caught.
-They ran on the slice's clock-tree netlist and the top's stitched netlist:
+They took 2 min 11 s on the clock-tree netlists of both levels. The unparsed
+line was added by hand, and the missing netlist is the state of
+``build/flow`` at the time.
 
-==============================================  ===============================================
-Input                                           Result
-==============================================  ===============================================
-slice, SE of ``head_data[117]_reg`` (scan       trace: ``SCAN TRACE FAIL: 1 scan or test enables
-flop 1000) tied low                             not driven by scan_en``; shift: chain 1 FAIL
-                                                with 1,132 of 2,266 bits wrong, ``SCAN FAIL``
-slice, SI of scan flop 1000 tied low            trace: ``1  cannot be traced: tied to 1'b0
-                                                (after 672 flops)``, 1,494 flops on no chain
-true slice, expected length of chain 0 one      shift: chains 0 and 2 FAIL, ``output follows
-short and parity of chain 2 flipped             input after 2166 cycles, true``
-top, ``scan_out[32]`` moved to                  trace: ``SYNC END FAIL: chain 32 ends on
-``core_first_n_reg``                            synchronizer first stage core_first_n_reg``
-slice with a ``specparam`` line added           ``SCAN TRACE FAIL: ...unparsed.v:107368:
-                                                cannot parse, expected '(' and found '='``
-``make test-scan`` with no final netlists       ``SCAN FAIL: netlist
-                                                build/flow/wcb_slice/final.v is missing``
-==============================================  ===============================================
+=====================================================  ==========================================
+Input                                                  Result
+=====================================================  ==========================================
+slice, SE of scan flop 1000 (``head_data[117]_reg``)   trace FAIL, shift FAIL on chain 1 (1,132
+tied low                                               of 2,266 bits wrong)
+slice, SI of the same flop tied low                    trace FAIL, chain 1 broken after 672
+                                                       flops, 1,494 flops on no chain
+true slice, expected length of chain 0 one short and   shift FAIL on chains 0 and 2 alone
+parity of chain 2 flipped
+top, ``scan_out[32]`` moved to ``core_first_n_reg``    trace reports the chain end
+slice with a ``specparam`` line added                  trace FAIL at that line
+``make test-scan`` with no final netlists              FAIL before any build
+=====================================================  ==========================================
+
+The lines that reported them, in the same order::
+
+    not from scan_en: head_data[117]_reg.SE from tied to 1'b0
+    SCAN TRACE FAIL: 1 scan or test enables not driven by scan_en
+        1    2166       2166   even     2266      1132  FAIL: the output matches the input at no offset
+        1  cannot be traced: tied to 1'b0 (after 672 flops)
+        0    2165       2166   even     2267      1127  FAIL: output follows input after 2166 cycles, true
+        2    2166       2167    odd     2266      2266  FAIL: output follows input after 2166 cycles, true
+    SYNC END FAIL: chain 32 ends on synchronizer first stage core_first_n_reg
+    SCAN TRACE FAIL: build/scan/dev/unparsed.v:112903: cannot parse, expected '(' and found '='
+    SCAN FAIL: netlist build/flow/wcb_slice/final.v is missing
 
 Not checked
 -----------
