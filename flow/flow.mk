@@ -44,8 +44,10 @@ wcb_top_KEY_ENDPOINTS :=
 wcb_top_ASYNC_INPUTS := rst_n axi_rst_n
 
 # The top places the partition by its abstract and times it by its models
-SLICE_VIEWS := $(FLOW_BUILD)/wcb_slice/views
+# Views from an earlier stage, for a top that starts before the partition is
+# routed, are kept apart from the final ones that sign-off reads.
 SLICE_VIEWS_SOURCE ?= final
+SLICE_VIEWS := $(FLOW_BUILD)/wcb_slice/views$(if $(filter-out final,$(SLICE_VIEWS_SOURCE)),_$(SLICE_VIEWS_SOURCE))
 $(FLOW_BUILD)/wcb_top/%: export FLOW_BLOCK_LEFS = $(SLICE_VIEWS)/wcb_slice.lef
 $(FLOW_BUILD)/wcb_top/%: export FLOW_BLOCK_LIBS_SLOW = $(SLICE_VIEWS)/wcb_slice_slow.lib
 $(FLOW_BUILD)/wcb_top/%: export FLOW_BLOCK_LIBS_FAST = $(SLICE_VIEWS)/wcb_slice_fast.lib

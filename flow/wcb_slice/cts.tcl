@@ -134,6 +134,66 @@ dict for {macro iterms} $macro_groups {
 detailed_placement
 global_connect
 
+# Split wide leaves
+# A clock gate's flops follow their data, so a leaf net can span most of the
+# partition's height. Routed on the lower layers such a leaf reached 586 ps of
+# slew in global route. Each leaf whose flops span more than 50 um gets one
+# buffer for each run of flops within 40 um, along its longer side.
+set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set splits 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+  }
+  if {[llength $sinks] < 2} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$x_span + $y_span <= 50.0} {
+    continue
+  }
+  set axis [expr {$y_span > $x_span ? 2 : 1}]
+  set groups {}
+  set group {}
+  foreach sink [lsort -real -index $axis $sinks] {
+    if {[llength $group] && [lindex $sink $axis] - [lindex $group 0 $axis] > 40.0} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $sink
+  }
+  lappend groups $group
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+    set buffer [odb::dbInst_create $block $leaf_master "clk_split_[incr splits]"]
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set leaf [odb::dbNet_create $block "clk_split_${splits}_net"]
+    $leaf setSigType CLOCK
+    [$buffer findITerm Y] connect $leaf
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+  }
+}
+detailed_placement
+puts "wide leaves split: $splits buffers"
+
 # Port budgets follow the tree
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
@@ -142,9 +202,11 @@ estimate_parasitics -placement
 
 # Balance the leaf trees
 # The tree builder balances each leaf tree on its own, so trees of different
-# depth reach their flops at different times. Each tree whose flops are on
-# average more than 10 ps early gets delay buffers in front of its clock gate or
-# free leaf buffer, in two rounds, measured at the slow corner.
+# depth reach their flops at different times. Each tree under a clock gate or
+# free leaf buffer whose flops are on average more than 10 ps early gets delay
+# buffers in front of its root, in two rounds, measured at the slow corner. The
+# target is the 90th percentile of all flops' arrivals, so that a few late
+# trees do not pull the whole partition's insertion up with them.
 proc tree_root {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 40} {incr depth} {
@@ -172,19 +234,26 @@ set delays 0
 for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -placement
   set arrivals {}
-  foreach iterm [concat $flops] {
-    set root [tree_root $iterm]
-    if {$root eq ""} {
+  set all_times {}
+  foreach pin [sta::all_registers -clock_pins -clock clk] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
       continue
     }
-    set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/CLK]
-    dict lappend arrivals $root [pin_clock_arrival $pin clk slow]
+    set root [tree_root $iterm]
+    set time [pin_clock_arrival $pin clk slow]
+    if {$root eq "" || $time eq ""} {
+      continue
+    }
+    dict lappend arrivals $root $time
+    lappend all_times $time
   }
   set means {}
   dict for {root times} $arrivals {
     dict set means $root [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   }
-  set target [tcl::mathfunc::max {*}[dict values $means]]
+  set all_times [lsort -real $all_times]
+  set target [lindex $all_times [expr {int(0.9 * [llength $all_times])}]]
   dict for {root mean} $means {
     set count [expr {int(($target - $mean) / 14.0)}]
     if {$target - $mean < 10.0 || $count < 1} {

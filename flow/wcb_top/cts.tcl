@@ -150,7 +150,8 @@ set_propagated_clock [all_clocks]
 # insertion (its mean, from FLOW_BLOCK_FIGURES). The tree builder balances each
 # tree under a clock gate or free buffer on its own, so each such tree whose
 # flops are on average more than 10 ps early gets delay buffers in front of its
-# root, in three rounds measured at the slow corner.
+# root, in three rounds measured at the slow corner. Every core-clock register
+# of the top counts, the gated ones too, and the partitions are left out.
 set channel [open $::env(FLOW_BLOCK_FIGURES)]
 set partition_insertion [dict get [read $channel] insertion_mean_ps]
 close $channel
@@ -178,9 +179,10 @@ proc root_input {root} {
 }
 
 set band_flops {}
-foreach iterm $band_sinks {
-  if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-    lappend band_flops $iterm
+foreach pin [sta::all_registers -clock_pins -clock clk] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    lappend band_flops [list $iterm $pin]
   }
 }
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
@@ -193,12 +195,13 @@ for {set round 0} {$round < 3} {incr round} {
   }
   set target [expr {[tcl::mathop::+ {*}$pin_times] / [llength $pin_times] + $partition_insertion}]
   set arrivals {}
-  foreach iterm $band_flops {
+  foreach flop $band_flops {
+    lassign $flop iterm pin
     set root [tree_root $iterm]
     if {$root eq ""} {
       continue
     }
-    set time [pin_clock_arrival [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/CLK] clk slow]
+    set time [pin_clock_arrival $pin clk slow]
     if {$time ne ""} {
       dict lappend arrivals $root $time
     }
@@ -227,6 +230,49 @@ for {set round 0} {$round < 3} {incr round} {
   detailed_placement
   puts "band balance round $round: target [format %.1f $target] ps, $delays delay buffers so far"
 }
+# Balance the register clock to the core clock
+# axi_clk comes from the same source as clk and its domain exchanges data with
+# the core every cycle, so its short tree at the east end is delayed to reach its
+# flops at the core's target. Without this, hold repair met -400 ps on every
+# crossing and ran out of buffers (RSZ-0060).
+set axi_net [[$block findBTerm axi_clk] getNet]
+set axi_times {}
+foreach pin [sta::all_registers -clock_pins -clock axi_clk] {
+  set time [pin_clock_arrival $pin axi_clk slow]
+  if {$time ne ""} {
+    lappend axi_times $time
+  }
+}
+set axi_mean [expr {[tcl::mathop::+ {*}$axi_times] / [llength $axi_times]}]
+set axi_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set axi_loads [$axi_net getITerms]
+lassign [[lindex [[$block findBTerm axi_clk] getBPins] 0] getBoxes] box
+set x [expr {[$box xMin] - 4000}]
+set y [$box yMin]
+set feed $axi_net
+set count [expr {int(round(($target - $axi_mean) / 17.5))}]
+for {set i 0} {$i < $count} {incr i} {
+  set buffer [odb::dbInst_create $block $axi_master "clk_axi_delay_$i"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  set feed [odb::dbNet_create $block "clk_axi_delay_${i}_net"]
+  $feed setSigType CLOCK
+  [$buffer findITerm Y] connect $feed
+}
+foreach iterm $axi_loads {
+  $iterm disconnect
+  $iterm connect $feed
+}
+detailed_placement
+estimate_parasitics -placement
+set axi_after {}
+foreach pin [sta::all_registers -clock_pins -clock axi_clk] {
+  lappend axi_after [pin_clock_arrival $pin axi_clk slow]
+}
+puts [format "axi_clk: mean %.1f ps before, %.1f ps after %d delay buffers, target %.1f ps" $axi_mean \
+  [expr {[tcl::mathop::+ {*}$axi_after] / [llength $axi_after]}] $count $target]
+
 global_connect
 estimate_parasitics -placement
 
