@@ -5,9 +5,8 @@ source flow/report.tcl
 load_stage $out_dir/grt.odb
 set_propagated_clock [all_clocks]
 
-set top_layer $::env(FLOW_TOP_LAYER)
-detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer \
-  -output_drc $out_dir/route_drc.rpt -drc_report_iter_step 10 -droute_end_iter 64 -verbose 1
+# Layers M2 up to the level's top layer come from set_routing_layers in the set-up
+detailed_route -output_drc $out_dir/route_drc.rpt -drc_report_iter_step 10 -droute_end_iter 64 -verbose 1
 
 # The kit has no antenna rules, so this reports what the technology LEF allows.
 check_antennas -report_file $out_dir/route_antennas.rpt
