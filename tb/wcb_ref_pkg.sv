@@ -726,7 +726,7 @@ package wcb_ref_pkg;
       golden_t g;
       if (golden.first(key) != 0) begin
         do begin
-          line = dram.exists(key) ? dram[key] : initial_line(key);
+          line = dram_get(key);
           g = golden[key];
           g.data = line_data(line);
           g.alt_valid = '0;
@@ -1235,7 +1235,7 @@ package wcb_ref_pkg;
       if (golden.first(key) != 0) begin
         do begin
           g = golden[key];
-          line = dram.exists(key) ? dram[key] : initial_line(key);
+          line = dram_get(key);
           data = line_data(line);
           lines++;
           if (g.beats_since_write != 0) begin

@@ -623,7 +623,10 @@ module wcb_top_tb;
     int id;
     id = axi_start(1'b0, addr, 32'h0, 4'h0);
     axi_wait(id);
-    data = axi_result_data.exists(id) ? axi_result_data[id] : 32'hx;
+    data = 32'hx;
+    if (axi_result_data.exists(id)) begin
+      data = axi_result_data[id];
+    end
   endtask
 
   task automatic reg_expect(logic [11:0] addr, logic [31:0] expected, string what);
@@ -2029,13 +2032,134 @@ module wcb_top_tb;
     end
   endtask
 
+  // One age step with ageing otherwise stopped: AGE_PERIOD is 100 for about 135 cycles
+  task automatic age_step_once();
+    reg_write(REG_AGE_PERIOD, 32'd100);
+    wait_cycles(120);
+    reg_write(REG_AGE_PERIOD, 32'd0);
+  endtask
+
+  // Send one partial beat for each key, each slice fed in order by one port
+  task automatic send_partial_lines(key_t keys [8][$]);
+    foreach (keys[s]) begin
+      foreach (keys[s][n]) begin
+        model.send_beat(s % 2, keys[s][n], n % 2, random_data(), random_partial_be());
+      end
+    end
+    wait_mesh_idle();
+    wait_cycles(30);
+  endtask
+
+  // Age order within a rank, in every slice. Lines X fill entries 0 to 23 and wait for their returns while lines A
+  // take entries 24 to 47. Once X has drained, A is aged, and younger lines refill entries 0 to 23: in round 0, B
+  // takes 0 to 11 and C 12 to 23 one age step later, so A, B and C have ages 2, 1 and 0; in round 1, B takes 0 to
+  // 23 with A at age 1. A flush then puts every line in one rank, and the reads must go out by age, highest first,
+  // and by index within an age. Ageing is stopped between the steps, so no line times out.
+  task automatic case_age_order();
+    key_t x_lines [8][$];
+    key_t groups [3][8][$];
+    int seen [$];
+    longint read_cycle [$];
+    int first_entry [3];
+    int group_age [3];
+    int group_count;
+    flush_and_settle();
+    reg_write(REG_CONTROL, 32'd127);
+    reg_write(REG_AGE_PERIOD, 32'd0);
+    for (int round = 0; round < 2; round++) begin
+      group_count = round == 0 ? 3 : 2;
+      for (int s = 0; s < 8; s++) begin
+        x_lines[s].delete();
+        for (int g = 0; g < 3; g++) begin
+          groups[g][s].delete();
+        end
+        for (int n = 0; n < 24; n++) begin
+          x_lines[s].push_back(key_of(s, fresh_tag(s % 2)));
+          groups[0][s].push_back(key_of(s, fresh_tag(s % 2)));
+        end
+        for (int n = 0; n < (round == 0 ? 12 : 24); n++) begin
+          groups[1][s].push_back(key_of(s, fresh_tag(s % 2)));
+          if (round == 0) begin
+            groups[2][s].push_back(key_of(s, fresh_tag(s % 2)));
+          end
+        end
+        model.hold_returns[s] = 1'b1;
+      end
+
+      // X in entries 0 to 23, locked, then A in 24 to 47
+      send_partial_lines(x_lines);
+      flush_request();
+      wait_cycles(150);
+      send_partial_lines(groups[0]);
+      for (int s = 0; s < 8; s++) begin
+        model.hold_returns[s] = 1'b0;
+      end
+      wait_settled();
+
+      // A ages, then the younger groups
+      age_step_once();
+      send_partial_lines(groups[1]);
+      if (round == 0) begin
+        age_step_once();
+        send_partial_lines(groups[2]);
+      end
+
+      // All lines in the flush rank, reads in the order of selection
+      for (int s = 0; s < 8; s++) begin
+        model.hold_returns[s] = 1'b1;
+      end
+      flush_request();
+      wait_cycles(400);
+      first_entry = '{24, 0, 12};
+      if (round == 0) begin
+        group_age = '{2, 1, 0};
+      end else begin
+        group_age = '{1, 0, 0};
+      end
+      for (int s = 0; s < 8; s++) begin
+        seen.delete();
+        read_cycle.delete();
+        for (int g = 0; g < group_count; g++) begin
+          foreach (groups[g][s][n]) begin
+            if (model.golden[groups[g][s][n]].reads_total != 1) begin
+              fail($sformatf("age order round %0d: slice %0d line %0d of the group of age %0d was read %0d times", round,
+                             s, n, group_age[g], model.golden[groups[g][s][n]].reads_total));
+            end else begin
+              if (int'(model.read_tag[groups[g][s][n]]) != first_entry[g] + n) begin
+                fail($sformatf("age order round %0d: slice %0d line %0d of the group of age %0d took entry %0d, expected %0d",
+                               round, s, n, group_age[g], model.read_tag[groups[g][s][n]], first_entry[g] + n));
+              end
+              seen.push_back(int'(model.read_tag[groups[g][s][n]]));
+              read_cycle.push_back(model.golden[groups[g][s][n]].last_read_cycle);
+            end
+          end
+        end
+        for (int m = 1; m < read_cycle.size(); m++) begin
+          if (read_cycle[m] <= read_cycle[m - 1]) begin
+            fail($sformatf("age order round %0d: slice %0d read entry %0d at cycle %0d, not after entry %0d at cycle %0d",
+                           round, s, seen[m], read_cycle[m], seen[m - 1], read_cycle[m - 1]));
+            break;
+          end
+        end
+      end
+      note($sformatf("age order round %0d: %0d reads in each slice, in order of %0d age groups", round, seen.size(),
+                     group_count));
+      for (int s = 0; s < 8; s++) begin
+        model.hold_returns[s] = 1'b0;
+      end
+      wait_settled();
+    end
+    reg_write(REG_AGE_PERIOD, 32'h400);
+    reg_write(REG_CONTROL, 32'h38);
+  endtask
+
   // Register block: reset values, read and write masks, byte strobes, unmapped addresses and side effects
   task automatic test_registers();
     logic [11:0] unmapped [$];
     logic [31:0] data;
     key_t key;
     longint reads_before;
-    watchdog_cycles = 10000;
+    watchdog_cycles = 16000;
 
     // Reset values
     reg_expect(REG_CONTROL, 32'h38, "CONTROL reset");
@@ -2261,6 +2385,7 @@ module wcb_top_tb;
     if (irq !== 1'b0) begin
       fail("irq high after the log emptied");
     end
+    case_age_order();
     final_checks();
   endtask
 
