@@ -44,13 +44,21 @@ wcb_top_KEY_ENDPOINTS :=
 wcb_top_ASYNC_INPUTS := rst_n axi_rst_n
 
 # The top places the partition by its abstract and times it by its models
-# Views from an earlier stage, for a top that starts before the partition is
-# routed, are kept apart from the final ones that sign-off reads.
+# The top is placed against the partition's views from after the partition's
+# tree, and builds its own tree and routes against the routed partition's views.
+# Its placement can then run while the partition is routed. Both abstracts have
+# the same outline, pins and blockages.
+SLICE_EARLY_VIEWS := $(FLOW_BUILD)/wcb_slice/views_cts
 SLICE_VIEWS_SOURCE ?= final
 SLICE_VIEWS := $(FLOW_BUILD)/wcb_slice/views$(if $(filter-out final,$(SLICE_VIEWS_SOURCE)),_$(SLICE_VIEWS_SOURCE))
-$(FLOW_BUILD)/wcb_top/%: export FLOW_BLOCK_LEFS = $(SLICE_VIEWS)/wcb_slice.lef
-$(FLOW_BUILD)/wcb_top/%: export FLOW_BLOCK_LIBS_SLOW = $(SLICE_VIEWS)/wcb_slice_slow.lib
-$(FLOW_BUILD)/wcb_top/%: export FLOW_BLOCK_LIBS_FAST = $(SLICE_VIEWS)/wcb_slice_fast.lib
+TOP_LATE_STAGES := cts grt route final
+$(FLOW_BUILD)/wcb_top/%: export FLOW_BLOCK_LEFS = $(SLICE_EARLY_VIEWS)/wcb_slice.lef
+$(FLOW_BUILD)/wcb_top/%: export FLOW_BLOCK_LIBS_SLOW = $(SLICE_EARLY_VIEWS)/wcb_slice_slow.lib
+$(FLOW_BUILD)/wcb_top/%: export FLOW_BLOCK_LIBS_FAST = $(SLICE_EARLY_VIEWS)/wcb_slice_fast.lib
+$(foreach stage,$(TOP_LATE_STAGES),$(eval \
+  $(FLOW_BUILD)/wcb_top/$(stage).odb: export FLOW_BLOCK_LIBS_SLOW = $(SLICE_VIEWS)/wcb_slice_slow.lib))
+$(foreach stage,$(TOP_LATE_STAGES),$(eval \
+  $(FLOW_BUILD)/wcb_top/$(stage).odb: export FLOW_BLOCK_LIBS_FAST = $(SLICE_VIEWS)/wcb_slice_fast.lib))
 $(FLOW_BUILD)/wcb_top/%: export FLOW_TOP_LAYER = $(wcb_top_TOP_LAYER)
 $(FLOW_BUILD)/wcb_slice/%: export FLOW_TOP_LAYER = $(wcb_slice_TOP_LAYER)
 $(FLOW_BUILD)/wcb_top/%: export FLOW_KEY_ENDPOINTS = $(wcb_top_KEY_ENDPOINTS)
@@ -61,9 +69,10 @@ $(FLOW_BUILD)/wcb_slice/%: export FLOW_BLOCK_LEFS =
 $(FLOW_BUILD)/wcb_slice/%: export FLOW_BLOCK_LIBS_SLOW =
 $(FLOW_BUILD)/wcb_slice/%: export FLOW_BLOCK_LIBS_FAST =
 $(FLOW_BUILD)/wcb_top/%: export FLOW_BLOCK_FIGURES = $(FLOW_BUILD)/wcb_slice/$(SLICE_VIEWS_SOURCE).figures
-$(FLOW_BUILD)/wcb_top/cts.inputs: $(FLOW_BUILD)/wcb_slice/$(SLICE_VIEWS_SOURCE).figures
-$(FLOW_BUILD)/wcb_top/floorplan.inputs: $(SLICE_VIEWS)/wcb_slice.lef $(SLICE_VIEWS)/wcb_slice_slow.lib \
-  $(SLICE_VIEWS)/wcb_slice_fast.lib
+$(FLOW_BUILD)/wcb_top/cts.inputs: $(FLOW_BUILD)/wcb_slice/$(SLICE_VIEWS_SOURCE).figures \
+  $(SLICE_VIEWS)/wcb_slice_slow.lib $(SLICE_VIEWS)/wcb_slice_fast.lib
+$(FLOW_BUILD)/wcb_top/floorplan.inputs: $(SLICE_EARLY_VIEWS)/wcb_slice.lef $(SLICE_EARLY_VIEWS)/wcb_slice_slow.lib \
+  $(SLICE_EARLY_VIEWS)/wcb_slice_fast.lib
 
 # One OpenROAD stage: $(1) log name, $(2) script
 stage = FLOW_DESIGN=$* FLOW_DIR=$(@D) FLOW_SDC=constraints/$*.sdc FLOW_NETLIST=$(@D)/synth.v \
@@ -162,17 +171,21 @@ $(FLOW_BUILD)/%/final.gds: $(FLOW_BUILD)/%/final.odb
 
 # Partition views for the top: abstract and timing models of the slice, one
 # session for each corner
-$(SLICE_VIEWS)/views.inputs: $(FLOW_BUILD)/wcb_slice/$(SLICE_VIEWS_SOURCE).odb $(LOAD_SCRIPTS) \
-  constraints/wcb_slice.sdc flow/wcb_slice/views.tcl FORCE
-	$(call checksum,$(SLICE_VIEWS_SOURCE))
-$(SLICE_VIEWS)/wcb_slice.lef $(SLICE_VIEWS)/wcb_slice_slow.lib $(SLICE_VIEWS)/wcb_slice_fast.lib \
-  $(SLICE_VIEWS)/wcb_slice_typical.lib &: $(SLICE_VIEWS)/views.inputs
+# $(1) folder, $(2) stage of the partition's database
+define slice_views
+$(1)/views.inputs: $(FLOW_BUILD)/wcb_slice/$(2).odb $(LOAD_SCRIPTS) constraints/wcb_slice.sdc \
+  flow/wcb_slice/views.tcl FORCE
+	$$(call checksum,$(2))
+$(1)/wcb_slice.lef $(1)/wcb_slice_slow.lib $(1)/wcb_slice_fast.lib $(1)/wcb_slice_typical.lib &: $(1)/views.inputs
 	for corner in slow fast typical; do \
-	  FLOW_CORNERS=$$corner FLOW_DESIGN=wcb_slice FLOW_DIR=$(FLOW_BUILD)/wcb_slice FLOW_SDC=constraints/wcb_slice.sdc \
-	    FLOW_TOP_LAYER=M6 FLOW_BLOCK_LEFS= FLOW_BLOCK_LIBS_SLOW= FLOW_BLOCK_LIBS_FAST= \
-	    FLOW_VIEWS=$(SLICE_VIEWS) FLOW_VIEWS_SOURCE=$(SLICE_VIEWS_SOURCE) \
-	    $(OPENROAD) flow/wcb_slice/views.tcl > $(SLICE_VIEWS)/views_$$corner.log 2>&1 || exit 1; \
+	  FLOW_CORNERS=$$$$corner FLOW_DESIGN=wcb_slice FLOW_DIR=$(FLOW_BUILD)/wcb_slice \
+	    FLOW_SDC=constraints/wcb_slice.sdc FLOW_TOP_LAYER=M6 FLOW_BLOCK_LEFS= FLOW_BLOCK_LIBS_SLOW= \
+	    FLOW_BLOCK_LIBS_FAST= FLOW_VIEWS=$(1) FLOW_VIEWS_SOURCE=$(2) \
+	    $(OPENROAD) flow/wcb_slice/views.tcl > $(1)/views_$$$$corner.log 2>&1 || exit 1; \
 	done
+endef
+$(eval $(call slice_views,$(SLICE_EARLY_VIEWS),cts))
+$(if $(filter-out cts,$(SLICE_VIEWS_SOURCE)),$(eval $(call slice_views,$(SLICE_VIEWS),$(SLICE_VIEWS_SOURCE))))
 
 # The project's floorplan and scan check on the placed database
 check_floorplan = CHECK_DESIGN=$(1) CHECK_ODB=$(2) CHECK_TOP_LAYER=$($(1)_TOP_LAYER) \
