@@ -4,7 +4,9 @@ SIGNOFF_EARLY_SLICE := build/flow/wcb_slice/placed.odb
 SIGNOFF_EARLY_TOP := build/flow/wcb_top/synth.v
 
 .PHONY: ci ci-bench ci-flow ci-early
-ci: ci-bench test-codec ci-flow ci-early
+# The bench and the flow run side by side, each with its own threads.
+ci:
+	$(MAKE) --no-print-directory -j3 --output-sync=target ci-bench test-codec ci-early
 
 ci-bench:
 	signoff run signoff/wcb_top.toml --only lock,design,bench,mutants,coverage
@@ -14,3 +16,25 @@ ci-flow: place-slice check-floorplan-slice synth-top
 ci-early: ci-flow
 	signoff run signoff/wcb_slice.toml --early $(SIGNOFF_EARLY_SLICE)
 	signoff run signoff/wcb_top.toml --early $(SIGNOFF_EARLY_TOP)
+
+# Every level from the checkout to GDS, both sign-off runs and the project's
+# own checks. Each step runs even when an earlier one fails, and the status at
+# the end says whether any failed. The partition is run whole before the top,
+# whose levels check reads the partition's report.
+SIGNOFF_STEPS := final-slice views-slice final-top signoff-slice signoff-top test-scan flat-timing check-targets
+
+.PHONY: signoff signoff-slice signoff-top
+signoff:
+	@failed=; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+signoff-slice:
+	signoff run signoff/wcb_slice.toml
+
+signoff-top:
+	signoff run signoff/wcb_top.toml
