@@ -2053,8 +2053,9 @@ module wcb_top_tb;
   // Age order within a rank, in every slice. Lines X fill entries 0 to 23 and wait for their returns while lines A
   // take entries 24 to 47. Once X has drained, A is aged, and younger lines refill entries 0 to 23: in round 0, B
   // takes 0 to 11 and C 12 to 23 one age step later, so A, B and C have ages 2, 1 and 0; in round 1, B takes 0 to
-  // 23 with A at age 1. A flush then puts every line in one rank, and the reads must go out by age, highest first,
-  // and by index within an age. Ageing is stopped between the steps, so no line times out.
+  // 23 with A at age 1. Round 2 has no X, so A at age 2 holds entries 0 to 23 and B at age 0 holds 24 to 47. A flush
+  // then puts every line in one rank, and the reads must go out by age, highest first, and by index within an age.
+  // Ageing is stopped between the steps, so no line times out.
   task automatic case_age_order();
     key_t x_lines [8][$];
     key_t groups [3][8][$];
@@ -2066,7 +2067,7 @@ module wcb_top_tb;
     flush_and_settle();
     reg_write(REG_CONTROL, 32'd127);
     reg_write(REG_AGE_PERIOD, 32'd0);
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < 3; round++) begin
       group_count = round == 0 ? 3 : 2;
       for (int s = 0; s < 8; s++) begin
         x_lines[s].delete();
@@ -2086,10 +2087,12 @@ module wcb_top_tb;
         model.hold_returns[s] = 1'b1;
       end
 
-      // X in entries 0 to 23, locked, then A in 24 to 47
-      send_partial_lines(x_lines);
-      flush_request();
-      wait_cycles(150);
+      // X in entries 0 to 23, locked, then A in 24 to 47; in round 2, A in 0 to 23
+      if (round < 2) begin
+        send_partial_lines(x_lines);
+        flush_request();
+        wait_cycles(150);
+      end
       send_partial_lines(groups[0]);
       for (int s = 0; s < 8; s++) begin
         model.hold_returns[s] = 1'b0;
@@ -2098,6 +2101,9 @@ module wcb_top_tb;
 
       // A ages, then the younger groups
       age_step_once();
+      if (round == 2) begin
+        age_step_once();
+      end
       send_partial_lines(groups[1]);
       if (round == 0) begin
         age_step_once();
@@ -2110,11 +2116,15 @@ module wcb_top_tb;
       end
       flush_request();
       wait_cycles(400);
-      first_entry = '{24, 0, 12};
       if (round == 0) begin
+        first_entry = '{24, 0, 12};
         group_age = '{2, 1, 0};
-      end else begin
+      end else if (round == 1) begin
+        first_entry = '{24, 0, 0};
         group_age = '{1, 0, 0};
+      end else begin
+        first_entry = '{0, 24, 0};
+        group_age = '{2, 0, 0};
       end
       for (int s = 0; s < 8; s++) begin
         seen.delete();
