@@ -6,47 +6,55 @@ mutants::
 
     signoff run signoff/wcb_top.toml --only lock,design,bench,mutants,coverage
 
-We ran it on commits 503150f and e703aba on four cores (``taskset -c 0-3``),
-each into its own folder under ``build/check/``. Both runs gave the same
-figures. Those below are from the run on e703aba.
+We ran it on four cores (``taskset -c 0-3``), each run into its own folder
+under ``build/check/``, on commits 503150f and e703aba, and again on d056cc1
+after the bench gained the age-order case. A second draw of mutants
+(``--only design,mutants --seed 2``) was run on e703aba to see how much the
+pass of the first draw depends on the draw.
 
 Results
 -------
 
-============================  ====================  ==========================================
-Check                         Bar                   Result
-============================  ====================  ==========================================
-bench                         every run passes      16 of 16 items, 12 runs, drain 32 GB/s
-coverage, lines               90%                   100% (714 of 714)
-coverage, branches            90%                   98.9% (261 of 264)
-mutants, all modules          26 of 30              29 of 30 (96.7%)
-mutants, control logic        14 of 20              20 of 20 (one more proved equivalent)
-============================  ====================  ==========================================
+======================  ============  ===================  ===================  ===================
+Check                   Bar           e703aba              e703aba, seed 2      d056cc1
+======================  ============  ===================  ===================  ===================
+bench                   every run     16 of 16, 32 GB/s    not run              16 of 16, 32 GB/s
+coverage, lines         90%           100% (714 of 714)    not run              100% (714 of 714)
+coverage, branches      90%           98.9% (261 of 264)   not run              98.9% (261 of 264)
+mutants, all modules    26 of 30      29 of 30             **25 of 30**         29 of 30
+mutants, control        14 of 20      20 of 20             19 of 20             19 of 20
+======================  ============  ===================  ===================  ===================
 
-No coverage exclusion and no ``[[mutants.keep]]`` entry is used.
+No coverage exclusion and no ``[[mutants.keep]]`` entry is used. The run on
+503150f gave the same figures as the one on e703aba.
 
 Run time
 --------
 
-============  ===========  ===========  ===========  ===========  ==============
-Commit        design       bench        coverage     mutants      whole run
-============  ===========  ===========  ===========  ===========  ==============
-503150f       30 s         383 s        414 s        995 s        16 min 39 s
-e703aba       36 s         376 s        407 s        974 s        16 min 18 s
-============  ===========  ===========  ===========  ===========  ==============
+============  =======  =======  ========  =======  ==============  ==================
+Commit        design   bench    coverage  mutants  whole run       cores
+============  =======  =======  ========  =======  ==============  ==================
+503150f       30 s     383 s    414 s     995 s    16 min 39 s     4, default ``-j``
+e703aba       36 s     376 s    407 s     974 s    16 min 18 s     4, default ``-j``
+d056cc1       33 s     398 s    431 s     1253 s   20 min 58 s     4, ``-j 4``
+============  =======  =======  ========  =======  ==============  ==================
 
-The checks overlap, so their times add up to more than the whole run. The run
-used 49 minutes of CPU time. Most of it goes to Verilator builds (the bench,
-two coverage builds and the mutant build) and to the mutant proofs. The twelve
-runs of the bench take 10.7 s of simulation together. A bench-only run
-(``--only lock,design,bench``) takes about 3.5 minutes on the same four cores.
+The checks overlap, so their times add up to more than the whole run. Each run
+used about 50 minutes of CPU time. Most of it goes to Verilator builds (the
+bench, two coverage builds and the mutant build) and to the mutant proofs. The
+twelve runs of the bench take about 11 s of simulation together. A bench-only
+run (``--only lock,design,bench``) takes 3.5 to 4.3 minutes on the same cores.
+On 5179435 it passes with 16 of 16 items and 32 GB/s. Coverage and mutants
+were not run again on that commit.
+The run on d056cc1 is slower because its ``registers`` run is about twice as
+long and because ``-j 4`` was given.
 
 CI aims at 20 minutes for ``make ci``, and the flow through placement takes
-about 10 more. With coverage and mutants, the bench step alone takes
-16 minutes on four cores, so ``make ci`` would come to about 27 minutes. The
-aim is therefore not met on four cores. The checks are kept in the step. The
-time would come down with more cores for the step, or with the mutants run as
-a CI job of its own beside the flow.
+about 10 more. With coverage and mutants the bench step alone takes 16 to
+21 minutes on four cores, so ``make ci`` comes to about 27 to 31 minutes, and
+the aim is not met on four cores. The checks are kept in the step. The time
+would come down with more cores for the step, or with the mutants run as a CI
+job of its own beside the flow.
 
 Uncovered branches
 ------------------
@@ -61,30 +69,95 @@ no case for it. We did not exclude the three arms either, because the bar is
 met with them counted and they stay listed in ``coverage/uncovered.txt``. The
 saturation is therefore untested by simulation.
 
-Surviving mutant
-----------------
+Survivors of the first draw
+---------------------------
 
 Mutant 4 holds the write enable of data bank 3 of slice 1 at 1 at the macro
-pin (``wcb_sram_64x64.sv`` line 13). It survived every run. No test can catch
-it, because it does not change the function. The staging registers of
+pin (``wcb_sram_64x64.sv`` line 13). It survives every run, and no test can
+catch it, because it does not change the function. The staging registers of
 ``wcb_bank_write`` load only in a cycle that writes, so while the port is idle
 they still hold the address, data and mask of the last write, and the extra
 write stores the same bytes in the same word again. Every later write goes
-through the same registers, so the repeated write is always the newest one. This
-holds after a core reset as well, where the repeated write lands in an entry
-that is free or about to be written. A read of that word in the same cycle gets
-the old word from the memory model in ``sim/``, which equals the new one.
+through the same registers, so the repeated write is always the newest one.
+This holds after a core reset as well, where the repeated write lands in an
+entry that is free or about to be written. A read of that word in the same
+cycle gets the old word from the memory model in ``sim/``, which equals the new
+one. ``signoff`` sets aside a mutant that changes only a RAM's pins while the
+port is idle, but its analysis for this one (``mutants/proofs/spread4.log`` of
+the run) ended with the miter output asserted in frame 0, so the mutant stays a
+survivor.
 
-``signoff`` sets aside a mutant that changes only a RAM's pins while the port is
-idle, but its analysis for this one (``mutants/proofs/spread4.log`` of the
-run) ended with the miter output asserted in frame 0, so the mutant stays a
-survivor. The bar of 26 of 30 allows it.
+On d056cc1 the draw of control mutants changed, and control mutant 110
+survives: bit 1 of the value after ``entry_age[i] <= 2'd0`` stuck at 0 in one
+entry of slice 3 (``wcb_entry_table.sv`` line 156). As we read it, that entry
+loses bit 1 of its age in every cycle without an age step, so it never stays
+at age 2 and never times out. The age-order case of d056cc1 brings only entries
+24 to 47 to age 2, so commit 5179435 adds a third round in which entries 0 to
+23 reach age 2. On the mutant build of the d056cc1 draw, rebuilt with that
+bench, the ``registers`` run still passes with mutant 110 on. We did not find
+out why in the time, and the mutant stays open.
 
-Control mutant 96 (``select`` stuck at 1 as the load enable of ``wait_index``)
-was proved equivalent and replaced by the tool.
+Second draw
+-----------
+
+The draw with ``--seed 2`` on e703aba caught only 25 of 30 mutants, one short
+of the bar, and 19 of 20 control mutants.
+
+============================================================  ==================================================
+Survivor                                                      What was done
+============================================================  ==================================================
+4: age bit 0 of one entry of slice 4 read as 0 when the       Age-order case added (d056cc1). Caught by the
+rank is ordered by age (``wcb_drain_select.sv`` line 83)      ``registers`` run on the mutant build of this draw
+97 (control): age bit 1 of one entry of slice 0 taken as 1    Caught by the same case: the entry times out after
+in its age step (``wcb_entry_table.sv`` line 158)             one step and is read before the flush
+10: the decode-failed flags of half 0 of entry 37 of slice 3  Open. A case needs an uncorrectable codeword in
+taken from the wrong half (``wcb_entry_table.sv`` line 130)   each entry of each slice, with a different outcome
+                                                              in the two halves
+18: bit 4 of the AXI read address register inverted           Open. Not analysed. The ``registers`` run passes
+(``wcb_axil_channel.sv`` line 86)                             with it, although its reads check register values
+23: the round-robin state of the arbiter of slice 0           No test can catch it from the interface, which
+inverted (``wcb_slice_arbiter.sv`` line 36)                   leaves the order of two ports' beats to one slice
+                                                              free
+27: the middle stage of spine 0 keeps its targets in the      Open. It differs only in the first cycle of a core
+first cycle of a core reset (``wcb_spine.sv`` line 28)        reset. A reset pulse of one cycle in mid-traffic
+                                                              could show it
+============================================================  ==================================================
+
+The first two were checked by hand on the mutant build of this draw, rebuilt
+with the bench that has the age-order case. The draw itself was not run again.
+
+Bench runs from a random start
+------------------------------
+
+The mutant runs start the simulation from random values
+(``+verilator+rand+reset+1``), as gate simulation does. With these flags the
+``resets`` run of e703aba failed on the mutant build with no mutant on, and with
+each of mutants 10, 18, 23 and 27 of the second draw::
+
+    [347] MISMATCH line 03cdac002 codeword 0 is  corrupt in DRAM, expected     good
+
+The DRAM model read its associative array in a conditional expression
+(``dram.exists(key) ? dram[key] : ...``). Under Verilator this gave an entry of
+all ones for line A of case S3, which no drain had written. The model now reads
+through ``dram_get`` (d056cc1), and all twelve runs pass from a random start on
+our own build. How ``signoff`` counted the failing ``resets`` runs was not
+examined, so the mutants credited to that run before d056cc1 (6 and 90 of the
+first draw, 2 and 100 of the second) may not have been caught by a check. In
+the run on d056cc1, whose ``resets`` run passes from a random start, mutant 6
+is again caught by ``resets``.
+
+Our own build from a random start also stopped at the RTL assertion of
+``wcb_slice.sv`` line 396 at 3 ns, before the reset had acted. We ran the check
+above with the assertions removed from a copy of the RTL.
 
 Open items
 ----------
 
-* ``make ci`` takes about 27 minutes on four cores against an aim of 20.
+* ``make ci`` takes about 27 to 31 minutes on four cores against an aim of 20.
+* Survivors 10, 18 and 27 of the second draw have no test yet. That draw was
+  not run again with the age-order case, which catches two of its survivors by
+  hand.
+* Control mutant 110 of the d056cc1 draw survives the age-order case.
 * The counters' saturation is not reached by any run.
+* The RTL assertions of ``wcb_slice.sv`` fire from a random start before the
+  reset acts.
