@@ -50,11 +50,12 @@ The run on d056cc1 is slower because its ``registers`` run is about twice as
 long and because ``-j 4`` was given.
 
 CI aims at 20 minutes for ``make ci``, and the flow through placement takes
-about 10 more. With coverage and mutants the bench step alone takes 16 to
-21 minutes on four cores, so ``make ci`` comes to about 27 to 31 minutes, and
-the aim is not met on four cores. The checks are kept in the step. The time
-would come down with more cores for the step, or with the mutants run as a CI
-job of its own beside the flow.
+about 10 minutes. With coverage and mutants the bench step alone takes 16 to
+21 minutes on four cores. Run one after the other, ``make ci`` would come to
+about 27 to 31 minutes. Since commit f4085d7, ``make ci`` runs the bench step
+beside the flow, which brings it near 21 minutes only where the machine has
+cores for both. We have not timed ``make ci`` as a whole. The checks are kept
+in the step.
 
 Uncovered branches
 ------------------
@@ -153,7 +154,8 @@ above with the assertions removed from a copy of the RTL.
 Open items
 ----------
 
-* ``make ci`` takes about 27 to 31 minutes on four cores against an aim of 20.
+* The bench step alone takes 16 to 21 minutes on four cores, against an aim of
+  20 minutes for the whole of ``make ci``, which was not timed.
 * Survivors 10, 18 and 27 of the second draw have no test yet. That draw was
   not run again with the age-order case, which catches two of its survivors by
   hand.
