@@ -15,3 +15,6 @@ top-place-2,2026-12-20,placed,29.5,0.0,-36.4,,,6189,"RTL 041c757, partitions by 
 top-cts-2,2026-12-20,cts,-203.8,-482.7,-6.3,,,6971,"trunk to partition pins 297-330 ps (split 200); band balanced to pins plus 329 ps = 633 ps (limit 595); band flops 409-742 ps; 47 delay and 6,881 hold buffers; worst setup at request-queue clock-gate enables"
 top-grt-2,2026-12-20,grt,-311.1,-41753.4,-117.8,73,,6971,"M2 7, M3 25, M4 34, M5 7, M6 0, M7 0 (M7 1.4% used); none in the band, 39 of 39 overflow markers beside the partitions"
 target-check-1,2026-12-20,check,,,,,,,"make check-targets TARGETS_STAGE=cts on slice-place-3 and top-cts-2: partition utilization 57.33% FAIL (52 +- 1; placed 53.89%); SLVT partition 6.18%, top 5.71%, chip 6.12% (partition x8); outline 581.04 x 295.92 um (1.964); widest channel 9.94 um; IR split FAIL, no ir_drop_pct in either report"
+slice-cts-7,2026-12-21,cts,10.1,0.0,5.0,,,8412,"RTL b9263ab; outline 66.10 x 251.64 um, density 0.55; placed WNS +31.0 util 48.9% 31,713 cells; wide leaves split (135 buffers), every register balanced to the 90th percentile (402 delay buffers): insertion 310-414 ps (mean 366) skew 103.6 ps; 35,482 cells util 51.5% SLVT 7.8%"
+slice-grt-7,2026-12-21,grt,5.1,0.0,2.7,42,,8438,"global route of slice-cts-7, M2-M3 25% and M4-M6 10% kept back: no overflow on the first pass (M3 66% used); hold -46.4 ps (136 endpoints) repaired with 267 buffers; 42 gcells after repair; run 6 before the fixes: hold -175.8 ps at a gated leaf of 182 um with 586 ps of slew"
+top-cts-5,2026-12-21,cts,10.5,0.0,5.0,,,7145,"RTL b9263ab, partition views of slice-cts-7 (tree stage); trunk to partition pins 319-325 ps; every gated tree balanced to pins plus 366 ps = 688 ps (1,787 delay buffers, 6,481 hold buffers); top flops mean 707 ps; axi_clk chain of 29 buffers 178 -> 765 ps; 45,231 top cells SLVT 9.4%"
