@@ -1,0 +1,208 @@
+Flat timing across both levels, runs flat-1 and flat-2
+======================================================
+
+``make flat-timing`` times the top with all eight partition copies flat in
+OpenSTA (``sta``), one session for each mode and corner: func and shift, each
+at the slow (SS) and the fast (FF) corner. Every session reads the top's
+netlist and SPEF, the partition's netlist and SPEF once for each copy
+(``read_spef -path u_sliceN``), the kit's Liberty of its corner with the
+register file's view, and ``constraints/wcb_top.sdc`` with its 5% derates. It
+reports setup and hold WNS and TNS, the reset paths at SS, and the arrival of
+``clk`` at every flop and register-file clock pin, and it fails on any miss
+and on any check that could not run. Each level takes its ``final.v`` and
+``final.spef`` once the flow has written them, and otherwise a netlist and
+parasitics that ``scripts/flat_parasitics.tcl`` estimates from the level's
+``grt.odb`` (``FLAT_TOP_SOURCE=cts`` or ``FLAT_SLICE_SOURCE=cts`` estimate from
+placement on the tree's database). The flow's databases are only read.
+
+What is judged
+--------------
+
+=================================  ==========================================================  ==========
+Figure                             Measured                                                    Limit
+=================================  ==========================================================  ==========
+``partitions``                     instances of ``wcb_slice`` in the top's netlist             8
+``unannotated_loaded_drivers``     drivers with loads and no parasitics                        0
+``partially_annotated_drivers``    drivers whose network misses some of their loads            0
+``setup_wns``, ``hold_wns``        worst slack of every check in the session                   at least 0
+``reset_*_slack`` (SS only)        paths from ``rst_n`` and ``axi_rst_n``, through the         at least 0
+                                   partitions' ``rst_n`` pins, and from the registers that
+                                   take it there
+``check_setup_findings``           names that ``check_setup -verbose`` lists, less the reset   0
+                                   inputs, the endpoints that their ``set_max_delay``
+                                   bounds and, in shift, the scan enables
+``sinks_unreached``                flop and register-file clock pins that no clock reaches     0
+``clk_insertion_max`` (func)       latest ``clk`` arrival at any sink                          595 ps
+``clk_skew`` (func)                latest minus earliest arrival                               100 ps
+``clk_macro_pins``                 register-file clock pins found                              at least 1
+``scan_enables_held`` (shift)      flops whose ``SE`` is held at 1                             at least 1
+=================================  ==========================================================  ==========
+
+A session that stops on an error writes no ``figures`` file, and the summary
+then counts it as a failure, as it does an unparsed line or a missing figure.
+Each session also lists the files it read, with their dates, in ``inputs``.
+
+The insertion is the late arrival of the rising edge, derates included, from
+the ``clk`` port. OpenSTA puts no delay of the SDC's driving cell on a clock
+port (``clk_port_arrival`` reads 0.0 ps), so nothing outside the block is
+counted. The late derate adds 5% to every arrival, so the limit of 595 ps on
+derated figures stands for about 567 ps without it. Skew is the spread of the
+same late arrivals. Clock gates are no sinks, but the flops behind them are.
+``clock.rpt`` gives the arrivals by partition and ``clock_sinks.txt`` every
+sink's.
+
+In shift the SDC holds ``scan_en`` at 1, and OpenSTA then passes no rising edge
+through a clock gate, so every gated flop would lose its clock. The session
+moves that constant from the port to the ``SE`` pin of every flop, and lets the
+scan enables of the clock gates and the port itself pass ``check_setup``
+(``check_setup_scan_enable``, 1,033 names).
+
+Fixes to the first version
+--------------------------
+
+The first version of the script read every SPEF twice, before and after the
+SDC, so that the SDC's ``set_load`` was used. The second read adds to a
+partition's inner networks instead of replacing them. With the estimates of
+run flat-1, the wire capacitance of ``u_slice0/_05000_`` was 3.095 fF after one
+read and 6.190 fF after the sequence top, partition, top, partition. Each SPEF
+is now read once, before the SDC. The SDC sets its loads before any timing is
+updated, so the networks are reduced with them: on the data of flat-1 the
+output buffer of ``mesh0_ready`` drives 10.13 fF, the SDC's 10 fF and its wire. The top must go first: read
+after the partition, the top's SPEF replaces the boundary nets' networks, and
+the boundary net of ``u_slice0/rst_n`` lost 0.57 fF (38.806 against 39.374 fF).
+
+``report_parasitic_annotation`` lists the unannotated loads of each partly
+annotated driver on lines with two spaces, which the first parser took for
+errors. They are now counted (``unannotated_loads_of_partial``). The counts in
+its headings are compared with the names listed, as are those of
+``check_setup``, whose singular headings ("There is 1 ...") are now understood.
+
+The estimate from a database left out every clock net, 10,019 loaded drivers
+in the first try of flat-1, because the flow's constraints leave the clocks
+ideal until a stage propagates them. ``flat_parasitics.tcl`` now propagates
+them first, and no loaded driver is left unannotated.
+
+Results
+-------
+
+======  ============================================  ============================================
+Run     Top                                           Partition
+======  ============================================  ============================================
+flat-1  ``cts.odb`` as it stood at 00:49 (rebuilt at  ``cts.odb`` of 00:51, placement estimate
+        01:29), placement estimate
+flat-2  the same                                      ``grt.odb`` of 01:01, global-route estimate
+======  ============================================  ============================================
+
+Both ran on 2026-12-21 on the RTL of ``a446c11`` and the flow of the build in
+progress at the time. The top's database was placed against the views of the
+partition's tree database. Figures in ps:
+
+=========  ==========  =========  ===========  ========  ===========  =========  =========  ======
+Run        Session     Setup WNS  Setup TNS    Hold WNS  Hold TNS     clk min    clk max    Skew
+=========  ==========  =========  ===========  ========  ===========  =========  =========  ======
+flat-1     func SS     -73.5      -3,040.2     -9.3      -135.7       615.7      726.1      110.4
+flat-1     func FF     +137.3     0            -23.0     -30,339.8    403.4      484.4      81.0
+flat-1     shift SS    +126.8     0            -6.8      -70.7
+flat-1     shift FF    +285.4     0            -15.7     -12,686.7
+flat-2     func SS     -82.3      -3,971.2     -28.3     -1,107.8     622.0      804.2      182.2
+flat-2     func FF     +131.1     0            -34.7     -37,685.1    403.4      546.6      143.1
+flat-2     shift SS    +126.8     0            -26.4     -1,001.0
+flat-2     shift FF    +285.4     0            -28.9     -22,686.7
+=========  ==========  =========  ===========  ========  ===========  =========  =========  ======
+
+Reset paths at SS in flat-2 (func): 126.8 ps from the reset ports to their
+synchronizers, 221.5 ps through the partitions' ``rst_n`` pins and 259.8 ps
+from the eight registers that take it inside. All eight partitions are driven
+by one register, ``u_reset_control.east_retime_n_reg``: synthesis merged the
+per-partition retiming registers, which the RTL means to keep apart. Every
+other item passed in every session: annotation (2,482 drivers without
+parasitics, none with a load), ``check_setup``, and 79,357 clock sinks (144 of
+them register-file pins), all reached.
+
+Insertion fails at SS in both runs (726.1 and 804.2 ps against 595), and skew
+fails at SS and, in flat-2, at FF too. In flat-2 the partitions' flops
+arrive between 622 and 804 ps, the top's between 639 and 692 ps, and the
+register files between 622 and 645 ps. The latest sinks are the ``entry_id``
+flops behind ``u_entries.g_write[46]`` in every copy. Between 1% and 99% of
+the sinks the spread is 82.2 ps, so a few branches carry the skew.
+
+The worst setup endpoints are the enables of the request queues' clock gates
+of subchannels 6 and 7 (``g_request[7].u_queue.g_entry[4].u_gate.u_icg/ENA``,
+-82.3 ps). The worst hold endpoints are ``return_index`` flops inside
+partitions 1 and 5, reached from the ``ret*_tag`` ports (-34.7 ps at FF): the
+port's minimum input delay counts from the register nearest the mean arrival
+over the whole flat design, and the partition's flops are clocked later than
+that.
+
+Each session took 340 to 460 s on one thread, and ``make flat-timing`` about
+16 minutes with two sessions at a time and the estimates.
+
+Bad inputs
+----------
+
+Each check was seen to fail once, on scratch inputs in ``build/flat/bad/`` and
+``build/flat/dev/``. Every failing ``make`` and every stopped session exited
+non-zero.
+
+==================================================  ==================================================
+Input                                               Result
+==================================================  ==================================================
+both sources set to ``final`` before the flow       each session stops on a missing input, and the
+wrote ``final.v``                                   summary finds four ``figures`` files missing
+default sources while the top had no ``grt.odb``    stops before any session on the missing database
+the partition's SPEF given as the top's             ``read_spef`` warns (1650 net not found, 1648,
+                                                    1647) and the session stops
+the top's netlist given as the partition's          ``link_design`` finds no module ``wcb_slice`` and
+                                                    the session stops
+``cut_clock.tcl`` at func SS: partition SPEF        FAIL of ``partitions`` (8),
+without net ``_05000_``, 7 partitions expected,     ``unannotated_loaded_drivers`` (8),
+limits of 500 and 50 ps, and the leaf buffer        ``sinks_unreached`` (20),
+``clkbuf_leaf_0_u_merge.return_clk`` of             ``check_setup_findings`` (87),
+``u_slice3`` disabled after the SDC                 ``clk_insertion_max`` (726.1 ps) and
+                                                    ``clk_skew`` (110.4 ps)
+``tight_reset.tcl`` at func SS: the reset inputs    ``reset_input_slack`` FAIL (-323.2 ps)
+bounded at 50 ps after the SDC
+``odd_annotation.tcl``: the annotation report with  the session stops on the unparsed line
+an added line, "Found 3 drivers with odd
+parasitics."
+``odd_check_setup.tcl``: the ``check_setup``        the session stops on the unparsed line
+report with one added name
+``figures`` with an added line, "func slow          the summary fails on the unparsed line
+setup_wns about zero"
+``figures`` without its ``clk_skew`` line           the summary fails on the missing figure
+both synthesis netlists (the partition's after      FAIL of ``partially_annotated_drivers`` (1),
+scan insertion, chains not stitched) and a SPEF     ``setup_wns`` (-42,614 ps), ``hold_wns``
+of the ``clk`` net alone, func SS                   (-41,109 ps), ``reset_partition_slack``
+                                                    (-14,210 ps), ``reset_fanout_slack``
+                                                    (-14,482 ps) and ``check_setup_findings``
+                                                    (69,296 scan inputs)
+the partition's synthesis netlist without its       FAIL of ``scan_enables_held`` (0) and
+nine register files, shift SS                       ``clk_macro_pins`` (0)
+==================================================  ==================================================
+
+The sessions were run by hand with the variables that ``flat.mk`` passes, for
+example::
+
+    SIGNOFF_MODE=func FLAT_CORNER=slow FLAT_OUT=build/flat/bad/limits \
+      FLAT_TOP_NETLIST=build/flat/cts/wcb_top_cts.v FLAT_TOP_SPEF=build/flat/cts/wcb_top_cts.spef \
+      FLAT_SLICE_NETLIST=build/flat/cts/wcb_slice_cts.v \
+      FLAT_SLICE_SPEF=build/flat/bad/wcb_slice_cts_less.spef FLAT_ASYNC_INPUTS="rst_n axi_rst_n" \
+      FLAT_PARTITIONS=7 FLAT_INSERTION_LIMIT_PS=500 FLAT_SKEW_LIMIT_PS=50 FLAT_UNANNOTATED_LIMIT=0 \
+      sta -threads 1 -no_init -no_splash -exit build/flat/bad/cut_clock.tcl
+
+Each wrapper redefines one command (``read_sdc``, ``report_parasitic_annotation``
+or ``check_setup``) to call the original and add its change, and then sources
+``scripts/flat_timing.tcl``. The missing-file cases used ``make flat-timing``
+with ``FLAT_DIR`` set to a scratch folder.
+
+Not checked
+-----------
+
+Neither level has a routed ``final.spef`` yet, so every figure above rests on
+estimated parasitics, and the register files have only a typical view, so
+their figures are estimates too. The top's database was built against the
+partition's trial views, not the routed partition. Signal integrity and
+crosstalk are not analysed. The insertion figures count the late derate; the
+clock owner may want them without it. The estimate path reads the top without
+the partition's Liberty view when ``build/flow/wcb_slice/views`` is missing,
+which leaves only the top's own nets to estimate and is harmless here.
