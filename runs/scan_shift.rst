@@ -130,9 +130,10 @@ The lines that reported them, in the same order::
 Not checked
 -----------
 
-The final netlists of both levels have not been through the check yet. When
-they exist, ``make test-scan`` runs it, and ``make test-scan-faulty
-test-scan-faulty-sync`` repeats the faulty inputs on them.
+The final netlists of both levels have not been through the check yet. At
+02:24 the slice was still in detailed route and the top waited for it. When
+both exist, ``make test-scan`` runs the check on them, and ``make
+test-scan-faulty test-scan-faulty-sync`` repeats the faulty inputs.
 
 The simulation has no delays, so it shows connectivity and order, not shift
 timing. Hold across the clock-gate changes above and the two clock changes of
