@@ -1,0 +1,40 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit ``b9263ab``. The last change before the freeze
+took the scheduler's ready out of the request queue entries' clock-gate
+enables, on the report line of the top's tree run (``top-cts-5``)::
+
+   g_request[7].u_queue.g_entry[4].u_gate.u_icg/ENA   -74.3 (VIOLATED)
+
+From here on an RTL change needs a reason from a report, a review or a failing
+test, named in its commit.
+
+At the freeze the bench passed 16 of 16 items with a drain of 32.0 GB/s
+(``signoff run signoff/wcb_top.toml --only lock,design,bench`` on
+``b9263ab``), and CI's bench step carries coverage and mutants
+(``runs/coverage.rst``).
+
+Outline
+-------
+
+The partition's core is sized for 52% utilization at the final database: the
+synthesized cell area after scan, times 1.15 for the tree and repair buffers,
+plus the nine register files, over 0.52 (``flow/wcb_slice/floorplan.tcl``).
+The top's outline follows from eight partitions, seven channels, both ends,
+the port strip and the band (``flow/wcb_top/floorplan.tcl``).
+
+=================================  =========================================
+Figure                             Value
+=================================  =========================================
+partition outline                  66.096 x 251.640 um
+partition core area                16,344.53 um2
+partition utilization              51.47% after the tree (``slice-cts-7``)
+top outline (die)                  608.688 x 306.720 um (1.985 to 1)
+``die_area_um2``                   186,696.8
+channels                           9.94 um at the widest
+=================================  =========================================
+
+The utilization is ``make check-targets TARGETS_STAGE=cts`` on the tree
+databases of ``slice-cts-7`` and ``top-cts-5`` (run ``target-check-2``). It
+is not yet measured on a routed database.

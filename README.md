@@ -13,106 +13,125 @@ the schedulers and the AXI4-Lite registers.
 
 ![Placed partition](doc/images/slice_placed.png)
 
-*Placed `wcb_slice` (64 entries, run `slice-place-2`): the two macro columns
-face the central channel, the valid bank sits at the top of the west column.*
+*Placed `wcb_slice` (run `slice-place-2`): the two macro columns face the
+central channel, the valid bank sits at the top of the west column.*
 
-**Status: not signed off.** The design is at the trial-netlist stage: the RTL
-and its testbench are complete at full size and pass, both levels are placed
-at 1.0 GHz, and no level has been routed yet. The bench, mutant and early
-sign-off figures below come from a CI run on a clean clone of commit 3fa0e84.
-The flow figures come from the runs named in the table, whose RTL commit each
-row of `runs/runs.csv` gives.
+**Status: not signed off.** The RTL is frozen at commit `b9263ab`
+(`runs/rtl_freeze.rst`). Both levels are placed and have clock trees and a
+global route at 1.0 GHz. Neither level has been detail-routed to GDS yet, so
+no full sign-off run has been made. The figures below come from the runs
+named in the table, each of which is a row of `runs/runs.csv` with its
+commit; the bench figures come from `signoff run --only
+lock,design,bench` on `b9263ab` and the coverage and mutant figures from the
+CI bench step on `d056cc1` (`runs/coverage.rst`).
 
 ## Targets and measured results
 
 Timing figures are at SS (0.63 V, 100 C) with 5% OCV, 30 ps setup and 8 ps
-hold uncertainty, scan flops and clock gates. Placed figures use ideal clocks;
-nothing is routed or extracted yet. The macro's view is typical only, so every
-figure that rests on it is an estimate.
+hold uncertainty, scan flops and clock gates; hold is at FF. No figure comes
+from an extracted layout yet: they rest on placement or global-route
+estimates. The macro's view is typical only, so every figure that rests on
+it is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained drain of one fed slice | 32.0 GB/s | 32.0 GB/s | bench `+test=workload` (`signoff --only bench`) |
-| ingress into one slice | 1 beat/cycle | 1.000 beat/cycle | bench `+test=ingress` |
-| bench runs | all pass | 12 of 12 | `signoff --only lock,design,bench,mutants` |
-| mutants, all / control | 85% / 70% | 29 of 30 (96.7%) / 20 of 20 (100%) | same run; the survivor is a write enable stuck high whose idle write repeats the last one |
-| RTL coverage, lines / branches | 90% / 90% | 100% / 98.9% | `signoff --only coverage` on commit be4aab0 (not yet in CI) |
-| core clock, partition setup | 1.0 GHz | WNS +27.5 ps placed, +11.0 ps after trial tree | `slice-place-3` |
-| core clock, top setup | 1.0 GHz | WNS +29.5 ps placed; -203.8 ps after trial tree | `top-place-2`, `top-cts-2` |
-| hold at SS, partition | 0 ps | +4.4 ps after trial tree | `slice-place-3` |
-| insertion delay, flat | 595 ps | about 633 ps (top trunk 297 to 330 ps to the partition pins, partition mean 329 ps) | `top-cts-2`, `slice-place-3` |
-| clock skew, flat | 100 ps | 114 ps inside the partition alone | `slice-place-3` |
-| partition utilization | 52% | 53.9% placed | `slice-place-3` |
-| outline | about 2:1 | 581.04 x 295.92 um (1.96:1) | `top-place-2` |
-| channels between partitions | 12 um | 9.936 um | `top-place-2` |
-| SLVT share | 32% of cells | 6.2% (partition after tree), 2.9% (top placed) | `slice-place-3`, `top-place-2` |
-| global route overflow | none | partition 1,498 gcells; top 73 gcells, none in the band | `slice-grt-1`, `top-grt-2` |
+| sustained drain of one fed slice | 32.0 GB/s | 32.0 GB/s | bench `+test=workload` |
+| bench runs | all pass | 16 of 16 items | `signoff --only lock,design,bench` on `b9263ab` |
+| RTL coverage, lines / branches | 90% / 90% | 100% / 98.9% | CI bench step, `runs/coverage.rst` |
+| mutants, all / control | 85% / 70% | 29 of 30 / 19 of 20 | CI bench step, `runs/coverage.rst` |
+| core clock, partition setup | 1.0 GHz | WNS +5.1 ps at global route, after repair | `slice-grt-7` |
+| hold at FF, partition | 0 ps | +2.7 ps at global route, after repair | `slice-grt-7` |
+| core clock, top setup | 1.0 GHz | +10.5 ps after the tree; -308.0 ps at global route, before repair | `top-cts-5`, `top-grt-5` |
+| hold at FF, top | 0 ps | +5.0 ps after the tree; -53.2 ps at global route, before repair | `top-cts-5`, `top-grt-5` |
+| insertion delay, flat | 595 ps | 726 ps (flat, SS, derated, on tree estimates) | `flat-1`, `runs/flat_timing.rst` |
+| clock skew, flat | 100 ps | 110.4 ps (same run); 103.6 ps inside the partition alone | `flat-1`, `slice-cts-7` |
+| partition utilization | 52% | 51.47% after the tree | `target-check-2` |
+| outline | about 2:1 | 608.69 x 306.72 um (1.985:1) | `target-check-2` |
+| channels between partitions | 12 um | 9.94 um | `target-check-2` |
+| SLVT share | 32% of cells | 7.78% partition, 9.35% top, 7.99% chip | `target-check-2` |
+| global route overflow | none | partition 42 gcells after repair; top 20 gcells | `slice-grt-7`, `top-grt-5` |
+| scan chains shift | all chains | 4 of 4 (partition), 36 of 36 (top) on tree netlists | `runs/scan_shift.rst` |
 | static IR drop | 1% partition, 2% top | not run | |
 | routing, DRC, LVS, antennas | clean | not run | |
-| partition cells (ENTRIES 48) | about 26,000 | 30,167 | `slice-synth-e48b` |
-| top cells (own logic) | about 15,000 | 24,717 | `top-synth-1` |
+| partition cells (ENTRIES 48) | about 26,000 | 35,482 after the tree (30,167 synthesized) | `slice-cts-7` |
+| top cells (own logic) | about 15,000 | 45,231 after the tree (24,966 synthesized) | `top-cts-5` |
 
 Run names are rows of `runs/runs.csv`; each deciding run has a record in
-`runs/`.
+`runs/`. Open items of the sign-off command stand in `signoff/pending` once
+the full runs have been made.
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/spec.rst`, `doc/interface.rst`), the design
 review (`doc/design_review.rst`), Murphi models of the messages and of the
-slice pipeline (`doc/models.rst`, `make model`), the full RTL of both levels at
-`ENTRIES` = 48, the self-checking top bench with its reference model, the
-codec unit test and the four-state check, the constraints of both modes, and
-the flow through placement, a trial clock tree and global route at both
-levels. CI runs the bench and mutants, the codec test, the partition flow
-through placement with the floorplan and scan check, and early sign-off runs
-of both levels.
+slice pipeline (`doc/models.rst`, `make model`), the RTL of both levels at
+`ENTRIES` = 48 (frozen), the self-checking top bench with its reference model,
+the codec unit test and the four-state check, the constraints of both modes,
+and the flow scripts of every stage to GDS (`route`, `final` and the GDS merge
+are written and the partition has run them up to detailed route). CI runs the
+bench with coverage and mutants, the codec test, the partition flow through
+placement with the floorplan and scan check, and early sign-off runs of both
+levels. The project's own checks run: scan shift (`make test-scan`), flat
+timing (`make flat-timing`) and the target checks (`make check-targets`), each
+seen failing on a bad input.
 
 Open, in the order the work will take them:
 
-- Clock: the trial trees miss the 595 ps insertion limit by about 40 ps and
-  the 100 ps skew limit inside the partition (`top-cts-2`, `slice-place-3`).
-  The top's trunk spends 297 to 330 ps where the plan gives it 200 ps, and
-  the top misses setup by 204 ps after its tree, at the request queues'
-  clock-gate enables.
-- Routing: global route overflows at the top of the partition's macro stack
-  (M3 and M5, `slice-grt-1`) and, at the top, in 73 gcells beside the
-  partitions (`top-grt-2`).
-- Detailed routing, extraction, GDS, the partition's timing views at each
-  corner in its own session, the IR drop, DRC and LVS, and the full sign-off
-  runs of both levels have not been run.
-- Coverage joins CI at RTL freeze, which has not been declared.
-- The partition is 30,167 cells against the plan's 26,000 at the smallest
-  allowed `ENTRIES`, and the top's own logic 24,717 against 15,000. Both are
-  within the size limits of the sign-off configuration (1.5 times 52,000 and
-  30,000).
-- The Murphi counterexamples are bench cases in the `ordering` and `resets`
-  runs. The case of a return beat taking the read port when a chosen line's
-  read is due cannot be told at the ports from the merge's hold on the write
-  port, so its check is weaker than the others, and the new cases have not yet
-  been seen to fail on a bad input.
-- The early run of the top has no Liberty of the partition in CI, so paths
-  into and out of the partitions are not judged there.
+- Detailed routing of the partition (run 7) had not converged when these
+  figures were taken; extraction, GDS, the partition's final views and its
+  full sign-off run follow it.
+- The top on the routed partition's views, its detailed route, GDS and full
+  sign-off run. At global route the top's trunk fell onto the lower layers
+  (31 to 80 ps a stage against about 19 ps estimated), the free and gated band
+  trees came 135 ps apart, and the router's rounds against overflow looped on
+  `GRT-0273` for 40 minutes (`runs/top_cts_grt_5.rst`).
+- Clock: the flat insertion delay misses 595 ps by about 130 ps on tree
+  estimates and the skew misses 100 ps (`flat-1`). The trunk to the
+  partition pins takes about 320 ps where the plan gives it 200 ps, and the
+  partition's own tree about 366 ps after balancing.
+- The partition is 35,482 cells after its tree against the estimate of
+  26,000, and the top's own logic 45,231 against 15,000, most of it hold and
+  delay buffers. The synthesized counts are within the size limits of the
+  sign-off configuration.
+- `make ci` runs about 21 minutes for its bench step with coverage and
+  mutants on four cores, beside the flow; the aim is 20 minutes.
+- A second mutant draw (`--seed 2`) caught 25 of 30, one under the bar, with
+  survivors that have no test yet (`runs/coverage.rst`). The default draw,
+  which CI runs, passes.
+- An assertion in `wcb_slice` on simultaneous read and write of one bank
+  entry fires from a random start before reset acts, in runs that start from
+  random register values.
+- IR drop, DRC, LVS and antennas have not run on either level.
 - The ECO revision (port 1 to the east edge, 500 ps mesh budgets) has not
   started. The top keeps its north-east corner free for it.
 
 ## Using the repository
 
 Tools needed on the path: `signoff` (the project's sign-off command), Yosys
-with `read_slang`, OpenROAD, OpenSTA (`sta`), Verilator and Icarus Verilog,
-with the ASAP7 platform at `$FLOW_HOME/platforms/asap7` (default
-`/opt/orfs/flow`). `rumur` (Debian) is needed only for `make model`.
+with `read_slang`, OpenROAD, OpenSTA (`sta`), Verilator, Icarus Verilog,
+KLayout (GDS merge) and ImageMagick's `convert` (layout pictures), with the
+ASAP7 platform at `$FLOW_HOME/platforms/asap7` (default `/opt/orfs/flow`).
+`rumur` (Debian) is needed only for `make model`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, mutants, codec unit test, slice flow through placement with the floorplan check, and early sign-off runs of both levels (about 20 minutes) |
+| `make ci` | the test command: bench with coverage and mutants, codec unit test, slice flow through placement with the floorplan check, and early sign-off runs of both levels, side by side |
+| `make signoff` | every level to GDS, both sign-off runs, scan shift, flat timing and the target checks; takes hours |
 | `make test-codec` | RS(10,8) codec units against a Python reference |
 | `make test-xcheck` | four-state Icarus run: no control output of `wcb_top` unknown after reset |
 | `make place-slice`, `make place-top` | flow to a placed database (`build/flow/LEVEL/placed.odb`) |
-| `make cts-slice`, `make grt-top` | trial clock tree, global route |
+| `make cts-LEVEL`, `make grt-LEVEL`, `make route-LEVEL` | clock tree, global route, detailed route |
+| `make final-LEVEL` | fill, final database, DEF, netlists, SPEF and GDS |
+| `make views-slice` | the partition's abstract and its Liberty at each corner, one session a corner |
+| `make test-scan` | scan shift through every chain of both levels on the final netlists |
+| `make flat-timing` | both levels timed flat in `sta`, with the core clock's insertion delay and skew |
+| `make check-targets` | utilization, outline, channels, SLVT share and the IR split |
 | `make model` | Murphi models of the protocol and the slice pipeline (outside CI) |
 
-`build/` may be a link to a cache folder; every result is rebuilt from the
-committed files by the make targets above.
+`FLOW_THREADS` sets the threads of every OpenROAD stage (default 6); runs
+repeat exactly only at a fixed count. `build/` may be a link to a cache
+folder; every result is rebuilt from the committed files by the make targets
+above, and a stage is redone when the content of its inputs changes.
 
 ## Layout of the repository
 
@@ -121,10 +140,10 @@ committed files by the make targets above.
 | `rtl/` | SystemVerilog: `common/` wrappers and package, `slice/` the partition, `top/` the top level |
 | `sim/` | behavioural models of the register-file macro and the clock-gate cell, for simulation |
 | `tb/` | the self-checking top-level testbench and its reference model |
-| `tests/` | codec unit test, four-state check, smoke benches of each level, test inputs in `tests/cases/` |
+| `tests/` | codec unit test, four-state check, scan shift, smoke benches of each level, test inputs in `tests/cases/` |
 | `constraints/` | SDC of each level for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and `flow.mk` |
-| `scripts/` | floorplan and scan check, layout picture |
+| `scripts/` | floorplan, scan and target checks, flat timing, layout picture |
 | `model/` | Murphi models |
 | `signoff/` | sign-off configurations and the specification's locked limits |
 | `doc/` | specification, interfaces, design review, models |
