@@ -102,6 +102,14 @@ Open, in the order the work will take them:
   entry fires from a random start before reset acts, in runs that start from
   random register values.
 - IR drop, DRC, LVS and antennas have not run on either level.
+- Scan chains change clock gate 43 to 210 times a chain with no lockup latch,
+  and top chain 35 changes between `clk` and `axi_clk` twice; shift hold then
+  rests on the balanced trees and hold repair in shift mode
+  (`runs/scan_shift.rst`).
+- Synthesis merged the top's per-partition reset retiming registers into one
+  (`u_reset_control.east_retime_n_reg` drives all eight partitions), which the
+  RTL means to keep apart; the flat reset paths still pass at SS
+  (`runs/flat_timing.rst`).
 - The ECO revision (port 1 to the east edge, 500 ps mesh budgets) has not
   started. The top keeps its north-east corner free for it.
 
