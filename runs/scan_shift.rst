@@ -31,11 +31,10 @@ fed from ``rst_n`` or ``axi_rst_n``).
 Runs
 ----
 
-The flow runs of 2026-12-20 started from commit ``a446c11`` with the working
-tree of that time, logged as ``slice_run6`` and ``top_run4``. Neither had
-reached its final netlist when this record was written, so the check ran on
-the netlists that ``make build/scan/wcb_slice_cts.v build/scan/wcb_top_cts.v``
-writes from the clock-tree databases (``cts.odb`` of 23:47 and 00:44):
+Neither level had reached its final netlist when this record was written, so
+the check ran on the netlists that ``make build/scan/wcb_slice_cts.v
+build/scan/wcb_top_cts.v`` writes from the clock-tree databases of runs
+``slice-cts-7`` and ``top-cts-5`` (RTL ``b9263ab``):
 
 ==========  ====================================================  =============
 Level       Netlists                                              Chains
@@ -51,10 +50,12 @@ The command was::
 
 and its last line for each level was ``SCAN PASS``.
 
-Before the top's tree was built, the same check passed on a netlist written by
+It passed in the same way on the earlier trees of that night (the slice's
+``cts.odb`` of 23:47 from ``slice_run6`` and the top's of 00:44, RTL
+``a446c11`` with the working tree of the time), and on a netlist written by
 hand from the top's ``stitch.odb``, with the same chains.
 
-Chains, identical in the stitched and the clock-tree netlists:
+Chains of ``slice-cts-7`` and ``top-cts-5``:
 
 =========================  ==============  ==============================  ==============
 Chains                     Flops a chain   Inversions                      Lockup latches
@@ -78,26 +79,27 @@ Chain neighbours on different clock gates, with no lockup latch between them:
 Chain          0      1      2      3
 =============  =====  =====  =====  =====
 slice          63     43     159    210
-top 32 to 35   41     49     35     26
+top 32 to 35   45     46     30     13
 =============  =====  =====  =====  =====
 
-Top chain 35 also changes twice between ``clk`` and ``axi_clk`` with no lockup
-latch. The flow inserts no lockup latches (``DLL*`` is among the cells it does
-not use), so hold on these shift paths rests on the balanced trees and on
-hold repair in shift mode, which the simulation cannot see, because it has no
-delays.
+Top chain 35 also changes once between ``clk`` and ``axi_clk`` with no lockup
+latch (twice on the earlier top tree). The flow inserts no lockup latches
+(``DLL*`` is among the cells it does not use), so hold on these shift paths
+rests on the balanced trees and on hold repair in shift mode, which the
+simulation cannot see, because it has no delays.
 
-Run time on 2 threads, with the cell models already written: ``make test-scan`` took
-8 min 19 s. The slice took about 1.5 min (Verilator build about 85 s, trace
-3.5 s, shift 0.06 s) and the top about 6.5 min (build about 6 min, trace 6 s,
-shift 0.58 s for 5,104 cycles of 36 chains).
+Run time on 2 threads, with the cell models already written: ``make
+test-scan`` took 8 min 40 s. The slice took about 1.5 min (Verilator build about 85 s, trace
+3.5 s, shift 0.08 s) and the top about 7 min (build about 6.5 min, trace 6 s,
+shift 0.63 s for 5,104 cycles of 36 chains).
 
 Faulty inputs
 -------------
 
 ``make test-scan-faulty`` and ``make test-scan-faulty-sync`` build faulty
 copies with ``tests/scan/break_netlist.py`` and pass only if each is caught.
-They took 2 min 11 s on the clock-tree netlists of both levels. The unparsed
+They ran on the earlier trees named above and took 2 min 11 s, and
+they have not been repeated on ``slice-cts-7`` and ``top-cts-5``. The unparsed
 line was added by hand, and the missing netlist is the state of
 ``build/flow`` at the time.
 
@@ -136,6 +138,6 @@ both exist, ``make test-scan`` runs the check on them, and ``make
 test-scan-faulty test-scan-faulty-sync`` repeats the faulty inputs.
 
 The simulation has no delays, so it shows connectivity and order, not shift
-timing. Hold across the clock-gate changes above and the two clock changes of
-top chain 35 is left to sign-off's timing in shift mode. Only shift is
+timing. Hold across the clock-gate changes above and the clock change of top
+chain 35 is left to sign-off's timing in shift mode. Only shift is
 simulated: capture through D and the clock gates' functional enables are not.
