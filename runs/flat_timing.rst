@@ -1,5 +1,5 @@
-Flat timing across both levels, runs flat-1 and flat-2
-======================================================
+Flat timing across both levels, runs flat-1 to flat-3
+=====================================================
 
 ``make flat-timing`` times the top with all eight partition copies flat in
 OpenSTA (``sta``), one session for each mode and corner: func and shift, each
@@ -91,11 +91,12 @@ Run     Top                                           Partition
 flat-1  ``cts.odb`` as it stood at 00:49 (rebuilt at  ``cts.odb`` of 00:51, placement estimate
         01:29), placement estimate
 flat-2  the same                                      ``grt.odb`` of 01:01, global-route estimate
+flat-3  ``cts.odb`` of 01:29, placement estimate      ``grt.odb`` of 01:01, global-route estimate
 ======  ============================================  ============================================
 
-Both ran on 2026-12-21 on the RTL of ``a446c11`` and the flow of the build in
-progress at the time. The top's database was placed against the views of the
-partition's tree database. Figures in ps:
+All three ran on 2026-12-21 on the RTL of ``a446c11`` and the flow of the
+build in progress at the time, and the top's databases were placed against the
+views of the partition's tree database. Figures in ps:
 
 =========  ==========  =========  ===========  ========  ===========  =========  =========  ======
 Run        Session     Setup WNS  Setup TNS    Hold WNS  Hold TNS     clk min    clk max    Skew
@@ -108,34 +109,43 @@ flat-2     func SS     -82.3      -3,971.2     -28.3     -1,107.8     622.0     
 flat-2     func FF     +131.1     0            -34.7     -37,685.1    403.4      546.6      143.1
 flat-2     shift SS    +126.8     0            -26.4     -1,001.0
 flat-2     shift FF    +285.4     0            -28.9     -22,686.7
+flat-3     func SS     +12.3      0            -15.4     -785.8       622.0      803.8      181.8
+flat-3     func FF     +193.4     0            -26.5     -19,297.1    412.9      546.2      133.2
+flat-3     shift SS    +228.2     0            -15.5     -858.8
+flat-3     shift FF    +336.6     0            -21.5     -8,380.4
 =========  ==========  =========  ===========  ========  ===========  =========  =========  ======
 
-Reset paths at SS in flat-2 (func): 126.8 ps from the reset ports to their
-synchronizers, 221.5 ps through the partitions' ``rst_n`` pins and 259.8 ps
-from the eight registers that take it inside. All eight partitions are driven
-by one register, ``u_reset_control.east_retime_n_reg``: synthesis merged the
-per-partition retiming registers, which the RTL means to keep apart. Every
-other item passed in every session: annotation (2,482 drivers without
-parasitics, none with a load), ``check_setup``, and 79,357 clock sinks (144 of
-them register-file pins), all reached.
+Run flat-3 is the latest. Its reset paths at SS (func) pass: 228.2 ps from
+the reset ports to their synchronizers, 200.3 ps through the partitions'
+``rst_n`` pins and 259.8 ps from the eight registers that take it inside. All
+eight partitions are driven by one register,
+``u_reset_control.east_retime_n_reg``, because synthesis merged the
+per-partition retiming registers that the RTL means to keep apart. Every other
+item passed in every session of all three runs: annotation (2,482 drivers
+without parasitics, none with a load), ``check_setup``, and 79,357 clock sinks
+(144 of them register-file pins), all reached.
 
-Insertion fails at SS in both runs (726.1 and 804.2 ps against 595), and skew
-fails at SS and, in flat-2, at FF too. In flat-2 the partitions' flops
-arrive between 622 and 804 ps, the top's between 639 and 692 ps, and the
-register files between 622 and 645 ps. The latest sinks are the ``entry_id``
-flops behind ``u_entries.g_write[46]`` in every copy. Between 1% and 99% of
-the sinks the spread is 82.2 ps, so a few branches carry the skew.
+Insertion fails at SS in every run (726.1, 804.2 and 803.8 ps against 595),
+and skew fails at SS in every run and at FF in flat-2 and flat-3. In flat-3 at
+SS the partitions' flops arrive between 622 and 804 ps, the top's between 681
+and 740 ps, and the register files between 622 and 645 ps. The latest sinks
+are the ``entry_id`` flops behind ``u_entries.g_write[46]`` in every copy.
+With the partition's placement estimate (flat-1) the same flop of ``u_slice5``
+had 712.1 ps, against 804.2 with its global-route estimate (flat-2). Between 1% and 99% of the sinks the
+spread is 67.2 ps, so a few branches carry the skew.
 
-The worst setup endpoints are the enables of the request queues' clock gates
-of subchannels 6 and 7 (``g_request[7].u_queue.g_entry[4].u_gate.u_icg/ENA``,
--82.3 ps). The worst hold endpoints are ``return_index`` flops inside
-partitions 1 and 5, reached from the ``ret*_tag`` ports (-34.7 ps at FF): the
-port's minimum input delay counts from the register nearest the mean arrival
-over the whole flat design, and the partition's flops are clocked later than
-that.
+Setup passes in flat-3 (+12.3 ps at SS). In flat-1 and flat-2 the enables of
+the request queues' clock gates of subchannels 6 and 7 missed it
+(``g_request[7].u_queue.g_entry[4].u_gate.u_icg/ENA``, -82.3 ps), on the top's
+older tree. Hold fails in every run. In flat-3 the worst endpoints are
+``return_index`` flops inside partitions 6 and 7 at FF (-26.5 ps), reached
+from the ``ret*_tag`` ports, and flops of the top's request lanes and event
+log at SS (-15.4 ps). The ports' minimum input delay counts from the register
+nearest the mean arrival over the whole flat design, and the partitions' flops
+behind the return ports are clocked later than that.
 
-Each session took 340 to 460 s on one thread, and ``make flat-timing`` about
-16 minutes with two sessions at a time and the estimates.
+Each session took 340 to 535 s on one thread, and ``make flat-timing`` 16 to
+18 minutes with two sessions at a time and the estimates.
 
 Bad inputs
 ----------
