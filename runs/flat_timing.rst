@@ -131,8 +131,9 @@ SS the partitions' flops arrive between 622 and 804 ps, the top's between 681
 and 740 ps, and the register files between 622 and 645 ps. The latest sinks
 are the ``entry_id`` flops behind ``u_entries.g_write[46]`` in every copy.
 With the partition's placement estimate (flat-1) the same flop of ``u_slice5``
-had 712.1 ps, against 804.2 with its global-route estimate (flat-2). Between 1% and 99% of the sinks the
-spread is 67.2 ps, so a few branches carry the skew.
+had 712.1 ps, against 804.2 with its global-route estimate (flat-2). Between
+1% and 99% of the sinks the spread is 67.2 ps, so a few branches carry the
+skew.
 
 Setup passes in flat-3 (+12.3 ps at SS). In flat-1 and flat-2 the enables of
 the request queues' clock gates of subchannels 6 and 7 missed it
