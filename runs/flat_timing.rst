@@ -94,9 +94,12 @@ flat-2  the same                                      ``grt.odb`` of 01:01, glob
 flat-3  ``cts.odb`` of 01:29, placement estimate      ``grt.odb`` of 01:01, global-route estimate
 ======  ============================================  ============================================
 
-All three ran on 2026-12-21 on the RTL of ``a446c11`` and the flow of the
-build in progress at the time, and the top's databases were placed against the
-views of the partition's tree database. Figures in ps:
+All three ran on 2026-12-21 with the flow of the build in progress at the
+time. The top's tree of 00:49 is that of the RTL of ``a446c11``, and the one of
+01:29 is run ``top-cts-5``, on the RTL of ``b9263ab``; the partition's RTL is
+the same in both commits, and its global route of 01:01 is run
+``slice-grt-7``. The top's databases were placed against the views of the
+partition's tree database. Figures in ps:
 
 =========  ==========  =========  ===========  ========  ===========  =========  =========  ======
 Run        Session     Setup WNS  Setup TNS    Hold WNS  Hold TNS     clk min    clk max    Skew

@@ -20,3 +20,4 @@ slice-grt-7,2026-12-21,grt,5.1,0.0,2.7,42,,8438,"global route of slice-cts-7, M2
 top-cts-5,2026-12-21,cts,10.5,0.0,5.0,,,7145,"RTL b9263ab, partition views of slice-cts-7 (tree stage); trunk to partition pins 319-325 ps; every gated tree balanced to pins plus 366 ps = 688 ps (1,787 delay buffers, 6,481 hold buffers); top flops mean 707 ps; axi_clk chain of 29 buffers 178 -> 765 ps; 45,231 top cells SLVT 9.4%"
 top-grt-5,2026-12-21,grt,-308.0,,-53.2,20,,7145,"global route of top-cts-5 in a separate session with 3 rounds (the flow's 10 rounds looped on GRT-0273 for 40 minutes and were stopped): M2 5, M3 8, M4 6, M5 1; worst setup a feed register, 135 ps of skew between free and gated band trees and a trunk on the lower layers; no repair run"
 target-check-2,2026-12-21,check,,,,,,,"make check-targets TARGETS_STAGE=cts on slice-cts-7 and top-cts-5: partition utilization 51.47% PASS (52 +- 1); outline 608.69 x 306.72 um (1.985) PASS; widest channel 9.94 um PASS; SLVT partition 7.78%, top 9.35%, chip 7.99% (329,087 cells, partition x8) PASS; IR split FAIL, no sign-off report of either level"
+flat-3,2026-12-21,flat,12.3,0.0,-26.5,,,,"make flat-timing on top-cts-5 (placement estimate) and slice-grt-7 (global-route estimate): func SS setup +12.3 hold -15.4, func FF hold -26.5 (ret*_tag ports to return_index flops); clk insertion 622.0-803.8 ps at SS, skew 181.8 (p1-p99 67.2); reset paths pass; runs/flat_timing.rst"

@@ -43,8 +43,9 @@ it is an estimate.
 | hold at FF, partition | 0 ps | +2.7 ps at global route, after repair | `slice-grt-7` |
 | core clock, top setup | 1.0 GHz | +10.5 ps after the tree; -308.0 ps at global route, before repair | `top-cts-5`, `top-grt-5` |
 | hold at FF, top | 0 ps | +5.0 ps after the tree; -53.2 ps at global route, before repair | `top-cts-5`, `top-grt-5` |
-| insertion delay, flat | 595 ps | 726 ps (flat, SS, derated, on tree estimates) | `flat-1`, `runs/flat_timing.rst` |
-| clock skew, flat | 100 ps | 110.4 ps (same run); 103.6 ps inside the partition alone | `flat-1`, `slice-cts-7` |
+| insertion delay, flat | 595 ps | 803.8 ps at SS, derated (top tree, partition global route) | `flat-3`, `runs/flat_timing.rst` |
+| clock skew, flat | 100 ps | 181.8 ps at SS (1% to 99% of sinks: 67.2 ps); 103.6 ps inside the partition after its tree | `flat-3`, `slice-cts-7` |
+| flat setup / hold | 0 ps | +12.3 ps at SS / -26.5 ps at FF | `flat-3` |
 | partition utilization | 52% | 51.47% after the tree | `target-check-2` |
 | outline | about 2:1 | 608.69 x 306.72 um (1.985:1) | `target-check-2` |
 | channels between partitions | 12 um | 9.94 um | `target-check-2` |
@@ -85,10 +86,15 @@ Open, in the order the work will take them:
   (31 to 80 ps a stage against about 19 ps estimated), the free and gated band
   trees came 135 ps apart, and the router's rounds against overflow looped on
   `GRT-0273` for 40 minutes (`runs/top_cts_grt_5.rst`).
-- Clock: the flat insertion delay misses 595 ps by about 130 ps on tree
-  estimates and the skew misses 100 ps (`flat-1`). The trunk to the
-  partition pins takes about 320 ps where the plan gives it 200 ps, and the
-  partition's own tree about 366 ps after balancing.
+- Clock: the flat insertion delay misses 595 ps by about 210 ps and the skew
+  misses 100 ps (`flat-3`, on estimates). The trunk to the partition pins
+  takes about 320 ps where the plan gives it 200 ps, the partition's own tree
+  about 366 ps after balancing, and its global route adds to the late leaves
+  (the latest sinks are the `entry_id` flops behind `u_entries.g_write[46]`).
+- Flat hold misses at FF from the `ret*_tag` ports to the partitions'
+  `return_index` flops: the ports' minimum input delay counts from the
+  top register nearest the mean arrival, and the partitions' flops are clocked
+  later (`flat-3`).
 - The partition is 35,482 cells after its tree against the estimate of
   26,000, and the top's own logic 45,231 against 15,000, most of it hold and
   delay buffers. The synthesized counts are within the size limits of the
