@@ -18,8 +18,8 @@ central channel, the valid bank sits at the top of the west column.*
 
 **Status: not signed off.** The RTL is frozen at commit `b9263ab`
 (`runs/rtl_freeze.rst`). Both levels are placed and have clock trees and a
-global route at 1.0 GHz. Neither level has been detail-routed to GDS yet, so
-no full sign-off run has been made. The figures below come from the runs
+global route at 1.0 GHz. The partition's detailed route did not converge,
+and neither level has a GDS yet, so no full sign-off run has been made. The figures below come from the runs
 named in the table, each of which is a row of `runs/runs.csv` with its
 commit; the bench figures come from `signoff run --only
 lock,design,bench` on `b9263ab` and the coverage and mutant figures from the
@@ -53,7 +53,8 @@ it is an estimate.
 | global route overflow | none | partition 42 gcells after repair; top 20 gcells | `slice-grt-7`, `top-grt-5` |
 | scan chains shift | all chains | 4 of 4 (partition), 36 of 36 (top) on tree netlists | `runs/scan_shift.rst` |
 | static IR drop | 1% partition, 2% top | not run | |
-| routing, DRC, LVS, antennas | clean | not run | |
+| detailed route | no violation | not converged: 23,850 after the first pass | `slice-route-7` |
+| DRC, LVS, antennas | clean | not run | |
 | partition cells (ENTRIES 48) | about 26,000 | 35,482 after the tree (30,167 synthesized) | `slice-cts-7` |
 | top cells (own logic) | about 15,000 | 45,231 after the tree (24,966 synthesized) | `top-cts-5` |
 
@@ -78,9 +79,13 @@ seen failing on a bad input.
 
 Open, in the order the work will take them:
 
-- Detailed routing of the partition (run 7) had not converged when these
-  figures were taken; extraction, GDS, the partition's final views and its
-  full sign-off run follow it.
+- Detailed routing of the partition did not converge (`slice-route-7`:
+  23,850 violations after the router's first pass of 63 minutes, 18,994 at
+  40% of the second). The demand is vertical: the partition is 66 um wide,
+  its banks are stacked in two columns, and only M3 and M5 run vertically
+  below M6 (M3 66% used at global route). Extraction, GDS, the partition's
+  final views and its full sign-off run follow a routed partition
+  (`runs/slice_route_7.rst`).
 - The top on the routed partition's views, its detailed route, GDS and full
   sign-off run. At global route the top's trunk fell onto the lower layers
   (31 to 80 ps a stage against about 19 ps estimated), the free and gated band
