@@ -168,6 +168,20 @@ margin                                 65 ps       11% of the limit
 
 The top's own flops are balanced to the same total.
 
+Inside each level the tree builder balances every tree under a clock gate or
+a free leaf buffer on its own, so trees of different depth end at different
+times. After the tree, each such tree whose flops arrive on average more than
+10 ps early gets a chain of ``BUFx2`` delay buffers in front of its root. In
+the partition the target is the 90th percentile of all its flops' arrivals,
+so a few late trees do not raise the whole partition's insertion delay, and
+at the top it is the mean arrival at the partition pins plus the partition's
+own mean insertion. A gated leaf in the partition whose flops span more than
+50 um gets a buffer for each 40 um run of them, since such a leaf, routed on
+the lower layers, reached 586 ps of slew. ``axi_clk`` has a short tree at the
+east end, so a chain of ``BUFx4`` buffers at its pin brings its flops to the
+core clock's target, and paths between the two clocks keep their one-cycle
+timing without thousands of hold buffers.
+
 Resets
 ------
 
