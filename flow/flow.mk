@@ -205,6 +205,14 @@ doc/images/slice_placed.png: $(FLOW_BUILD)/wcb_slice/placed.odb scripts/layout_i
 	convert $(FLOW_BUILD)/wcb_slice/placed_full.png -resize 240x -colors 32 $@
 image-slice: doc/images/slice_placed.png
 
+# Layout picture of the top after its tree, at 0.2 um a pixel
+doc/images/top_cts.png: $(FLOW_BUILD)/wcb_top/cts.odb scripts/layout_image.tcl
+	mkdir -p $(@D)
+	IMAGE_ODB=$< IMAGE_FILE=$(FLOW_BUILD)/wcb_top/cts_full.png IMAGE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui scripts/layout_image.tcl > $(FLOW_BUILD)/wcb_top/image.log 2>&1
+	convert $(FLOW_BUILD)/wcb_top/cts_full.png -resize 800x -colors 64 $@
+image-top: doc/images/top_cts.png
+
 # Layout pictures of the routed levels, with their signal layers
 doc/images/slice_routed.png: $(FLOW_BUILD)/wcb_slice/final.odb scripts/layout_image.tcl
 	mkdir -p $(@D)
@@ -231,6 +239,6 @@ $(foreach level,$(LEVELS),$(eval route-$(level): $(FLOW_BUILD)/wcb_$(level)/rout
 $(foreach level,$(LEVELS),$(eval final-$(level): $(FLOW_BUILD)/wcb_$(level)/final.gds))
 views-slice: $(SLICE_VIEWS)/wcb_slice.lef
 .PHONY: $(foreach stage,synth floorplan place cts grt route final check-floorplan,$(addprefix $(stage)-,$(LEVELS))) \
-  views-slice image-slice image-routed
+  views-slice image-slice image-top image-routed
 .PRECIOUS: $(foreach stage,synth floorplan scan pdn gplace stitch placed cts grt route final,$(FLOW_BUILD)/%/$(stage).inputs) \
   $(foreach stage,floorplan scan pdn gplace stitch placed cts grt route final,$(FLOW_BUILD)/%/$(stage).odb) $(FLOW_BUILD)/%/synth.v

@@ -17,5 +17,9 @@ if {[info exists ::env(IMAGE_LAYERS)]} {
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
-save_image -area $area -resolution 0.1 [file normalize $::env(IMAGE_FILE)]
+set resolution 0.1
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -area $area -resolution $resolution [file normalize $::env(IMAGE_FILE)]
 exit

@@ -13,8 +13,9 @@ the schedulers and the AXI4-Lite registers.
 
 ![Placed partition](doc/images/slice_placed.png)
 
-*Placed `wcb_slice` (run `slice-place-2`): the two macro columns face the
-central channel, the valid bank sits at the top of the west column.*
+*Placed `wcb_slice` of run `slice-cts-7` (66.10 x 251.64 um): the nine
+register files stand in two columns, the valid bank at the top of the west
+column.*
 
 **Status: not signed off.** The RTL is frozen at commit `b9263ab`
 (`runs/rtl_freeze.rst`). Both levels are placed and have clock trees and a
@@ -24,6 +25,12 @@ named in the table, each of which is a row of `runs/runs.csv` with its
 commit; the bench figures come from `signoff run --only
 lock,design,bench` on `b9263ab` and the coverage and mutant figures from the
 CI bench step on `d056cc1` (`runs/coverage.rst`).
+
+![Top after its tree](doc/images/top_cts.png)
+
+*`wcb_top` after its tree, run `top-cts-5` (608.69 x 306.72 um): eight
+partitions in a row under the band that holds the top's logic, the port strip
+on the north edge.*
 
 ## Targets and measured results
 
@@ -141,6 +148,7 @@ ASAP7 platform at `$FLOW_HOME/platforms/asap7` (default `/opt/orfs/flow`).
 | `make place-slice`, `make place-top` | flow to a placed database (`build/flow/LEVEL/placed.odb`) |
 | `make cts-LEVEL`, `make grt-LEVEL`, `make route-LEVEL` | clock tree, global route, detailed route |
 | `make final-LEVEL` | fill, final database, DEF, netlists, SPEF and GDS |
+| `make image-slice`, `make image-top`, `make image-routed` | layout pictures in `doc/images/` |
 | `make views-slice` | the partition's abstract and its Liberty at each corner, one session a corner |
 | `make test-scan` | scan shift through every chain of both levels on the final netlists |
 | `make flat-timing` | both levels timed flat in `sta`, with the core clock's insertion delay and skew |
