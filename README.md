@@ -29,8 +29,8 @@ CI bench step on `d056cc1` (`runs/coverage.rst`).
 ![Top after its tree](doc/images/top_cts.png)
 
 *`wcb_top` after its tree, run `top-cts-5` (608.69 x 306.72 um): eight
-partitions in a row under the band that holds the top's logic, the port strip
-on the north edge.*
+partitions in a row under the band along the north edge that holds the top's
+logic, and the port strip along the south edge.*
 
 ## Targets and measured results
 
