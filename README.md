@@ -66,8 +66,8 @@ it is an estimate.
 | top cells (own logic) | about 15,000 | 45,231 after the tree (24,966 synthesized) | `top-cts-5` |
 
 Run names are rows of `runs/runs.csv`; each deciding run has a record in
-`runs/`. Open items of the sign-off command stand in `signoff/pending` once
-the full runs have been made.
+`runs/`. `signoff/pending` lists the misses of the project's own checks; rows
+for the sign-off command's checks follow its full runs.
 
 ## What is closed and what is open
 
