@@ -61,6 +61,12 @@ layers where the estimate assumed M5. The rest is the feed select's fanout
 repair at global route had not yet been run on. Hold is -53.2 ps at
 ``ack_toggle_reg/D`` and the age-period register.
 
+The same database routed again with ``global_route -resistance_aware`` (three
+rounds, run ``top-grt-5b``) moved a little more onto M7 (2.9% of its tracks
+against 1.6%) with the same 20 gcells of overflow. Hold improved to -17.5 ps
+and setup to -291.2 ps, but the trunk's stages still took 31 to 67 ps each,
+so the trunk needs its layer set, not only a router that weighs resistance.
+
 Not run: repair at global route, detailed route, and the top on the routed
 partition's views. The next run needs the trunk on M7 with its wires
 estimated there, balancing measured on global-route parasitics, and a bound
