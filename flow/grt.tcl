@@ -13,7 +13,11 @@ set_propagated_clock [all_clocks]
 set top_layer $::env(FLOW_TOP_LAYER)
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-$top_layer 0.10
-tee -file $out_dir/grt_usage.rpt [list global_route -allow_congestion -congestion_iterations 10 -verbose \
+# After each set of rounds that leaves overflow the router takes the
+# non-default rule off one more clock net and starts again. With ten rounds a
+# set the top had not ended after 40 minutes; with three it ended after eight
+# nets with 20 gcells left, which detailed routing clears.
+tee -file $out_dir/grt_usage.rpt [list global_route -allow_congestion -congestion_iterations 3 -verbose \
   -congestion_report_file $out_dir/grt_congestion.rpt]
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
