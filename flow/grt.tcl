@@ -16,7 +16,7 @@ set_global_routing_layer_adjustment M4-$top_layer 0.10
 # After each set of rounds that leaves overflow the router takes the
 # non-default rule off one more clock net and starts again. With ten rounds a
 # set the top had not ended after 40 minutes; with three it ended after eight
-# nets with 20 gcells left, which detailed routing clears.
+# nets with 20 gcells of overflow left to detailed routing.
 tee -file $out_dir/grt_usage.rpt [list global_route -allow_congestion -congestion_iterations 3 -verbose \
   -congestion_report_file $out_dir/grt_congestion.rpt]
 estimate_parasitics -global_routing
