@@ -24,3 +24,4 @@ flat-3,2026-12-21,flat,12.3,0.0,-26.5,,,,"make flat-timing on top-cts-5 (placeme
 slice-route-7,2026-12-21,route,,,,,23850,8438,"detailed route of slice-grt-7 on 8 threads: iteration 0 took 63 min and left 23,850 violations (EOL keep-out M2 4,734, metal spacing M3 2,112, shorts M2 1,543); iteration 1 at 18,994 after 45 min when stopped; 456,341 um of wire, 192,607 on M3; not converged"
 slice-grt-7b,2026-12-21,grt,,,,,,8438,"global route of slice-cts-7 in a separate session with 40% of M2 and M3 held back: overflow after every round and the router's loop of non-default rules; stopped after 20 min"
 top-grt-5b,2026-12-21,grt,-291.2,,-17.5,20,,7145,"global route of top-cts-5 with -resistance_aware and 3 rounds in a separate session: M7 2.9% used (1.6% without), same 20 gcells; trunk stages still 31-67 ps; no repair run"
+slice-grt-7c,2026-12-21,grt,-9.6,,-17.7,88,,8438,"global route of slice-cts-7 with the flow's reserve and -resistance_aware, 3 rounds, separate session: M3 64.7%, M5 46.4% (87 gcells over), M6 19.4%; before repair setup -9.6 hold -17.7 (without: -75.7 and -46.4)"

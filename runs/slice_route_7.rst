@@ -42,6 +42,12 @@ taking the non-default rule off one clock net after another, as in
 cannot give up that much, and the partition sits close to its vertical
 capacity where the banks' buses run.
 
+A third global route of the same database, with the flow's layer reserve
+and ``-resistance_aware`` (run ``slice-grt-7c``), left M3 at 64.7% and M5 at
+46.4% with 88 gcells of overflow, nearly all on M5. The router's weighing of
+resistance does not relieve M3, but before any repair it gave setup -9.6 ps
+and hold -17.7 ps, against -75.7 ps and -46.4 ps without it.
+
 Next
 ----
 
