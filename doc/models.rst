@@ -268,10 +268,12 @@ except in the cycle in which that entry is read. ``pipeline`` and
    with their write requests in the same order, and A drains with its old
    line.
 
-The ``ordering`` run covers S1 on slice 0 for d = 0 to 12. It counts the runs
-in which B's first drain beat leaves a cycle later than in the others, which
-shows that a return beat of A met B's read or held the head, and fails if
-there is none.
+The ``ordering`` run covers S1 on slice 0 for d = 0 to 12. B is read three
+cycles before its first drain beat leaves, and a return beat on the pins in
+cycle p holds the read port in p + 1, so the run with d equal to B's shortest
+latency less 5 is the read-port case. There B must drain exactly one cycle
+later than its shortest latency, and in every later run at its shortest
+latency. No run may read B or C from DRAM, since both are whole.
 
 S2. Writes of one line reordered by the scheduler
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -317,7 +319,10 @@ delivered.
 
 The ``resets`` run covers S3 on slice 0. It checks that A's read is
 outstanding at the scheduler when ``rst_n`` falls and that B is taken in the
-first cycle in which ``mesh0_ready`` is high again.
+first cycle in which ``mesh0_ready`` is high again. A's stale returns are then
+offered while a partial line C holds entry 0 without waiting for a read, so a
+return that is wrongly taken shows in C's line, and C must drain once after
+one read of its own.
 
 S4. Core reset with a write held by the scheduler or the receiver
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
