@@ -25,3 +25,5 @@ slice-route-7,2026-12-21,route,,,,,23850,8438,"detailed route of slice-grt-7 on 
 slice-grt-7b,2026-12-21,grt,,,,,,8438,"global route of slice-cts-7 in a separate session with 40% of M2 and M3 held back: overflow after every round and the router's loop of non-default rules; stopped after 20 min"
 top-grt-5b,2026-12-21,grt,-291.2,,-17.5,20,,7145,"global route of top-cts-5 with -resistance_aware and 3 rounds in a separate session: M7 2.9% used (1.6% without), same 20 gcells; trunk stages still 31-67 ps; no repair run"
 slice-grt-7c,2026-12-21,grt,-9.6,,-17.7,88,,8438,"global route of slice-cts-7 with the flow's reserve and -resistance_aware, 3 rounds, separate session: M3 64.7%, M5 46.4% (87 gcells over), M6 19.4%; before repair setup -9.6 hold -17.7 (without: -75.7 and -46.4)"
+top-grt-5c,2026-12-21,grt,-262.5,,-36.1,788,,7145,"global route of top-cts-5 with clock nets above the leaves on M6-M7, 3 rounds, separate session: overflow M6 354, M7 415; trunk stages still 30-77 ps; no repair run"
+slice-grt-7d,2026-12-21,grt,-106.6,,-7.6,252,,8438,"global route of slice-cts-7 with clock nets above the leaves on M5-M6, 3 rounds, separate session: M3 67.2%, overflow M5 60, M6 188; no repair run"

@@ -48,6 +48,11 @@ and ``-resistance_aware`` (run ``slice-grt-7c``), left M3 at 64.7% and M5 at
 resistance does not relieve M3, but before any repair it gave setup -9.6 ps
 and hold -17.7 ps, against -75.7 ps and -46.4 ps without it.
 
+With the partition's spine and tree nets above the leaves held to M5 and M6
+(``set_routing_layers -clock M5-M6``, run ``slice-grt-7d``), M3 stayed at
+67.2%, 252 gcells overflowed on M5 and M6, and before repair setup was
+-106.6 ps and hold -7.6 ps.
+
 Next
 ----
 

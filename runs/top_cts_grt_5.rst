@@ -67,6 +67,15 @@ against 1.6%) with the same 20 gcells of overflow. Hold improved to -17.5 ps
 and setup to -291.2 ps, but the trunk's stages still took 31 to 67 ps each,
 so the trunk needs its layer set, not only a router that weighs resistance.
 
+A third route of the same database kept the trunk's nets on M6 and M7
+(``set_routing_layers -clock M6-M7``, which binds only clock nets without
+register loads; run ``top-grt-5c``). The stages still took 30 to 77 ps, so the
+layer is not what makes the trunk slow at global route. Overflow rose to 788
+gcells on M6 and M7, setup improved to -262.5 ps and hold to -36.1 ps. The
+trunk's stages are about 100 um apart and took 13 to 20 ps each on the
+placement estimate, so the two estimates disagree by a factor of two or more,
+and an extracted layout has to decide between them.
+
 Not run: repair at global route, detailed route, and the top on the routed
 partition's views. The next run needs the trunk on M7 with its wires
 estimated there, balancing measured on global-route parasitics, and a bound
