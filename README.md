@@ -111,8 +111,10 @@ Open, in the order the work will take them:
   26,000, and the top's own logic 45,231 against 15,000, most of it hold and
   delay buffers. The synthesized counts are within the size limits of the
   sign-off configuration.
-- `make ci` runs about 21 minutes for its bench step with coverage and
-  mutants on four cores, beside the flow; the aim is 20 minutes.
+- CI time: the bench step with coverage and mutants takes 16 to 21 minutes
+  on four cores, and `make ci` runs it beside the flow. A run of `.ci/run` on
+  a clean clone of `fd70c6e` passed in 31 minutes at low priority beside an
+  eight-thread detailed route; the aim is 20 minutes.
 - A second mutant draw (`--seed 2`) caught 25 of 30, one under the bar, with
   survivors that have no test yet (`runs/coverage.rst`). The default draw,
   which CI runs, passes.
