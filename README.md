@@ -60,7 +60,7 @@ it is an estimate.
 | global route overflow | none | partition 42 gcells after repair; top 20 gcells | `slice-grt-7`, `top-grt-5` |
 | scan chains shift | all chains | 4 of 4 (partition), 36 of 36 (top) on tree netlists | `runs/scan_shift.rst` |
 | static IR drop | 1% partition, 2% top | not run | |
-| detailed route | no violation | not converged: 23,850 after the first pass | `slice-route-7` |
+| detailed route | no violation | not converged: 7,634 after the second pass | `slice-route-7` |
 | DRC, LVS, antennas | clean | not run | |
 | partition cells (ENTRIES 48) | about 26,000 | 35,482 after the tree (30,167 synthesized) | `slice-cts-7` |
 | top cells (own logic) | about 15,000 | 45,231 after the tree (24,966 synthesized) | `top-cts-5` |
@@ -87,8 +87,8 @@ seen failing on a bad input.
 Open, in the order the work will take them:
 
 - Detailed routing of the partition did not converge (`slice-route-7`:
-  23,850 violations after the router's first pass of 63 minutes, 18,994 at
-  40% of the second). The demand is vertical: the partition is 66 um wide,
+  23,850 violations after the router's first pass of 63 minutes, 7,634 after
+  the second of 104 minutes, stopped during the third). The demand is vertical: the partition is 66 um wide,
   its banks are stacked in two columns, and only M3 and M5 run vertically
   below M6 (M3 66% used at global route). Extraction, GDS, the partition's
   final views and its full sign-off run follow a routed partition
