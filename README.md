@@ -112,9 +112,10 @@ Open, in the order the work will take them:
   delay buffers. The synthesized counts are within the size limits of the
   sign-off configuration.
 - CI time: the bench step with coverage and mutants takes 16 to 21 minutes
-  on four cores, and `make ci` runs it beside the flow. A run of `.ci/run` on
-  a clean clone of `fd70c6e` passed in 31 minutes at low priority beside an
-  eight-thread detailed route; the aim is 20 minutes.
+  on four cores, and `make ci` runs it beside the flow. Runs of `.ci/run` on
+  clean clones passed in 23.7 minutes (`63497ea`) and 31 minutes (`fd70c6e`,
+  at low priority), each beside an eight-thread detailed route; the aim is
+  20 minutes.
 - A second mutant draw (`--seed 2`) caught 25 of 30, one under the bar, with
   survivors that have no test yet (`runs/coverage.rst`). The default draw,
   which CI runs, passes.
