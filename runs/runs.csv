@@ -21,7 +21,7 @@ top-cts-5,2026-12-21,cts,10.5,0.0,5.0,,,7145,"RTL b9263ab, partition views of sl
 top-grt-5,2026-12-21,grt,-308.0,,-53.2,20,,7145,"global route of top-cts-5 in a separate session with 3 rounds (the flow's 10 rounds looped on GRT-0273 for 40 minutes and were stopped): M2 5, M3 8, M4 6, M5 1; worst setup a feed register, 135 ps of skew between free and gated band trees and a trunk on the lower layers; no repair run"
 target-check-2,2026-12-21,check,,,,,,,"make check-targets TARGETS_STAGE=cts on slice-cts-7 and top-cts-5: partition utilization 51.47% PASS (52 +- 1); outline 608.69 x 306.72 um (1.985) PASS; widest channel 9.94 um PASS; SLVT partition 7.78%, top 9.35%, chip 7.99% (329,087 cells, partition x8) PASS; IR split FAIL, no sign-off report of either level"
 flat-3,2026-12-21,flat,12.3,0.0,-26.5,,,,"make flat-timing on top-cts-5 (placement estimate) and slice-grt-7 (global-route estimate): func SS setup +12.3 hold -15.4, func FF hold -26.5 (ret*_tag ports to return_index flops); clk insertion 622.0-803.8 ps at SS, skew 181.8 (p1-p99 67.2); reset paths pass; runs/flat_timing.rst"
-slice-route-7,2026-12-21,route,,,,,7634,8438,"detailed route of slice-grt-7 on 8 threads: iteration 0 took 63 min and left 23,850 violations (EOL keep-out M2 4,734, metal spacing M3 2,112, shorts M2 1,543); iteration 1 took 104 min and left 7,634; stopped during iteration 2; 456,341 um of wire, 192,607 on M3; not converged"
+slice-route-7,2026-12-21,route,,,,,7634,8438,"detailed route of slice-grt-7 on 8 threads: iteration 0 took 63 min and left 23,850 violations (EOL keep-out M2 4,734, metal spacing M3 2,112, shorts M2 1,543); iteration 1 took 104 min and left 7,634; stopped in iteration 2 at 40% with 7,157; 456,341 um of wire, 192,607 on M3; not converged"
 slice-grt-7b,2026-12-21,grt,,,,,,8438,"global route of slice-cts-7 in a separate session with 40% of M2 and M3 held back: overflow after every round and the router's loop of non-default rules; stopped after 20 min"
 top-grt-5b,2026-12-21,grt,-291.2,,-17.5,20,,7145,"global route of top-cts-5 with -resistance_aware and 3 rounds in a separate session: M7 2.9% used (1.6% without), same 20 gcells; trunk stages still 31-67 ps; no repair run"
 slice-grt-7c,2026-12-21,grt,-9.6,,-17.7,88,,8438,"global route of slice-cts-7 with the flow's reserve and -resistance_aware, 3 rounds, separate session: M3 64.7%, M5 46.4% (87 gcells over), M6 19.4%; before repair setup -9.6 hold -17.7 (without: -75.7 and -46.4)"
