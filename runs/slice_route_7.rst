@@ -7,7 +7,7 @@ threads. The router's first pass (iteration 0) took 63 minutes and left
 500,300 vias (284,499 from M2 to M3). The second pass took 104 minutes and
 left 7,634 violations (M3 metal spacing 1,210, M2 end-of-line keep-out 1,080,
 M5 metal spacing 744). The third pass stood at 7,157 violations at 40% after
-25 minutes when the run was stopped, so no routed database, extraction or GDS
+about 35 minutes when the run was stopped, so no routed database, extraction or GDS
 of the partition exists yet. Part of the router's time was shared with
 other jobs on the machine (CI and global-route trials), so its times are
 upper bounds.
