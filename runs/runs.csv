@@ -48,3 +48,4 @@ top-final-7,2026-12-21,final,-143.3,-23963.8,-75.0,,36484,7251,"no repair after 
 flat-5,2026-12-21,flat,-176.8,-29765.7,-75.0,,,,"make flat-timing on slice-final-9 and top-final-7: func SS setup -176.8 hold -40.5, func FF hold -75.0; clk insertion 750.9-903.4 ps at SS, skew 152.5 (p1-p99 98.4); partition reset registers -0.6 ps; runs/flat_timing.rst"
 scan-shift-3,2026-12-21,check,,,,,,,"make test-scan on the final netlists of slice-final-9 and top-final-7: 4 of 4 partition chains and 36 of 36 top chains (79,305 flops) shift clean; no chain ends on a synchronizer's first stage; no lockup latch"
 target-check-4,2026-12-21,check,,,,,,,"make check-targets on slice-final-9 and top-final-7 after both sign-off runs: partition utilization 51.55% PASS; outline 608.69 x 308.88 um (1.971) PASS; widest channel 9.94 um PASS; SLVT partition 7.49%, top 9.80%, chip 7.80% PASS; IR split 0.917% + 1.866% = 2.782% PASS"
+cell-kinds-1,2026-12-21,check,,,,,,,"make cell-kinds on slice-final-9 and top-final-7, and on their placed, tree and synthesized stages: partition 36,483 cells (logic 19,413, registers 8,662, clock 1,339, delay 393, hold 2,957, repair 2,608, port 1,111) from 30,074 synthesized; top 45,808 (logic 12,876, registers 10,009, clock 1,442, delay 1,836, hold 6,852, repair 6,490, port 6,301, tie 2) from 25,000; chip 337,672 placed; top-cts-7 holds 5,455 hold buffers where its log says 1,460; seen to fail on three bad inputs; runs/cell_kinds_1.rst"
