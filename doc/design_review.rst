@@ -1,11 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and who had only the requirements and the plan. They worked concrete cases by
-hand and by small calculations. The table keeps each fault that they could
-show, its fix, and the test or run that covers it. Test names are the bench's
-runs (``+test=NAME``) and run records are in ``runs/``.
+Before design work the plan was checked against the requirements by working
+concrete cases through it by hand and by small calculations. Each fault that
+could be shown with a failing case is kept below with its fix and the test or
+run that covers it. Test names are the bench's runs (``+test=NAME``) and run
+records are in ``runs/``. Later changes of the architecture were checked the
+same way.
 
 Findings of the first review
 ----------------------------
@@ -75,7 +76,7 @@ Findings of the first review
        then is lost.
      - serious
      - Ready outputs are forced low from the first synchronizer stage and rise
-       only after the logic has left reset.
+       only after the logic has left reset. This fix is replaced by V3's.
      - ``+test=resets``: assertion that valid and ready are never both high
        at a port while its logic is in reset, valid held across entry and exit.
    * - R7
@@ -103,7 +104,8 @@ Findings of the first review
        came to 570 to 630 ps against 595 ps.
      - serious
      - Scripted trunks of SLVT ``BUFx12f`` at both levels, a leaf buffer after
-       every clock gate, and a trial tree on the first floorplan.
+       every clock gate, and a trial tree on the first floorplan. The split of
+       the budget is replaced by V1's and V2's.
      - Trial clock trees at both levels (``runs/``), then the flat insertion
        and skew script on every routed run.
    * - R10
@@ -199,3 +201,114 @@ Findings of the second review
        it has freed since.
      - ``+test=resets``: drain after a core reset with the receiver's buffers
        counted.
+
+Findings on the revision after the first full build
+---------------------------------------------------
+
+The first full build of both levels (runs ``slice-final-9`` and
+``top-final-7``, both SIGNOFF FAIL) led to a revision of the partition
+floorplan, the clock budget, the ``axi_clk`` tree, the reset synchronizers and
+the repair of a routed database. The revision was checked by reading and
+calculation against the requirements, the plan and the figures of that build,
+and fixed as below before the specification took it up. ``runs/`` holds none of
+the runs that cover these findings yet, so each stays open until its run is
+recorded there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - With trunk arrivals of 305 and 320 ps and partition sinks anywhere
+       from 150 to 240 ps, flops see 455 to 560 ps, a skew of 105 ps plain
+       and 110 ps derated against 100 ps. Band registers on taps at the
+       partition pins' latency plus their own leaf trees arrive near 410 ps,
+       about 150 ps early.
+     - serious
+     - Every flop and macro clock pin of the partition lies in one window of
+       at most 75 ps that ends by 240 ps. The trunk reaches every partition
+       pin at 300 to 320 ps, within 15 ps. The top's registers hang on
+       branches whose latency falls in the same flat window, and port
+       registers stay within 50 ps of the mean arrival.
+     - Open: a trial tree of the revised partition floorplan, then
+       ``make flat-timing`` on both routed levels (at most 565 ps plain,
+       593 ps derated, skew at most 95 ps).
+   * - V2
+     - A clock pin at the middle of the partition's west edge needs a drop of
+       about 139 um from the band down the channel on M7, about 58 ps at the
+       trunk's 0.46 ps/um, and shortens the spine by only about 92 um. The
+       spine already has SLVT ``BUFx12f`` with a double-width rule, and most of
+       the partition's 343 to 476 ps (``slice-final-9``) lies below the taps,
+       in clock gates and gated leaves that span up to 182 um.
+     - serious
+     - The clock pin stays at the middle of the north edge. The spine gets
+       more taps, and clock gates are cloned by region so that no gated leaf
+       spans more than about 40 um.
+     - Open: the partition's trial tree, with the path to its latest sink
+       read stage by stage.
+   * - V3
+     - Asserting the last synchronizer stage asynchronously, as a cure for
+       R6, lets ``mesh0_ready`` fall anywhere in the cycle when ``rst_n``
+       falls 30 ps before an edge. That is outside its 400 ps output budget,
+       toward a mesh stop that is not in reset and can then disagree with
+       itself about the handshake.
+     - serious
+     - Plain two-flop synchronizers. Each ready output is gated by the
+       registered reset that resets the logic behind it
+       (``ready = ready_q & reset_released``), so it is low in exactly the
+       cycles in which that logic is in reset and changes only on a clock
+       edge.
+     - Open: ``+test=resets`` (each reset alone in mid-traffic, an access in
+       the first cycle after each reset ends, R6's assertion), gate-level
+       simulation, and ``signoff run --only crossings``.
+   * - V4
+     - The incremental repair first written for the routed database was the
+       sequence that had already failed: it stopped with RSZ-0074, or a fresh
+       global route of every net sent the detailed router over the whole
+       partition again (868,201 violations at 30% of a pass). The router also
+       moves neighbours and clock trunks whatever their wire type, which in
+       the ECO would change the frozen tree's insertion delay.
+     - serious
+     - Setup is repaired first by threshold swaps, which need no new route.
+       Further repair uses the incremental round of the sign-off tool's help
+       on closing, with fillers removed. Where clock wires must not move, the
+       changed nets are routed in a scratch session from the DEF with every
+       other net held as special wiring, and spliced back.
+     - Open: the repair stage on at both levels and in the ECO, each with
+       nets rerouted against nets changed and the clock nets' wires compared.
+   * - V5
+     - With both macro columns starting on one row, 416 macro pins stand
+       beside the upper slab, which held the worst bin of ``slice-route-9``
+       (1,125 markers in 6 x 10 um).
+     - minor
+     - The east column starts one slot lower, so the slab beside the valid
+       bank has pins on one side only and the free slot above the east column
+       is open floor.
+     - Open: both layouts compared at global route.
+   * - V6
+     - The central region was given as 45 um. 66.10 um less two 0.432 um
+       margins, two 8.36 um macros and two 3 um keep-outs leaves about
+       42.5 um.
+     - minor
+     - Corrected in the specification's floorplan.
+     - Closed in the text. The width is measured again on the revised
+       floorplan (open).
+   * - V7
+     - Copying the ``clk`` trunk stage for stage for ``axi_clk`` puts about
+       700 um of double-width wire on the band's crowded horizontal layers
+       and matches only the trunk. The first build's ``axi_clk`` chain of 29
+       buffers (173 to 762 ps, ``top-cts-7``) matched ``clk`` at SS only, and
+       hold from ``axi_clk`` to ``clk`` registers failed by 75 ps at FF on
+       3,277 endpoints (``top-final-7``).
+     - minor
+     - The register block's ``clk`` and ``axi_clk`` registers stand together
+       and take their clocks from neighbouring taps with like leaf trees of
+       the same cells and layers. The specification allows at most 20 ps
+       between the two arrivals at FF and 30 ps at SS.
+     - Open: hold at FF and TT on the crossing paths, and the flow's report
+       of the two arrivals against those limits.
