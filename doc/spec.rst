@@ -103,11 +103,49 @@ ENTRIES    Cells          Note
 
 No value in the range reaches 26,000, so ``ENTRIES`` is 48. Each entry costs
 about 260 cells (tag, state and ID flops, match, allocation and selection).
-The match and selection changes made for timing after this choice brought the
-partition to 30,221 cells at 48 entries. The top's own logic comes to 24,717
-cells against its estimate of 15,000, most of it the flops of the two spines,
-the eight feed registers and the request queues (run ``top-synth-1``). Both
-stay within 1.5 times the planned sizes of the limits (52,000 and 30,000).
+With the match and selection changes made for timing after this choice, the
+partition of the first full build (RTL ``e786c92``) synthesizes to 30,074
+cells and 9 macros at 48 entries (``cell-kinds-1``). The top's own logic comes to 24,717 cells
+against its estimate of 15,000, most of it the flops of the two spines, the
+eight feed registers and the request queues (run ``top-synth-1``), and to
+25,000 cells in the first full build (``cell-kinds-1``). The planned size is therefore 30,074
+cells for each partition and about 24,717 for the top. Eight partitions and
+the top then come to 8 x 30,074 + 24,717 = 265,309 cells, against about
+223,000 in the requirements (8 x 26,000 + 15,000). Both levels stay within 1.5
+times the planned sizes of the limits (52,000 and 30,000).
+
+Placement, the clock trees and repair add more. The table counts the first
+full build's cells by kind with ``make cell-kinds`` (run ``cell-kinds-1``),
+from the synthesized netlists and from the final databases of
+``slice-final-9`` and ``top-final-7``. Taps, fill and macros are not counted.
+
+==========  ===========  ===============  ===========  ===============
+Kind        Partition                     Top's own cells
+----------  ----------------------------  ----------------------------
+\           synthesized  slice-final-9    synthesized  top-final-7
+==========  ===========  ===============  ===========  ===============
+logic       21,296       19,413           14,878       12,876
+registers   8,662        8,662            10,009       10,009
+clock       115          1,339            112          1,442
+delay       0            393              0            1,836
+hold        0            2,957            0            6,852
+repair      0            2,608            0            6,490
+port        0            1,111            0            6,301
+tie         1            0                1            2
+cells       30,074       36,483           25,000       45,808
+==========  ===========  ===============  ===========  ===============
+
+Clock cells are the clock gates and the trees' buffers, delay cells the
+balancing chains in front of leaf trees, and port cells the buffers at the
+pins. Repair cells are the buffers of electrical and setup repair. They
+replace the synthesis buffers that the logic row loses, 1,883 in the partition
+and 2,002 at the top. The partition grows by 21% and the top by 83%. As
+placed, eight partitions and the top come to 8 x 36,483 + 45,808 = 337,672
+cells, 51% above the requirements' 223,000. Most of the growth is hold, delay and repair buffers, and the top's
+6,301 port buffers stand at nearly every one of its signal pins. The revised
+clock plan is expected to remove most of the delay chains and of the hold
+buffers behind the ``axi_clk`` crossing. Its counts are to be taken again
+with ``make cell-kinds`` on the next full build.
 
 Memories
 --------
@@ -156,46 +194,131 @@ the block balances with the scheduler and PHY-interface blocks. A tool-built
 tree along the 500 um band costs 1 ps/um or more at SS, which alone would
 spend the budget. The trunks are therefore built by script.
 
-=====================================  ==========  ==============================================
-Part                                   Budget      How
-=====================================  ==========  ==============================================
-top trunk, east pin to farthest slice  200 ps      SLVT ``BUFx12f`` along the band on M7 with a
-                                                   non-default rule, about 0.4 ps/um
-partition, clock pin to leaf           330 ps      spine from the middle of the north edge, a leaf
-                                                   buffer after every clock gate
-margin                                 65 ps       11% of the limit
-=====================================  ==========  ==============================================
+The first full build missed both limits. At SS the latest sink saw 903.4 ps
+with the 5% late derate, and the skew was 152.5 ps (run ``flat-5``). The trunk
+reached the partition pins at 318.7 to 324.6 ps (``top-cts-7``), and the
+partition's own tree added 342.9 to 475.6 ps (``slice-final-9``). The trunk
+runs about 680 um from the east clock pin, up the east end into the band and
+then west, so it has little to give. Most of the partition's latency lay below
+the spine's taps, in the clock gates and in gated leaves that spanned up to
+182 um, and that is where the budget below takes its cut. All figures of the
+budget are at SS without derate.
 
-The top's own flops are balanced to the same total.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
 
-Inside each level the tree builder balances every tree under a clock gate or
-a free leaf buffer on its own, so trees of different depth end at different
-times. After the tree, each such tree whose flops arrive on average more than
-10 ps early gets a chain of ``BUFx2`` delay buffers in front of its root. In
-the partition the target is the 90th percentile of all its flops' arrivals,
-so a few late trees do not raise the whole partition's insertion delay, and
-at the top it is the mean arrival at the partition pins plus the partition's
-own mean insertion. A gated leaf in the partition whose flops span more than
-50 um gets a buffer for each 40 um run of them, since such a leaf, routed on
-the lower layers, reached 586 ps of slew. ``axi_clk`` has a short tree at the
-east end, so a chain of ``BUFx4`` buffers at its pin brings its flops to the
-core clock's target, and paths between the two clocks keep their one-cycle
-timing without thousands of hold buffers.
+   * - Part
+     - Budget
+     - First build
+   * - top trunk, ``clk`` pin to every partition clock pin
+     - 300 to 320 ps, all within 15 ps
+     - 318.7 to 324.6 ps (``top-cts-7``)
+   * - partition, clock pin to every flop and macro clock pin
+     - one window of at most 75 ps that ends by 240 ps (for example 165 to
+       240 ps)
+     - 342.9 to 475.6 ps (``slice-final-9``)
+   * - flat, ``clk`` pin to every sink
+     - at most 565 ps, skew at most 95 ps with the derate
+     - 750.9 to 903.4 ps and 152.5 ps of skew, derated (``flat-5``)
+   * - top's own registers
+     - inside the flat window
+     - 786.6 to 903.4 ps, derated (``flat-5``)
+   * - registers on port paths
+     - within 50 ps of the mean arrival
+     - no figure taken
+
+The latest sink is then at most 320 + 240 = 560 ps, inside the flat budget of
+565 ps. The flat figures are measured with the 5% late derate on every
+arrival, which turns 565 ps into 593 ps, just under the limit of 595 ps. The
+spread is at most 15 ps from the trunk plus 75 ps inside the partition, 90 ps
+plain and 94.5 ps derated, which is under 95 ps and leaves 5 ps of the 100 ps
+limit. A trial tree on the revised floorplan measures the partition's window
+before the split is relied on.
+
+The partition's clock pin stays at the middle of its north edge. A pin at the
+middle of a side edge would need a drop of about 139 um from the band down the
+channel on M7, about 58 ps at the trunk's 0.46 ps/um, and would shorten the
+spine inside by only about 92 um. The spine is already built of SLVT
+``BUFx12f`` with a double-width rule. The spine therefore gets more taps, and
+the clock gates are cloned by region, so that no gated leaf spans more than
+about 40 um. Every clock gate is followed by a leaf buffer, as before. In the
+first build a leaf whose flops spanned more than 50 um got a buffer for each
+40 um run of them, because such a leaf, routed on the lower layers, reached
+586 ps of slew. Cloning the gates by region keeps such leaves from forming.
+
+The top's own registers take their clock from branches of the trunk whose
+trunk and leaf latency falls inside the flat window, with one delay stage at a
+branch's root where needed. The first build instead put a chain of ``BUFx2``
+delay buffers in front of every early leaf tree of the band, 1,807 of them
+(``top-cts-7``). Registers on port paths stay within 50 ps of the mean arrival
+that the sign-off clock check uses, because the port budgets count from that
+mean.
+
+The AXI4-Lite clock
+~~~~~~~~~~~~~~~~~~~
+
+In the first build ``axi_clk`` reached its registers through a chain of 29
+buffers at its pin, which moved its mean arrival at SS from 173.0 to 761.6 ps
+(``top-cts-7``). The chain matched ``clk`` at SS only, and at FF hold from
+``axi_clk`` registers to ``clk`` registers failed by 75.0 ps on 3,277
+endpoints (``top-final-7``). The register block's ``clk`` and ``axi_clk``
+registers therefore stand together, and both clocks reach them from
+neighbouring taps through like leaf trees, built from the same cells on the
+same wire layers, so that the two arrivals track across corners. Between any
+register of the register block on one clock and any on the other, the
+arrivals without derate may differ by at most 20 ps at FF and by at most 30 ps
+at SS. The top's tree stage is to report both differences, which the first
+build's flow did not do.
+
+The limits come from the crossing's hold margin at FF. A crossing is timed in
+one cycle of ``clk``, so hold is checked on the same edge at both ends. In the
+worst failing path of ``flat-5`` at FF (``u_axil_channel.write_data[8]_reg``
+to ``age_period[8]_reg``) the data reached the capturing register 88.8 ps
+after its launching clock, and the capture needed 6.7 ps of hold and 8 ps of
+uncertainty. That path holds while ``clk`` arrives at most about 74 ps after
+``axi_clk``, and it failed because ``clk`` arrived 149.1 ps later. The
+shortest crossing that the register block can have, a register feeding a
+register through one gate, takes about 52 ps at FF (31.6 ps from clock to
+output in the same path and about 20 ps for the gate, an estimate), which
+leaves about 37 ps. A limit of 20 ps keeps about 17 ps of that for the 5%
+derate on the leaf trees that the two clocks do not share and for wire, so
+that the crossing needs no hold buffers. At SS the clock trees are slower by a
+factor of about 1.43 (the top's mean arrival was 828.8 ps at SS and 578.1 ps
+at FF in ``flat-5``), so a like difference between like trees reads about
+29 ps there, and we allow 30 ps. Setup takes that easily, since the worst
+crossing path at SS had 308.6 ps of slack in ``flat-5``.
 
 Resets
 ------
 
 Every flop resets synchronously, because the kit's scan flops have no
-asynchronous reset. Each reset pin goes through two synchronizer flops in its
-own domain. One synchronizer cannot reach the flops of all eight partitions in
-one cycle (about 770 um to the far corner of slice 0), so the core reset is
-retimed by one register for each partition at its north edge, and the top's
-own flops take a matching stage. Release therefore lands in the same cycle
-everywhere.
+asynchronous reset. Each reset pin goes through a plain synchronizer of two
+flops in its own domain (``wcb_sync``). One synchronizer cannot reach the flops
+of all eight partitions in one cycle (about 770 um to the far corner of
+slice 0), so the core reset is retimed by one register for each partition at
+its north edge, and the top's own flops take a matching stage. Release
+therefore lands in the same cycle everywhere. The eight retiming registers
+share one input, and synthesis must keep them apart, one for each partition,
+since a merged register would again have to reach all eight in one cycle. In
+the first build synthesis merged them into one, which missed its path to
+``u_slice0`` by 0.6 ps at SS (``flat-5``).
 
-Ready outputs are forced low from the first synchronizer stage. So no port
-takes a transfer in the cycle before its logic enters reset, and ready rises
-only after the logic has left it.
+Each ready output is gated by the registered reset that resets the logic
+behind it (``ready = ready_q & reset_released``). Ready is therefore low in
+exactly the cycles in which that logic is in reset, and it changes only on a
+clock edge. The flags that tell other logic that a domain is in reset, such
+as the one that makes the channel logic answer SLVERR while the core is in
+reset, are set from the same registered reset. For example, when ``rst_n``
+falls, ``mesh0_ready`` falls on the edge at which the mesh port's logic enters
+reset, so a beat offered in that cycle is not taken, and it can rise again on
+the edge at which that logic leaves reset.
+
+Two other schemes were set aside. Forcing ready low from the first
+synchronizer stage taps a stage that can be metastable, and the sign-off reset
+scheme admits only plain chains. Asserting the reset asynchronously at the
+last stage would move the ready outputs at any point in the cycle, outside
+their 400 ps budget, toward a mesh stop that is not in reset.
 
 Test
 ----
@@ -217,12 +340,27 @@ request path run west along the band, and the register block sits at its east
 end beside the AXI pins. The return and drain buses of each slice leave on the
 south edge directly below it, in subchannel order.
 
-Inside a slice the data flows from north to south. Ingress pins, queue, match
-logic and drain select sit in the upper part. The nine macros stand in two
-columns in the middle with their pins facing a shared central channel, which
-carries write data, masks and read data. The valid bank is at the top next to
-the match logic. The merge decoder and the drain encoder sit in the lower part
-against the south pins.
+Inside a slice the data flows from north to south. The nine macros stand in
+two columns against the partition's west and east edges, the west column
+mirrored, so that the pins of all nine face one central logic region. With
+the outline of 66.10 um (``slice-cts-9``), the core margins of 0.432 um, the
+macros' width of 8.36 um and a keep-out of 3 um on each pin side, that region
+is 66.10 - 2 x 0.432 - 2 x 8.36 - 2 x 3 = 42.5 um wide. The valid bank heads
+the west column, next to the match and drain-select logic. The east column
+holds four data banks and starts one slot lower, so the slab beside the valid
+bank has macro pins on one side only, and the free slot above the east column
+is open floor joined to the upper region and the central one. Ingress pins,
+queue, match and drain select sit above the stack. Write staging, the line
+read and the merge sit in the central region beside the banks, and the drain
+output and return capture sit below the stack against the south pins.
+
+The first build stood the two columns in the middle with all their pins in
+one channel of about 13 um. The cells outside the columns reached those pins
+only over the macros, and the detailed route stopped at 11,729 markers after
+two passes, 72% of them beside the valid bank and in the pocket above the
+shorter east column (``slice-route-9``). The keep-out on the pin side starts
+at 3 um and is judged at global route, as is every floorplan. Detailed
+routing starts only once global route leaves no overflow.
 
 Partitions route up to M6 and the top up to M7, so the top crosses a partition
 only on M7. M8 and M9 carry power.
@@ -242,7 +380,10 @@ top is then 581.04 x 295.92 um (1.96 to 1), with a band of 50.76 um. Steps of
 0.432 um in x and 4.32 um in y keep every partition pin on a track of the top.
 Top cells stand only in the band and in the port strip: the channels and the
 ends beside the partitions carry wires, since the top has no horizontal layer
-over a partition (run ``top-grt-1``).
+over a partition (run ``top-grt-1``). The larger netlist of the first full
+build, with the floorplan's allowance for growth in placement, gave a
+partition of 66.10 x 253.80 um (``slice-cts-9``) and a top of
+608.69 x 308.88 um, 1.971 to 1 (``target-check-4``).
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -251,15 +392,23 @@ The partition's ports are timed against the mean clock arrival of its own
 registers, as the top's are. Their outside delays follow from the top's
 floorplan.
 
-=================================  ==================================  ======  =======
-Partition ports                    Logic outside                       Input   Output
-=================================  ==================================  ======  =======
-north edge (feed, requests,        a band register above the           400 ps  400 ps
-credits, map, control, events,     partition, at most about 83 um
-reset, scan data)                  away
-south edge (``ret_*``,             the top's pin straight below,       480 ps  480 ps
-``drain_*``, ``drain_credit``)     through one port buffer
-=================================  ==================================  ======  =======
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 15 15
+
+   * - Partition ports
+     - Logic outside
+     - Input
+     - Output
+   * - north edge (feed, requests, credits, map, control, events, reset,
+       scan data)
+     - a band register above the partition, at most about 83 um away
+     - 400 ps
+     - 400 ps
+   * - south edge (``ret_*``, ``drain_*``, ``drain_credit``)
+     - the top's pin straight below, through one port buffer
+     - 480 ps
+     - 480 ps
 
 The band's registers that face a partition (feed, request, map, control and
 event registers and the reset retiming register) stand in the band straight
