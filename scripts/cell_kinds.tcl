@@ -48,7 +48,7 @@ if {$block eq "NULL"} {
   fail "$source holds no design"
 }
 
-# What identifies each kind, in the order tried
+# What identifies each kind
 #   filler, decap  masters of class CORE SPACER (FILLER*, DECAP*), not counted
 #   tap            masters of class CORE WELLTAP, not counted
 #   macro          block masters (the register files, and the partitions at the top), not counted
@@ -67,8 +67,9 @@ if {$block eq "NULL"} {
 #                  timing-driven placer (place*, wire*, load_slew*, rebuffer*,
 #                  split*, clone*, gain*, fanout*, max_cap*)
 #   logic          every other kit cell named by synthesis (_N_)
-# A cell that the repair commands resized in place keeps its name, so it stays
-# in its first kind. A cell that matches none of these is an error, because a
+# The delay names are tried before the clock names, since clk_band_* also
+# matches clk_band_delay_*. A cell that the repair commands resized in place
+# keeps its name, so it stays in its first kind. A cell that matches none of these is an error, because a
 # new tool prefix would otherwise be counted as logic.
 set kinds {logic register clock delay hold repair port tie}
 set excluded {tap filler decap macro}
