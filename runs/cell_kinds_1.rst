@@ -19,7 +19,7 @@ How a cell is classed
 ---------------------
 
 The script classes each instance by its master first and by its name second,
-and the comment above its ``kind_of`` gives the full list. Registers are the
+and its comment on the kinds gives the full list. Registers are the
 kit's flops and latches. Clock cells are the clock gates, the scripted trees'
 buffers (``clk_spine_*``, ``clk_free*``, ``clk_macro*``, ``clk_split_*`` in
 the partition, ``clk_trunk_*``, ``clk_partition_*``, ``clk_band_*`` and
