@@ -33,9 +33,8 @@ wcb_slice_PLACE_DENSITY ?= 0.55
 wcb_slice_VALID_BANK ?= *valid_bank*
 wcb_slice_TOP_LAYER := M6
 wcb_slice_ROUTE_PASSES ?= 2
-# The entry table's registers and their match and clock-gate logic held 63% of
-# the router's violations in a patch at the target density (slice-route-8), so
-# the detailed placer keeps two free sites on each side of its cells.
+# Padding of the entry table's cells in detailed placement (two sites) did not
+# thin that patch out on the first floorplan (slice-route-9), so none is set.
 # Timing repair on the routed database (flow/eco.tcl): the top's route does
 # not converge in its one pass, and an ECO's detailed route there would take
 # another pass of about an hour, so the top skips it. The partition's repair
@@ -45,8 +44,8 @@ wcb_slice_ECO ?= 0
 wcb_slice_ECO_PASSES ?= 1
 wcb_top_ECO ?= 0
 wcb_top_ECO_PASSES ?= 0
-wcb_slice_PAD_CELLS := u_entries.*
-wcb_slice_PAD_SITES := 2
+wcb_slice_PAD_CELLS :=
+wcb_slice_PAD_SITES := 0
 wcb_slice_KEY_ENDPOINTS := u_match.hit_vector*_reg/D
 wcb_slice_ASYNC_INPUTS :=
 
@@ -63,24 +62,31 @@ wcb_top_ASYNC_INPUTS := rst_n axi_rst_n
 
 # The top places the partition by its abstract and times it by its models
 # The top is placed against the partition's views from after the partition's
-# tree, so its placement can run while the partition is routed. Its own tree,
-# route and final stages time the partition by the views of the stage that
-# SLICE_VIEWS_SOURCE names. The first full pass of both levels built them on
-# the tree-stage views, since the partition's route and the top's ran side by
-# side; sign-off times the top on the routed partition's views (SLICE_FINAL_VIEWS).
-# Both abstracts have the same outline, pins and blockages.
+# tree, so its placement, tree and global route can run while the partition is
+# routed. Its tree and global route time the partition by the views of the stage
+# that SLICE_VIEWS_SOURCE names. Its detailed route, repair and final stages move
+# every partition to the routed partition's abstract (SLICE_FINAL_VIEWS, made
+# accessible by flow/abstract_lef.tcl) and time it by the routed partition's
+# models, so the top's final database holds the same partition that sign-off
+# reads. Both abstracts have the same outline, pins and metal blockages.
 SLICE_EARLY_VIEWS := $(FLOW_BUILD)/wcb_slice/views_cts
 SLICE_FINAL_VIEWS := $(FLOW_BUILD)/wcb_slice/views
 SLICE_VIEWS_SOURCE ?= cts
 SLICE_VIEWS := $(if $(filter final,$(SLICE_VIEWS_SOURCE)),$(SLICE_FINAL_VIEWS),$(FLOW_BUILD)/wcb_slice/views_$(SLICE_VIEWS_SOURCE))
-TOP_LATE_STAGES := cts grt route eco final
+TOP_TREE_STAGES := cts grt
+TOP_ROUTED_STAGES := route eco final
 $(FLOW_BUILD)/wcb_top/%: export FLOW_BLOCK_LEFS = $(SLICE_EARLY_VIEWS)/wcb_slice.lef
 $(FLOW_BUILD)/wcb_top/%: export FLOW_BLOCK_LIBS_SLOW = $(SLICE_EARLY_VIEWS)/wcb_slice_slow.lib
 $(FLOW_BUILD)/wcb_top/%: export FLOW_BLOCK_LIBS_FAST = $(SLICE_EARLY_VIEWS)/wcb_slice_fast.lib
-$(foreach stage,$(TOP_LATE_STAGES),$(eval \
+$(foreach stage,$(TOP_TREE_STAGES),$(eval \
   $(FLOW_BUILD)/wcb_top/$(stage).odb: export FLOW_BLOCK_LIBS_SLOW = $(SLICE_VIEWS)/wcb_slice_slow.lib))
-$(foreach stage,$(TOP_LATE_STAGES),$(eval \
+$(foreach stage,$(TOP_TREE_STAGES),$(eval \
   $(FLOW_BUILD)/wcb_top/$(stage).odb: export FLOW_BLOCK_LIBS_FAST = $(SLICE_VIEWS)/wcb_slice_fast.lib))
+$(foreach stage,$(TOP_ROUTED_STAGES),$(eval \
+  $(FLOW_BUILD)/wcb_top/$(stage).odb: export FLOW_BLOCK_LIBS_SLOW = $(SLICE_FINAL_VIEWS)/wcb_slice_slow.lib))
+$(foreach stage,$(TOP_ROUTED_STAGES),$(eval \
+  $(FLOW_BUILD)/wcb_top/$(stage).odb: export FLOW_BLOCK_LIBS_FAST = $(SLICE_FINAL_VIEWS)/wcb_slice_fast.lib))
+$(FLOW_BUILD)/wcb_top/route.inputs: $(SLICE_FINAL_VIEWS)/wcb_slice_slow.lib $(SLICE_FINAL_VIEWS)/wcb_slice_fast.lib
 # The router's passes are bounded by level. The partition's route does not
 # converge on this floorplan (slice-route-7: 7,634 violations after passes of
 # 63 and 104 minutes), so the partition stops after two passes and the top,
@@ -88,17 +94,11 @@ $(foreach stage,$(TOP_LATE_STAGES),$(eval \
 # leaves stands in the router's violation report and in the sign-off DRC.
 $(FLOW_BUILD)/wcb_top/%: export FLOW_ROUTE_PASSES = $(wcb_top_ROUTE_PASSES)
 $(FLOW_BUILD)/wcb_slice/%: export FLOW_ROUTE_PASSES = $(wcb_slice_ROUTE_PASSES)
-# The top routes against an abstract that its router can land on, made by
-# flow/abstract_lef.tcl from the views that time its late stages
-SLICE_ROUTE_LEF := $(if $(filter final,$(SLICE_VIEWS_SOURCE)),$(SLICE_FINAL_VIEWS),$(SLICE_VIEWS)_access)/wcb_slice.lef
+# The top routes against the routed partition's accessible abstract
+SLICE_ROUTE_LEF := $(SLICE_FINAL_VIEWS)/wcb_slice.lef
 $(FLOW_BUILD)/wcb_top/%: export FLOW_BLOCK_ROUTE_LEFS = $(SLICE_ROUTE_LEF)
 $(FLOW_BUILD)/wcb_slice/%: export FLOW_BLOCK_ROUTE_LEFS =
 $(FLOW_BUILD)/wcb_top/route.inputs: $(SLICE_ROUTE_LEF)
-$(SLICE_VIEWS)_access/wcb_slice.lef: $(SLICE_VIEWS)/wcb_slice.lef flow/abstract_lef.tcl
-	mkdir -p $(@D)
-	cp $< $(@D)/new.lef
-	tclsh flow/abstract_lef.tcl $(TECH_LEF) $(@D)/new.lef
-	mv $(@D)/new.lef $@
 $(FLOW_BUILD)/wcb_top/%: export FLOW_ECO = $(wcb_top_ECO)
 $(FLOW_BUILD)/wcb_top/%: export FLOW_ECO_PASSES = $(wcb_top_ECO_PASSES)
 $(FLOW_BUILD)/wcb_slice/%: export FLOW_ECO_PASSES = $(wcb_slice_ECO_PASSES)

@@ -49,3 +49,6 @@ flat-5,2026-12-21,flat,-176.8,-29765.7,-75.0,,,,"make flat-timing on slice-final
 scan-shift-3,2026-12-21,check,,,,,,,"make test-scan on the final netlists of slice-final-9 and top-final-7: 4 of 4 partition chains and 36 of 36 top chains (79,305 flops) shift clean; no chain ends on a synchronizer's first stage; no lockup latch"
 target-check-4,2026-12-21,check,,,,,,,"make check-targets on slice-final-9 and top-final-7 after both sign-off runs: partition utilization 51.55% PASS; outline 608.69 x 308.88 um (1.971) PASS; widest channel 9.94 um PASS; SLVT partition 7.49%, top 9.80%, chip 7.80% PASS; IR split 0.917% + 1.866% = 2.782% PASS"
 cell-kinds-1,2026-12-21,check,,,,,,,"make cell-kinds on slice-final-9 and top-final-7, and on their placed, tree and synthesized stages: partition 36,483 cells (logic 19,413, registers 8,662, clock 1,339, delay 393, hold 2,957, repair 2,608, port 1,111) from 30,074 synthesized; top 45,808 (logic 12,876, registers 10,009, clock 1,442, delay 1,836, hold 6,852, repair 6,490, port 6,301, tie 2) from 25,000; chip 337,672 placed; top-cts-7 holds 5,455 hold buffers where its log says 1,460; seen to fail on three bad inputs; runs/cell_kinds_1.rst"
+slice-cts-10,2026-12-21,cts,10.3,0.0,4.6,,,8487,"revised floorplan (macro columns against the west and east edges, 42.5 um central region, east column one slot lower) and scripted tree (centre, quarter, tap, cloned gate or free buffer, leaf): 518 gates (403 clones), 584 leaves at most 32 flops / 40 um, 32 taps; insertion 203.2-245.3 ps at SS on placement parasitics, skew 42.0 ps, 620 delay buffers, 2,703 hold buffers; trials a-e in runs/slice_cts_10.rst"
+slice-grt-10a,2026-12-21,grt,-16.2,-32.3,-5.6,18,,8487,"global route of slice-cts-10: 18 gcells over (M5 17, M3 1) at y 155-157 um above the east column's top edge; M3 69.4%, M5 48.8%, M6 3.7%; rows 0.54 um from the columns' top and bottom"
+slice-grt-10,2026-12-21,grt,-43.5,-646.0,-2.2,16,,8533,"rows 2.16 um from the columns' top and bottom: tree 206.8-248.2 ps (skew 41.4), 3,189 hold buffers; 16 gcells over (M3 6, M5 10) at y 153-157 um over bank 4's top and beside it; M3 69.5%, M5 49.1%; detailed route started on it"

@@ -119,7 +119,7 @@ verdict macros_legal [expr {![llength $illegal]}] "macros: [llength $macros], fa
 
 # Keep-outs: no cell closer to a macro than its halo (pin side, other sides)
 if {$design eq "wcb_slice"} {
-  set halo_pin 1.08
+  set halo_pin 3.0
   set halo_other 0.54
 } else {
   set halo_pin 0.54

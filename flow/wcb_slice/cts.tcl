@@ -1,12 +1,11 @@
-# wcb_slice trial clock tree: a scripted spine from the clock pin at the middle of
-# the north edge, tool-built leaf trees, and hold and setup repair against it
+# wcb_slice clock tree: a scripted tree from the clock pin at the middle of the
+# north edge down to the leaves, and hold and setup repair against it
 source flow/load.tcl
 source flow/report.tcl
 load_stage $out_dir/placed.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set spine_master [[ord::get_db] findMaster $clock_buffer]
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
 set die [$block getDieArea]
@@ -26,17 +25,17 @@ foreach iterm [$clock_net getITerms] {
   if {[$master isBlock]} {
     lappend macro_pins $iterm
   } elseif {[string match ICG* [$master getName]]} {
-    lappend gates $iterm
+    lappend gates [$iterm getInst]
   } else {
     lappend flops $iterm
   }
   $iterm disconnect
 }
 
-# One spine buffer at x y (um), fed by a net, driving a new net of its own name
-proc spine_buffer {name x y feed} {
+# One clock buffer of a master at x y (um), fed by a net, driving a new net of its own name
+proc clock_buffer {master name x y feed} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block $::spine_master $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $buffer setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $feed
@@ -46,153 +45,205 @@ proc spine_buffer {name x y feed} {
   return $net
 }
 
-# Spine
-# From the pin the spine runs down the middle to half height, then splits into
-# halves and quarters, so each of the four regions (north to south) gets a tap
-# at the same depth and length of spine.
-set net [spine_buffer clk_spine_root $middle [expr {$height - 2.0}] $clock_net]
-set net [spine_buffer clk_spine_upper $middle [expr {0.75 * $height}] $net]
-set center [spine_buffer clk_spine_center $middle [expr {0.5 * $height}] $net]
-set taps {}
-foreach half {1 0} {
-  set half_net [spine_buffer clk_spine_half$half $middle [expr {(0.25 + 0.5 * $half) * $height}] $center]
-  foreach quarter {1 0} {
-    set region [expr {2 * $half + $quarter}]
-    set y [expr {(0.125 + 0.25 * $region) * $height}]
-    lappend taps [list $region [spine_buffer clk_spine_tap$region $middle $y $half_net]]
-  }
-}
-set taps [lsort -integer -index 0 $taps]
-
-# In each region the clock gates hang on the tap, and the free flops on a leaf
-# buffer of their own, which stands in for a clock gate's delay so both kinds of
-# branch reach their flops at about the same depth.
-proc region_of {iterm} {
+# Leaf clusters
+# A clock gate's flops follow their data, so one gate's flops can spread over
+# most of the partition (182 um in slice-final-9). The flops of each gate, and
+# the free flops, are split by halves along the longer side until each group
+# fits in a 40 um square and has at most 32 flops. Each group gets a clock gate
+# of its own (a clone of the original, with the same enable and test enable) or,
+# for free flops, a buffer that stands in for the gate's delay, then one leaf
+# buffer that drives the group's flops.
+proc sink_xy {iterm} {
   lassign [$iterm getAvgXY] found x y
-  set region [expr {int(4.0 * $y / $::dbu / $::height)}]
-  return [expr {min(max($region, 0), 3)}]
-}
-set free_nets {}
-foreach tap $taps {
-  lassign $tap region tap_net
-  set y [expr {(0.125 + 0.25 * $region) * $height}]
-  dict set free_nets $region [spine_buffer clk_free$region [expr {$middle + 2.0}] $y $tap_net]
-}
-foreach iterm $gates {
-  $iterm connect [lindex [lindex $taps [region_of $iterm]] 1]
-}
-foreach iterm $flops {
-  $iterm connect [dict get $free_nets [region_of $iterm]]
+  return [list $iterm [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
 }
 
-# Double width and spacing on the spine
-create_ndr -name clock_spine -spacing {*2} -width {*2}
-foreach net [$block getNets] {
-  if {[string match clk_spine_* [$net getName]]} {
-    assign_ndr -ndr clock_spine -net [$net getName]
+proc clusters {sinks count span} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $count && max($x_span, $y_span) <= $span} {
+    return [list $sinks]
   }
+  set axis [expr {$y_span > $x_span ? 2 : 1}]
+  set sorted [lsort -real -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $count $span] \
+    [clusters [lrange $sorted $half end] $count $span]]
 }
 
-# Leaf trees under the taps, the free leaves and every clock gate
-set tree_nets {}
-foreach tap $taps {
-  lappend tree_nets [[lindex $tap 1] getName]
-}
-dict for {region net} $free_nets {
-  lappend tree_nets [$net getName]
-}
-foreach iterm $gates {
-  set gated [[[$iterm getInst] findITerm GCLK] getNet]
-  if {$gated ne "NULL"} {
-    lappend tree_nets [$gated getName]
-  }
-}
-# The tree builder splits this argument at spaces and looks up each name as odb
-# spells it, so the names go in as one plain string with their escapes.
-clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx12f_ASAP7_75t_SL \
-  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40
-
-# The register files hang on their region's free leaf net, a little ahead of the
-# flops that write them: their inputs have 50 ps of hold, and their reads gain
-# the same time.
-foreach iterm $macro_pins {
-  set macro [$iterm getInst]
-  dict lappend macro_groups $macro $iterm
-}
-dict for {macro iterms} $macro_groups {
-  set box [$macro getBBox]
-  set pin_x [expr {[$macro getOrient] eq "MY" ? [$box xMax] + 1500 : [$box xMin] - 1500}]
-  set pin_y [expr {[$box yMax] - 2200}]
-  set region [expr {min(max(int(4.0 * $pin_y / $dbu / $height), 0), 3)}]
-  set net [spine_buffer clk_macro[$macro getId] [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}] \
-    [dict get $free_nets $region]]
-  foreach iterm $iterms {
-    $iterm connect $net
-  }
-}
-detailed_placement
-global_connect
-
-# Split wide leaves
-# A clock gate's flops follow their data, so a leaf net can span most of the
-# partition's height. Routed on the lower layers such a leaf reached 586 ps of
-# slew in global route. Each leaf whose flops span more than 50 um gets one
-# buffer for each run of flops within 40 um, along its longer side.
-set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
-set splits 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend sinks [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    }
-  }
-  if {[llength $sinks] < 2} {
-    continue
+proc split_into {sinks parts} {
+  if {$parts <= 1 || [llength $sinks] < 2} {
+    return [list $sinks]
   }
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$x_span + $y_span <= 50.0} {
-    continue
-  }
   set axis [expr {$y_span > $x_span ? 2 : 1}]
-  set groups {}
-  set group {}
-  foreach sink [lsort -real -index $axis $sinks] {
-    if {[llength $group] && [lindex $sink $axis] - [lindex $group 0 $axis] > 40.0} {
-      lappend groups $group
-      set group {}
-    }
-    lappend group $sink
+  set sorted [lsort -real -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_into [lrange $sorted 0 [expr {$half - 1}]] [expr {$parts / 2}]] \
+    [split_into [lrange $sorted $half end] [expr {$parts / 2}]]]
+}
+
+proc centroid {sinks} {
+  set count [llength $sinks]
+  set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / $count}]
+  set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / $count}]
+  return [list $x $y]
+}
+
+# Roots of the leaves: the input pin of each clock gate, free-leaf buffer and
+# register-file feed, with its place
+set roots {}
+set leaf_count 0
+proc leaf_buffer {sinks feed} {
+  lassign [centroid $sinks] x y
+  set net [clock_buffer $::clock_buffer "clk_leaf_[incr ::leaf_count]" $x $y $feed]
+  foreach sink $sinks {
+    [lindex $sink 0] connect $net
   }
-  lappend groups $group
-  foreach group $groups {
-    set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
-    set buffer [odb::dbInst_create $block $leaf_master "clk_split_[incr splits]"]
-    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set leaf [odb::dbNet_create $block "clk_split_${splits}_net"]
-    $leaf setSigType CLOCK
-    [$buffer findITerm Y] connect $leaf
-    foreach sink $group {
-      set iterm [lindex $sink 0]
+}
+
+set clones 0
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend sinks [sink_xy $iterm]
       $iterm disconnect
-      $iterm connect $leaf
+    }
+  }
+  set first 1
+  foreach group [clusters $sinks 32 40.0] {
+    lassign [centroid $group] x y
+    if {$first} {
+      set clone $gate
+      set first 0
+    } else {
+      set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone[incr clones]"]
+      foreach pin {ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set gated [odb::dbNet_create $block "[$clone getName]_gclk"]
+      $gated setSigType CLOCK
+      [$clone findITerm GCLK] connect $gated
+    }
+    $clone setLocation [expr {round(($x - 1.0) * $dbu)}] [expr {round($y * $dbu)}]
+    $clone setPlacementStatus PLACED
+    lappend roots [list [$clone findITerm CLK] $x $y]
+    leaf_buffer $group [[$clone findITerm GCLK] getNet]
+  }
+}
+
+set free_count 0
+foreach group [clusters [lmap iterm $flops {sink_xy $iterm}] 32 40.0] {
+  lassign [centroid $group] x y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] clk_free[incr free_count]]
+  $buffer setLocation [expr {round(($x - 1.0) * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clk_free${free_count}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  lappend roots [list [$buffer findITerm A] $x $y]
+  leaf_buffer $group $net
+}
+puts "leaf clusters: [expr {[llength $gates] + $clones}] clock gates ($clones clones), $free_count free, $leaf_count leaf buffers"
+
+# The register files hang on two buffers of their own beside their clock pins,
+# a little ahead of the flops that write them: their inputs have 50 ps of hold,
+# and their reads gain the same time.
+set macro_groups {}
+foreach iterm $macro_pins {
+  dict lappend macro_groups [$iterm getInst] $iterm
+}
+dict for {macro iterms} $macro_groups {
+  set box [$macro getBBox]
+  set pin_x [expr {[$macro getOrient] eq "MY" ? [$box xMax] + 3500 : [$box xMin] - 3500}]
+  set pin_y [expr {[$box yMax] - 2200}]
+  set x [expr {double($pin_x) / $dbu}]
+  set y [expr {double($pin_y) / $dbu}]
+  set feed [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clk_macro[$macro getId]_feed]
+  $feed setLocation $pin_x $pin_y
+  $feed setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clk_macro[$macro getId]_feed_net]
+  $net setSigType CLOCK
+  [$feed findITerm Y] connect $net
+  lappend roots [list [$feed findITerm A] $x $y]
+  set net [clock_buffer $clock_buffer clk_macro[$macro getId] $x $y $net]
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+}
+
+# Spine and taps
+# The pin runs down the middle to a centre buffer, which drives four quarter
+# buffers, one for each quarter of the partition's
+# height, and each quarter buffer drives the eight taps of its quarter. The
+# roots of a quarter are halved along the longer side three times, so the
+# quarters load their buffers alike however densely they are filled (a
+# quarter with twice the taps reached them 30 ps later in a trial), and each
+# tap stands at its group's centre. Every flop is thus five buffers from the pin
+# (centre, quarter, tap, gate or free buffer, leaf).
+set quarter_height [expr {$height / 4}]
+set center [clock_buffer $clock_buffer clk_spine_center $middle [expr {0.5 * $height}] $clock_net]
+set quarter_roots {}
+foreach root $roots {
+  set quarter [expr {min(max(int([lindex $root 2] / $quarter_height), 0), 3)}]
+  dict lappend quarter_roots $quarter $root
+}
+set tap_count 0
+for {set quarter 0} {$quarter < 4} {incr quarter} {
+  set quarter_net [clock_buffer $clock_buffer clk_spine_quarter$quarter $middle \
+    [expr {($quarter + 0.5) * $quarter_height}] $center]
+  foreach group [split_into [dict get $quarter_roots $quarter] 8] {
+    lassign [centroid $group] x y
+    set net [clock_buffer $clock_buffer clk_tap[incr tap_count] $x $y $quarter_net]
+    foreach root $group {
+      [lindex $root 0] connect $net
     }
   }
 }
+puts "spine: $tap_count taps"
+
+# Double width and spacing on the spine
+create_ndr -name clock_spine -spacing {*2} -width {*2}
+foreach net [$block getNets] {
+  if {[string match clk_spine_* [$net getName]] || $net eq $clock_net} {
+    assign_ndr -ndr clock_spine -net [$net getName]
+  }
+}
 detailed_placement
-puts "wide leaves split: $splits buffers"
+global_connect
+
+# Enables of the cloned gates
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+
+# Widest leaf
+set widest 0.0
+foreach net [$block getNets] {
+  if {![string match clk_leaf_* [$net getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [sink_xy $iterm] iterm x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  set widest [expr {max($widest, $span)}]
+}
+puts [format "widest leaf after placement: %.1f um" $widest]
 
 # Port budgets follow the tree
 set ::clock_tree_built 1
@@ -200,13 +251,13 @@ read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Balance the leaf trees
-# The tree builder balances each leaf tree on its own, so trees of different
-# depth reach their flops at different times. Each tree under a clock gate or
-# free leaf buffer whose flops are on average more than 10 ps early gets delay
-# buffers in front of its root, in two rounds, measured at the slow corner. The
-# target is the 90th percentile of all flops' arrivals, so that a few late
-# trees do not pull the whole partition's insertion up with them.
+# Balance the leaves
+# Every leaf has the same depth, but not the same wire and load. Each leaf under
+# a clock gate or free buffer whose flops are on average more than 10 ps early
+# gets delay buffers in front of its root, in two rounds, measured at the slow
+# corner. The target is the 90th percentile of all flops' arrivals, so that a
+# few late leaves do not pull the whole partition's insertion up with them. The
+# register files' feeds are brought to 15 ps ahead of that target.
 proc tree_root {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 40} {incr depth} {
@@ -217,7 +268,7 @@ proc tree_root {iterm} {
       }
     }
     if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]] || \
-        [string match clk_free* [$driver getName]]} {
+        [string match clk_free* [$driver getName]] || [string match clk_macro*_feed [$driver getName]]} {
       return $driver
     }
     set net [[$driver findITerm A] getNet]
@@ -235,18 +286,20 @@ for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -placement
   set arrivals {}
   set all_times {}
+  set early {}
   foreach pin [sta::all_registers -clock_pins -clock clk] {
     set iterm [sta::sta_to_db_pin $pin]
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      continue
-    }
     set root [tree_root $iterm]
     set time [pin_clock_arrival $pin clk slow]
     if {$root eq "" || $time eq ""} {
       continue
     }
     dict lappend arrivals $root $time
-    lappend all_times $time
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      dict set early $root 15.0
+    } else {
+      lappend all_times $time
+    }
   }
   set means {}
   dict for {root times} $arrivals {
@@ -254,9 +307,12 @@ for {set round 0} {$round < 2} {incr round} {
   }
   set all_times [lsort -real $all_times]
   set target [lindex $all_times [expr {int(0.9 * [llength $all_times])}]]
+  puts [format "balance round %d: flops from %.1f, median %.1f, 90%% %.1f, latest %.1f ps" $round \
+    [lindex $all_times 0] [lindex $all_times [expr {[llength $all_times] / 2}]] $target [lindex $all_times end]]
   dict for {root mean} $means {
-    set count [expr {int(($target - $mean) / 14.0)}]
-    if {$target - $mean < 10.0 || $count < 1} {
+    set goal [expr {$target - ([dict exists $early $root] ? [dict get $early $root] : 0.0)}]
+    set count [expr {int(($goal - $mean) / 14.0)}]
+    if {$goal - $mean < 10.0 || $count < 1} {
       continue
     }
     lassign [$root getLocation] x y

@@ -53,13 +53,14 @@ initialize_floorplan -die_area [list 0 0 $width $height] \
 source $platform/openRoad/make_tracks.tcl
 
 # Macros
-# Two columns stand in the middle with their pins (all on the west edge) facing a
-# shared channel, so the west column is mirrored. The valid bank heads the west
-# column beside the match logic, and data banks 0 to 3 and 4 to 7 fill the columns
-# below it, top down.
+# The columns stand against the west and east edges with their pins (all on the
+# macro's west edge) facing one central logic region, so the west column is
+# mirrored. The valid bank heads the west column next to the match and select
+# logic, and data banks 0 to 3 and 4 to 7 fill the columns below it, top down.
+# The east column holds one macro less and starts one slot lower, so the slot
+# beside the valid bank is open floor joined to the upper and central regions.
 set macro_width 8.36
 set macro_height 28.0
-set channel 12.96
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
@@ -72,10 +73,8 @@ set data_banks [lsearch -all -inline -not -exact $banks $valid_bank]
 if {$valid_bank eq "" || [llength $data_banks] != 8} {
   error "expected one valid bank and eight data banks, found: $banks"
 }
-set west_x [expr {$width / 2 - $channel / 2 - $macro_width}]
-set east_x [expr {$width / 2 + $channel / 2}]
-set west_x [expr {round($west_x / 0.432) * 0.432}]
-set east_x [expr {round($east_x / 0.432) * 0.432}]
+set west_x $margin_x
+set east_x [expr {floor(($width - $margin_x - $macro_width) / 0.432) * 0.432}]
 
 # The stack sits below an upper region for ingress, match and select, which takes
 # 60% of the height that the macros leave free. Macros stack at a pitch of
@@ -95,11 +94,14 @@ for {set i 0} {$i < 4} {incr i} {
 }
 
 # Keep-out around the macros
-# Rows stop 1.08 um from the pin side and 0.54 um elsewhere, which leaves the pin
-# side clear for the router while hold buffers stand right next to it.
+# Rows stop 3 um from the pin side, which leaves the M4 pins clear for the router
+# and room for their hold buffers just outside. Above and below a column they
+# stop one row pitch away: with 0.54 um there, the cells against the east
+# column's top edge left 18 gcells of M5 overflow in global route (slice-grt-10a),
+# where their nets turn south over the macros.
 set ::env(TAP_CELL_NAME) TAPCELL_ASAP7_75t_[lindex $vt_flavors 0]
-set ::env(MACRO_ROWS_HALO_X) 1.08
-set ::env(MACRO_ROWS_HALO_Y) 0.54
+set ::env(MACRO_ROWS_HALO_X) 3.0
+set ::env(MACRO_ROWS_HALO_Y) 2.16
 source $platform/openRoad/tapcell.tcl
 
 # Pins
