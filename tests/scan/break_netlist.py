@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes a faulty copy of a netlist for the scan check: a scan flop's pin tied low, or a chain's end moved."""
+"""Writes a faulty copy of a netlist for the scan check: a scan flop's pin tied low, a chain's end moved, or a
+lockup latch replaced by a buffer or clocked from another net."""
 
 import argparse
 import re
@@ -12,6 +13,8 @@ parser.add_argument("--flop", type=int, help="index of the scan flop in netlist 
 parser.add_argument("--pin", choices=["SE", "SI"])
 parser.add_argument("--chain", type=int, help="chain whose scan output is moved")
 parser.add_argument("--end-flop", help="flop whose QN then drives the scan output")
+parser.add_argument("--lockup", help="lockup latch that is replaced by a buffer, or clocked from --clock")
+parser.add_argument("--clock", help="net that then clocks the lockup latch")
 args = parser.parse_args()
 
 with open(args.netlist) as handle:
@@ -57,12 +60,30 @@ def move_end(text):
     return text[:end] + f"  assign {port} = {net};\n" + text[end:]
 
 
+def change_lockup(text):
+    latch = re.search(rf"^(\s*)DLL\w+\s+\\?{re.escape(args.lockup)}\s*\((.*?)\);", text, re.M | re.S)
+    if latch is None:
+        sys.exit(f"no lockup latch {args.lockup}")
+    pins = dict(re.findall(r"\.(\w+)\(\s*(\\\S+ |[^()\s]+)\s*\)", latch.group(2)))
+    if sorted(pins) != ["CLK", "D", "Q"]:
+        sys.exit(f"{args.lockup} has pins {sorted(pins)}")
+    if args.clock:
+        print(f"{args.output}: {args.lockup} clocked from {args.clock} in place of {pins['CLK'].strip()}")
+        cell = re.sub(r"\.CLK\(\s*(\\\S+ |[^()\s]+)\s*\)", f".CLK({args.clock})", latch.group(0))
+    else:
+        print(f"{args.output}: {args.lockup} replaced by a buffer")
+        cell = f"{latch.group(1)}BUFx2_ASAP7_75t_R {args.lockup} (.A({pins['D']}),\n    .Y({pins['Q']}));"
+    return text[:latch.start()] + cell + text[latch.end():]
+
+
 if args.pin is not None and args.flop is not None:
     text = tie_pin(text)
 elif args.chain is not None and args.end_flop:
     text = move_end(text)
+elif args.lockup:
+    text = change_lockup(text)
 else:
-    sys.exit("give --flop and --pin, or --chain and --end-flop")
+    sys.exit("give --flop and --pin, --chain and --end-flop, or --lockup")
 
 with open(args.output, "w") as handle:
     handle.write(text)

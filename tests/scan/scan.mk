@@ -27,7 +27,8 @@ SCAN_VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps --x-initi
 	-Wno-fatal -Wno-lint -Wno-style --top-module wcb_scan_tb
 SCAN_RUN_FLAGS := +verilator+rand+reset+2 +verilator+seed+7
 
-.PHONY: test-scan test-scan-slice test-scan-top test-scan-faulty test-scan-faulty-sync scan-database-check
+.PHONY: test-scan test-scan-slice test-scan-top test-scan-faulty test-scan-faulty-sync test-scan-faulty-lockup \
+  scan-database-check
 
 test-scan: test-scan-slice test-scan-top
 
@@ -149,3 +150,28 @@ test-scan-faulty-sync: $(SCAN_FAULTY)/sync_end.v
 	cat $(SCAN_FAULTY)/sync_end.log
 	grep -q 'SYNC END FAIL: chain 32 ends on synchronizer first stage' $(SCAN_FAULTY)/sync_end.log
 	@echo "SCAN FAULTY PASS: the chain end on a synchronizer first stage was reported"
+
+# Copies of the top netlist whose lockup latch between clk and axi_clk is
+# replaced by a buffer, or clocked from axi_clk in place of the launching
+# flop's clock, must both fail the trace.
+SCAN_LOCKUP ?= scan_lockup_35_1
+SCAN_LOCKUP_CLOCK ?= axi_clk
+
+$(SCAN_FAULTY)/lockup_buffer.v $(SCAN_FAULTY)/lockup_clock.v: $(SCAN_FAULTY)/lockup_%.v: \
+  $(SCAN_DIR)/wcb_top/netlists.md5 tests/scan/break_netlist.py
+	mkdir -p $(@D)
+	$(SCAN_BREAK) --netlist $(SCAN_TOP_NETLIST) --output $@ --lockup $(SCAN_LOCKUP) \
+	  $(if $(filter clock,$*),--clock $(SCAN_LOCKUP_CLOCK))
+
+test-scan-faulty-lockup: $(SCAN_FAULTY)/lockup_buffer.v $(SCAN_FAULTY)/lockup_clock.v
+	for fault in buffer clock; do \
+	  ! $(SCAN_TRACE) --top wcb_top --netlist $(SCAN_FAULTY)/lockup_$$fault.v --netlist $(SCAN_SLICE_NETLIST) \
+	    --async-inputs "$(SCAN_TOP_ASYNC_INPUTS)" --chains $(SCAN_FAULTY)/lockup_$${fault}_chains.txt \
+	    > $(SCAN_FAULTY)/lockup_$$fault.log || exit 1; \
+	  cat $(SCAN_FAULTY)/lockup_$$fault.log; \
+	done
+	grep -q 'SCAN TRACE FAIL: chain 35 changes clock port 1 times with no lockup latch between' \
+	  $(SCAN_FAULTY)/lockup_buffer.log
+	grep -q 'SCAN TRACE FAIL: chain 35: lockup latch $(SCAN_LOCKUP) on $(SCAN_LOCKUP_CLOCK) after .* on clk, not on the launching clock' \
+	  $(SCAN_FAULTY)/lockup_clock.log
+	@echo "SCAN FAULTY PASS: the bypassed and the misclocked lockup latch were reported"

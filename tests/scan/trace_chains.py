@@ -222,6 +222,7 @@ class Chain:
         self.lockups = 0
         self.branch_changes = 0
         self.domain_changes = 0
+        self.misclocked = []
         self.last_flop = None
         self.first_flop = None
         self.own_flops = []
@@ -318,6 +319,7 @@ def trace(level, index, subchains):
     net = f"scan_out[{index}]"
     seen = set()
     following = None
+    lockup = None
     try:
         while True:
             if net in seen:
@@ -327,6 +329,8 @@ def trace(level, index, subchains):
             if source == "port":
                 if pin != f"scan_in[{index}]":
                     raise NetlistError(f"reaches input port {pin}")
+                if lockup is not None:
+                    raise NetlistError(f"lockup latch {lockup[0]} is launched from {pin}")
                 return chain
             if source == "assign":
                 net = what
@@ -340,6 +344,10 @@ def trace(level, index, subchains):
                     chain.branch_changes += gate != following[0]
                     chain.domain_changes += root != following[1]
                 following = (gate, root)
+                # A lockup latch must open on the launching flop's clock
+                if lockup is not None and lockup[1] != root:
+                    chain.misclocked.append(f"{lockup[0]} on {lockup[1]} after {instance} on {root}")
+                lockup = None
                 chain.length += 1
                 chain.inversions += 1
                 chain.own_flops.append(instance)
@@ -352,8 +360,11 @@ def trace(level, index, subchains):
                 chain.inversions += 1
                 net = connection["A"]
             elif kind == "lockup" and pin == "Q":
+                if lockup is not None:
+                    raise NetlistError(f"lockup latch {instance} drives lockup latch {lockup[0]}")
                 chain.lockups += 1
                 following = None
+                lockup = (instance, clock_source(level, instance, level.clock_sources)[1])
                 net = connection["D"]
             elif cell in subchains and re.fullmatch(r"scan_out\[\d+\]", pin):
                 inner = subchains[cell][int(pin[9:-1])]
@@ -364,6 +375,9 @@ def trace(level, index, subchains):
                 chain.lockups += inner.lockups
                 chain.branch_changes += inner.branch_changes
                 chain.domain_changes += inner.domain_changes
+                chain.misclocked += inner.misclocked
+                if lockup is not None:
+                    raise NetlistError(f"lockup latch {lockup[0]} is launched from partition {instance}")
                 chain.last_flop = chain.last_flop or f"{instance}/{inner.last_flop}"
                 chain.first_flop = f"{instance}/{inner.first_flop}"
                 following = None
@@ -477,6 +491,14 @@ def main():
     print("gate changes: neighbours in a chain on different clock gates (or a gate and the free clock) "
           "with no lockup latch between")
     print("clock changes: the same between different clock ports")
+    for chain in chains:
+        if chain.error:
+            continue
+        if chain.domain_changes:
+            failures.append(f"chain {chain.index} changes clock port {chain.domain_changes} times "
+                            "with no lockup latch between")
+        for latch in chain.misclocked:
+            failures.append(f"chain {chain.index}: lockup latch {latch}, not on the launching clock")
 
     # Every scan flop of this level on exactly one chain
     own = [name for name, (cell, _) in level.module.instances.items() if kind_of(cell) == "scan_flop"]
