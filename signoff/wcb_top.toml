@@ -72,6 +72,11 @@ names = ["s_axil_awaddr[1]", "s_axil_awaddr[0]", "s_axil_araddr[1]", "s_axil_ara
          "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
 reason = "registers are 32-bit words at word addresses, so address bits 1 and 0 are ignored, and no register has a field above bit 15 (interface specification, register map)"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch of the scan chain where it passes from clk flops to axi_clk flops (chain 35, flow/stitch.tcl); it is open while its clk is low, so the shifted bit holds for half a cycle across the two trees, and in func mode it feeds only a scan input"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
