@@ -48,3 +48,8 @@ top-final-7,2026-12-21,final,-143.3,-23963.8,-75.0,,36484,7251,"no repair after 
 flat-5,2026-12-21,flat,-176.8,-29765.7,-75.0,,,,"make flat-timing on slice-final-9 and top-final-7: func SS setup -176.8 hold -40.5, func FF hold -75.0; clk insertion 750.9-903.4 ps at SS, skew 152.5 (p1-p99 98.4); partition reset registers -0.6 ps; runs/flat_timing.rst"
 scan-shift-3,2026-12-21,check,,,,,,,"make test-scan on the final netlists of slice-final-9 and top-final-7: 4 of 4 partition chains and 36 of 36 top chains (79,305 flops) shift clean; no chain ends on a synchronizer's first stage; no lockup latch"
 target-check-4,2026-12-21,check,,,,,,,"make check-targets on slice-final-9 and top-final-7 after both sign-off runs: partition utilization 51.55% PASS; outline 608.69 x 308.88 um (1.971) PASS; widest channel 9.94 um PASS; SLVT partition 7.49%, top 9.80%, chip 7.80% PASS; IR split 0.917% + 1.866% = 2.782% PASS"
+scan-stitch-4-old,2026-12-21,cts,10.5,0.0,3.3,,,8461,"stitch of c68cdb5 on slice-cts-9's gplace.odb, then repair and tree stages on 3 threads: reproduces slice-cts-9 (35,993 cells); 3,181 hold endpoints, 2,486 hold buffers, 382 of them feeding scan inputs alone; runs/scan_stitch_4.rst"
+scan-stitch-4,2026-12-21,cts,10.1,0.0,4.9,,,8417,"stitch of 6a87da3 on the same database: 119 clock groups, 118 clock-gate changes in 4 chains; 2,636 hold endpoints, 1,878 hold buffers, 144 feeding scan inputs alone; insertion 315.7-413.3 ps, skew 97.6 ps; 35,404 cells; runs/scan_stitch_4.rst"
+scan-stitch-4-reversed,2026-12-21,cts,8.9,0.0,4.9,,,8481,"control: stitch of 6a87da3 with its sequence reversed; 3,268 hold endpoints, 2,709 hold buffers, 142 feeding scan inputs alone, so the functional share moves with the tree; 36,271 cells; runs/scan_stitch_4.rst"
+scan-stitch-4-top,2026-12-21,placed,21.4,0.0,-35.0,,,6247,"stitch of 6a87da3 and repair on top-cts-7's gplace.odb with slice-cts-9's views: chains of 2,502, 2,502, 2,502 and 2,503 flops, one DLLx1 lockup latch in chain 35 (clk to axi_clk flops); 35,402 cells (35,429 with the old stitch); tree not run; runs/scan_stitch_4.rst"
+scan-shift-4,2026-12-21,check,,,,,,,"make test-scan on the netlists of scan-stitch-4 (tree) and scan-stitch-4-top (placed): 4 of 4 and 36 of 36 chains shift clean, one lockup latch; test-scan-faulty, test-scan-faulty-sync and test-scan-faulty-lockup catch every faulty copy; runs/scan_stitch_4.rst"
