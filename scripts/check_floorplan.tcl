@@ -295,7 +295,7 @@ foreach inst $cells {
 verdict scan_flops [expr {!$plain && [dict size $scan_flops]}] \
   "scan flops [dict size $scan_flops], flops without scan $plain"
 
-# Follows a net through buffers: the scan flops whose SI it reaches, and the ports
+# Follows a net through buffers and lockup latches: the scan flops whose SI it reaches, and the ports
 proc chain_loads {net} {
   set flops {}
   set ports [lmap bterm [$net getBTerms] {$bterm getName}]
@@ -305,8 +305,8 @@ proc chain_loads {net} {
     set pin [[$iterm getMTerm] getName]
     if {$pin eq "SI" && [string match SDFH* $master]} {
       lappend flops $inst
-    } elseif {$pin eq "A" && [regexp {^(BUF|HB)} $master]} {
-      set output [[$inst findITerm Y] getNet]
+    } elseif {($pin eq "A" && [regexp {^(BUF|HB)} $master]) || ($pin eq "D" && [string match DLL* $master])} {
+      set output [[$inst findITerm [expr {$pin eq "D" ? "Q" : "Y"}]] getNet]
       if {$output ne "NULL"} {
         lassign [chain_loads $output] more_flops more_ports
         lappend flops {*}$more_flops
@@ -330,10 +330,10 @@ proc port_behind {iterm} {
         set driver [$candidate getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+    if {$driver eq "" || ![regexp {^(BUF|HB|DLL)} [[$driver getMaster] getName]]} {
       return ""
     }
-    set net [[$driver findITerm A] getNet]
+    set net [[$driver findITerm [expr {[string match DLL* [[$driver getMaster] getName]] ? "D" : "A"}]] getNet]
   }
   return ""
 }
