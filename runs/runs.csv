@@ -51,9 +51,10 @@ target-check-4,2026-12-21,check,,,,,,,"make check-targets on slice-final-9 and t
 cell-kinds-1,2026-12-21,check,,,,,,,"make cell-kinds on slice-final-9 and top-final-7, and on their placed, tree and synthesized stages: partition 36,483 cells (logic 19,413, registers 8,662, clock 1,339, delay 393, hold 2,957, repair 2,608, port 1,111) from 30,074 synthesized; top 45,808 (logic 12,876, registers 10,009, clock 1,442, delay 1,836, hold 6,852, repair 6,490, port 6,301, tie 2) from 25,000; chip 337,672 placed; top-cts-7 holds 5,455 hold buffers where its log says 1,460; seen to fail on three bad inputs; runs/cell_kinds_1.rst"
 slice-cts-10,2026-12-21,cts,10.3,0.0,4.6,,,8487,"revised floorplan (macro columns against the west and east edges, 42.5 um central region, east column one slot lower) and scripted tree (centre, quarter, tap, cloned gate or free buffer, leaf): 518 gates (403 clones), 584 leaves at most 32 flops / 40 um, 32 taps; insertion 203.2-245.3 ps at SS on placement parasitics, skew 42.0 ps, 620 delay buffers, 2,703 hold buffers; trials a-e in runs/slice_cts_10.rst"
 slice-grt-10a,2026-12-21,grt,-16.2,-32.3,-5.6,18,,8487,"global route of slice-cts-10: 18 gcells over (M5 17, M3 1) at y 155-157 um above the east column's top edge; M3 69.4%, M5 48.8%, M6 3.7%; rows 0.54 um from the columns' top and bottom"
-slice-grt-10,2026-12-21,grt,-43.5,-646.0,-2.2,16,,8533,"rows 2.16 um from the columns' top and bottom: tree 206.8-248.2 ps (skew 41.4), 3,189 hold buffers; 16 gcells over (M3 6, M5 10) at y 153-157 um over bank 4's top and beside it; M3 69.5%, M5 49.1%; detailed route started on it"
+slice-grt-10b,2026-12-21,grt,-43.5,-646.0,-2.2,16,,8533,"rows 2.16 um from the columns' top and bottom: tree 206.8-248.2 ps (skew 41.4), 3,189 hold buffers; 16 gcells over (M3 6, M5 10) at y 153-157 um over bank 4's top and beside it; M3 69.5%, M5 49.1%; its detailed route was stopped after six minutes for the new scan stitch"
 scan-stitch-4-old,2026-12-21,cts,10.5,0.0,3.3,,,8461,"stitch of c68cdb5 on slice-cts-9's gplace.odb, then repair and tree stages on 3 threads: reproduces slice-cts-9 (35,993 cells); 3,181 hold endpoints, 2,486 hold buffers, 382 of them feeding scan inputs alone; runs/scan_stitch_4.rst"
 scan-stitch-4,2026-12-21,cts,10.1,0.0,4.9,,,8417,"stitch of 6a87da3 on the same database: 119 clock groups, 118 clock-gate changes in 4 chains; 2,636 hold endpoints, 1,878 hold buffers, 144 feeding scan inputs alone; insertion 315.7-413.3 ps, skew 97.6 ps; 35,404 cells; runs/scan_stitch_4.rst"
 scan-stitch-4-reversed,2026-12-21,cts,8.9,0.0,4.9,,,8481,"control: stitch of 6a87da3 with its sequence reversed; 3,268 hold endpoints, 2,709 hold buffers, 142 feeding scan inputs alone, so the functional share moves with the tree; 36,271 cells; runs/scan_stitch_4.rst"
 scan-stitch-4-top,2026-12-21,placed,21.4,0.0,-35.0,,,6247,"stitch of 6a87da3 and repair on top-cts-7's gplace.odb with slice-cts-9's views: chains of 2,502, 2,502, 2,502 and 2,503 flops, one DLLx1 lockup latch in chain 35 (clk to axi_clk flops); 35,402 cells (35,429 with the old stitch); tree not run; runs/scan_stitch_4.rst"
 scan-shift-4,2026-12-21,check,,,,,,,"make test-scan on the netlists of scan-stitch-4 (tree) and scan-stitch-4-top (placed): 4 of 4 and 36 of 36 chains shift clean, one lockup latch; test-scan-faulty, test-scan-faulty-sync and test-scan-faulty-lockup catch every faulty copy; runs/scan_stitch_4.rst"
+slice-grt-10,2026-12-21,grt,-30.6,-62.3,-2.8,0,,8533,"as slice-grt-10b with chains stitched by clock-gate group (flow/stitch.tcl): tree 208.5-245.9 ps at SS on placement parasitics (skew 37.3), 583 delay buffers, 2,754 hold buffers in the repair's count; no overflow; M2 45.1%, M3 68.6%, M4 24.1%, M5 46.9%, M6 3.2%; 534,599 um"

@@ -115,5 +115,12 @@ there, and in the central region beside it, where the nets of that macro's
 highest pins come down. M3 69.5%, M5 49.1%, M4 27.0%, M6 3.6%; 548,976 um of
 wire; setup -43.5 ps and hold -2.2 ps after the stage's repair. The tree
 stage before it gave 206.8 to 248.2 ps (skew 41.4 ps), 628 delay buffers and
-3,189 hold buffers in the repair's count. The detailed route was started on
-this database with the 16 gcells left, since each is one track over.
+3,189 hold buffers in the repair's count. Its detailed route was stopped
+after six minutes, when the scan chains changed.
+
+``slice-grt-10`` is the same floorplan with the chains stitched by clock-gate
+group (``flow/stitch.tcl``, ``runs/scan_stitch_4.rst``). The tree stage gave
+208.5 to 245.9 ps (skew 37.3 ps), 583 delay buffers and 2,754 hold buffers in
+the repair's count, and global route left no overflow (M2 45.1%, M3 68.6%,
+M4 24.1%, M5 46.9%, M6 3.2%, 534,599 um of wire), with setup -30.6 ps and hold
+-2.8 ps after the stage's repair. The detailed route runs on this database.
