@@ -133,8 +133,8 @@ Mesh request ports
 ~~~~~~~~~~~~~~~~~~
 
 A beat is transferred in a cycle in which ``mesh{p}_valid`` and
-``mesh{p}_ready`` are both high. ``mesh{p}_ready`` comes from a register and
-does not depend on ``mesh{p}_valid`` in the same cycle. The sender may raise
+``mesh{p}_ready`` are both high. ``mesh{p}_ready`` comes from registers (see
+Resets) and does not depend on ``mesh{p}_valid`` in the same cycle. The sender may raise
 valid without waiting for ready and must hold the beat until it is taken.
 
 Beats of one port reach their slice in the order in which they were taken.
@@ -197,7 +197,8 @@ AXI4-Lite register port
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The register port runs on ``axi_clk``. The address is a byte address and
-bits 1 and 0 are ignored. Every ready output comes from a register. The block
+bits 1 and 0 are ignored. Every ready output comes from registers (see
+Resets). The block
 holds at most one write address, one write data and one read address at a
 time, and answers each write with one B transfer and each read with one R
 transfer. When a read and a write are both waiting, the read is served first.
@@ -345,17 +346,36 @@ Reset                What it clears
 ``axi_rst_n`` alone  The AXI4-Lite channel logic only. The registers, the map and all traffic are unaffected.
 ===================  ==================================================================================================
 
-No port takes a transfer while the logic behind it is in reset. Each port's
-ready output falls in the first cycle of that port's own clock after the clock
-samples a reset pin low, and stays low until the logic has left reset. For the
-mesh ports that is the ``clk`` cycle after ``rst_n`` is sampled. For the
-AXI4-Lite port it is the ``axi_clk`` cycle after ``axi_clk`` samples either
-``axi_rst_n`` or ``rst_n`` low, which can be one ``clk`` cycle later than the
-core's own sampling of ``rst_n``. An access taken at that one ``axi_clk`` edge
-is answered with SLVERR, because the core logic enters reset only after it. While ``rst_n`` is low or its logic is still
-in reset, the AXI4-Lite port answers every access that it has already taken
-with SLVERR and takes no new one. An access that reached the registers before
-``axi_rst_n`` fell completes there and its response is discarded.
+No port takes a transfer while the logic behind it is in reset. Each ready
+output is the AND of its own register and the registered reset of the logic
+behind the port, so it changes only at a clock edge.
+
+Let the ``clk`` edges n to k be those that sample ``rst_n`` low. The core logic
+takes its reset at edges n+4 to k+4, so it is in reset in the cycles that start
+at edges n+3 to k+3. ``mesh{p}_ready`` and ``sched{s}_valid`` are low in each of
+these cycles, and ``mesh{p}_ready`` rises again at edge k+5. A beat
+taken at edge n+3 or earlier is lost with the reset. For example, with
+``rst_n`` low at edges 10 to 14, a beat taken at edge 13 is lost, the mesh ports
+are closed from edge 13, the logic takes its last reset at edge 18, and the
+first beat after the reset can be taken at edge 20.
+
+Let the ``axi_clk`` edges a to j be those that sample ``axi_rst_n`` low. The
+channel logic takes its reset at the ``axi_clk`` edges a+2 to j+2, counted in
+``axi_clk`` cycles, and its ready outputs are low in the ``axi_clk`` cycles that
+start at edges a+1 to j+1. They rise at edge j+3 at the earliest. An access
+that the channel passed to the registers at edge a or earlier completes there,
+and its response is lost with the channel's reset.
+
+A core reset alone leaves the channel logic running. The channel sees the
+core reset at the ``axi_clk`` edges from n+4 to k+5 (in ``clk`` edges), takes no
+new transfer in the ``axi_clk`` cycles that start at those edges, and answers
+with SLVERR every access that the registers have not done. The registers do no
+access from edge n+4 until the channel has seen the reset end. So an access
+that the port takes at an ``axi_clk`` edge up to n, with the channel idle, is
+done before the reset and answered OKAY, and one taken after n and before the
+ready outputs fall is answered with SLVERR. Every response given at an
+``axi_clk`` edge from n+6 to k+7 is SLVERR with read data 0, and every other
+response is OKAY.
 
 ``rst_n`` is shared with the schedulers and the drain receivers of the block's
 subchannels. During it the schedulers drop every request that they have taken

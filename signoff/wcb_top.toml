@@ -75,7 +75,7 @@ reason = "registers are 32-bit words at word addresses, so address bits 1 and 0 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
-reason = "each reset pin feeds only two-flop synchronizers in wcb_reset_control, on clk and on axi_clk; the SDC bounds their wires and takes no hold check"
+reason = "rst_n feeds only the two-flop synchronizer on clk and axi_rst_n only the one on axi_clk, both in wcb_reset_control; the SDC bounds their wires and takes no hold check"
 
 [[crossing]]
 scheme = "static"

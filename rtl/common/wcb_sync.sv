@@ -1,11 +1,9 @@
 // Two-stage synchronizer
 module wcb_sync #(
-  parameter int WIDTH = 1,
-  parameter logic [WIDTH-1:0] INIT = '0
+  parameter int WIDTH = 1
 ) (
   input  logic             clk,
   input  logic [WIDTH-1:0] d,
-  output logic [WIDTH-1:0] first,
   output logic [WIDTH-1:0] q
 );
 
@@ -17,8 +15,6 @@ module wcb_sync #(
     stage2 <= stage1;
   end
 
-  // The first stage is brought out only to force ready outputs low early.
-  assign first = stage1;
   assign q = stage2;
 
 endmodule

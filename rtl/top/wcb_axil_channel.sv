@@ -8,8 +8,6 @@
 module wcb_axil_channel (
   input  logic        axi_clk,
   input  logic        rst_n,
-  input  logic        axi_first_n,
-  input  logic        core_first_n,
   input  logic        core_reset_flag,
   input  logic        s_axil_awvalid,
   output logic        s_axil_awready,
@@ -72,8 +70,9 @@ module wcb_axil_channel (
     core_down <= core_reset_flag;
   end
 
-  // Ready outputs
-  assign ports_open = axi_first_n & core_first_n & ~core_down;
+  // Ready outputs, closed by this logic's own registered reset and by the core
+  // reset as seen on this side
+  assign ports_open = rst_n & ~core_down;
   assign s_axil_awready = awready_q & ports_open;
   assign s_axil_wready = wready_q & ports_open;
   assign s_axil_arready = arready_q & ports_open;
@@ -97,7 +96,7 @@ module wcb_axil_channel (
   end
 
   // Next access, reads first
-  assign idle = ~sent & ~s_axil_bvalid & ~s_axil_rvalid & axi_first_n;
+  assign idle = ~sent & ~s_axil_bvalid & ~s_axil_rvalid;
   assign start_read = idle & ar_held;
   assign start_write = idle & ~ar_held & aw_held & w_held;
   assign answered = sent & (ack_toggle == request_toggle);

@@ -7,8 +7,6 @@
 module wcb_mesh_port (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         reset_first_n,
-  input  logic         reset_late_released,
   input  logic         scan_en,
   input  logic         mesh_valid,
   input  logic [34:0]  mesh_addr,
@@ -103,10 +101,10 @@ module wcb_mesh_port (
     end
   end
 
-  // Closed from the first synchronizer stage until the logic has left reset
-  // (interface specification, Resets), so that a reset of one cycle takes no beat
-  // that the logic's own reset then drops
-  assign mesh_ready = ready_q & reset_first_n & reset_late_released;
+  // Closed by the port's own registered reset, so that no beat is taken in a
+  // cycle whose edge resets the banks. ready_q alone is still high in the first
+  // such cycle.
+  assign mesh_ready = ready_q & rst_n;
 
   // Head. When both banks hold a beat, the one that loads next is the older.
   assign head_valid = |occupied;

@@ -7,9 +7,9 @@ module wcb_registers (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [7:0]  band_rst_n,
-  input  logic        core_window,
+  input  logic        core_reset_flag,
   input  logic        core_down,
-  input  logic        axi_reset_flag,
+  input  logic        channel_rst_n,
   input  logic        request_toggle,
   input  logic        request_write,
   input  logic [9:0]  write_address,
@@ -55,7 +55,6 @@ module wcb_registers (
   // flush_busy has come back through its registers
   localparam logic [3:0] FLUSH_SETTLE = 4'd8;
 
-  logic        axi_down;
   logic        access;
   logic        write;
   logic        read;
@@ -83,12 +82,10 @@ module wcb_registers (
   logic [31:0] log_info;
   logic [2:0]  map_index;
 
-  // Access handshake
-  always_ff @(posedge clk) begin
-    axi_down <= axi_reset_flag;
-  end
-
-  assign access = (request_toggle != ack_toggle) & ~core_window & ~core_down & ~axi_down;
+  // Access handshake. No access is done while either side is in reset or the
+  // channel logic has not yet seen the core reset end, so that the toggles
+  // realign first.
+  assign access = (request_toggle != ack_toggle) & ~core_reset_flag & ~core_down & channel_rst_n;
   assign write = access & request_write;
   assign read = access & ~request_write;
   assign write_any = write & (write_strobe != 4'b0);
@@ -98,7 +95,7 @@ module wcb_registers (
   // reset, or while it is in reset itself, so the channel never takes the clear
   // for an answer.
   always_ff @(posedge clk) begin
-    if (core_down | axi_down) begin
+    if (core_down | ~channel_rst_n) begin
       ack_toggle <= 1'b0;
     end else if (access) begin
       ack_toggle <= request_toggle;

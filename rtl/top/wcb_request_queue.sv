@@ -5,7 +5,6 @@
 module wcb_request_queue (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        reset_first_n,
   input  logic        scan_en,
   input  logic        in_valid,
   input  logic        in_write,
@@ -122,8 +121,8 @@ module wcb_request_queue (
     end
   end
 
-  // Withdrawn from the first synchronizer stage, so that the scheduler takes no
-  // request while the queue is entering reset
-  assign sched_valid = output_valid & reset_first_n;
+  // Withdrawn by the queue's own registered reset, so that the scheduler takes
+  // no request in a cycle whose edge resets the queue
+  assign sched_valid = output_valid & rst_n;
 
 endmodule

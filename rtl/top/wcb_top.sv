@@ -146,17 +146,11 @@ module wcb_top (
   output logic [35:0]  scan_out
 );
 
-  logic         core_first_n;
   logic [7:0]   slice_rst_n;
   logic [7:0]   band_rst_n;
   logic         east_rst_n;
-  logic         core_window;
-  logic         core_late_released;
   logic         core_reset_flag;
-  logic         axi_first_n;
-  logic         axi_core_first_n;
   logic         axi_logic_rst_n;
-  logic         axi_reset_flag;
 
   logic [1:0]   head_valid;
   logic [2:0]   head_slice [2];
@@ -236,25 +230,17 @@ module wcb_top (
     .axi_clk          (axi_clk),
     .rst_n            (rst_n),
     .axi_rst_n        (axi_rst_n),
-    .core_first_n     (core_first_n),
     .slice_rst_n      (slice_rst_n),
     .band_rst_n       (band_rst_n),
     .east_rst_n       (east_rst_n),
-    .core_window      (core_window),
-    .core_late_released (core_late_released),
     .core_reset_flag  (core_reset_flag),
-    .axi_first_n      (axi_first_n),
-    .axi_core_first_n (axi_core_first_n),
-    .axi_logic_rst_n  (axi_logic_rst_n),
-    .axi_reset_flag   (axi_reset_flag)
+    .axi_logic_rst_n  (axi_logic_rst_n)
   );
 
   // Mesh ports
   wcb_mesh_port u_mesh_port0 (
     .clk           (clk),
     .rst_n         (east_rst_n),
-    .reset_first_n (core_first_n),
-    .reset_late_released (core_late_released),
     .scan_en       (scan_en),
     .mesh_valid    (mesh0_valid),
     .mesh_addr     (mesh0_addr),
@@ -274,8 +260,6 @@ module wcb_top (
   wcb_mesh_port u_mesh_port1 (
     .clk           (clk),
     .rst_n         (east_rst_n),
-    .reset_first_n (core_first_n),
-    .reset_late_released (core_late_released),
     .scan_en       (scan_en),
     .mesh_valid    (mesh1_valid),
     .mesh_addr     (mesh1_addr),
@@ -376,7 +360,6 @@ module wcb_top (
     wcb_request_queue u_queue (
       .clk           (clk),
       .rst_n         (band_rst_n[0]),
-      .reset_first_n (core_first_n),
       .scan_en       (scan_en),
       .in_valid      (lane_valid[s]),
       .in_write      (lane_write[s]),
@@ -445,8 +428,6 @@ module wcb_top (
   wcb_axil_channel u_axil_channel (
     .axi_clk         (axi_clk),
     .rst_n           (axi_logic_rst_n),
-    .axi_first_n     (axi_first_n),
-    .core_first_n    (axi_core_first_n),
     .core_reset_flag (core_reset_flag),
     .s_axil_awvalid  (s_axil_awvalid),
     .s_axil_awready  (s_axil_awready),
@@ -482,9 +463,9 @@ module wcb_top (
     .clk                (clk),
     .rst_n              (east_rst_n),
     .band_rst_n         (band_rst_n),
-    .core_window        (core_window),
+    .core_reset_flag    (core_reset_flag),
     .core_down          (core_down),
-    .axi_reset_flag     (axi_reset_flag),
+    .channel_rst_n      (axi_logic_rst_n),
     .request_toggle     (request_toggle),
     .request_write      (request_write),
     .write_address      (write_address),

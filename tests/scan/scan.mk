@@ -136,8 +136,8 @@ test-scan-faulty: $(SCAN_FAULTY)/scan_enable/obj/wcb_scan_tb $(SCAN_FAULTY)/scan
 	@echo "SCAN FAULTY PASS: every faulty slice input failed"
 
 # A copy of the top netlist whose chain 32 ends on the first stage of the core
-# reset synchronizer (core_first_n_reg, from the RTL's names) must be reported.
-SCAN_SYNC_FLOP ?= core_first_n_reg
+# reset synchronizer (its first flop, named from the RTL) must be reported.
+SCAN_SYNC_FLOP ?= u_reset_control.u_core_sync.stage1_reg
 
 $(SCAN_FAULTY)/sync_end.v: $(SCAN_DIR)/wcb_top/netlists.md5 tests/scan/break_netlist.py
 	mkdir -p $(@D)
