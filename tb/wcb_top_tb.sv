@@ -164,23 +164,28 @@ module wcb_top_tb;
     .scan_out       (scan_out)
   );
 
-  // Reset pins as the coming edges will sample them; the bench moves resets only 0.3 cycles after a rising edge
+  // Reset pins as the coming edges will sample them; the bench moves resets only 0.3 cycles after a rising edge.
+  // At a rising edge of clk, rst_pipe[i] is the value that the edge i cycles earlier sampled. The core logic is in
+  // reset in the cycle before the edge when rst_pipe[4] is low, and the channel logic of the AXI4-Lite port when
+  // axi_rst_pipe[2] is low at an edge of axi_clk (interface specification, Resets).
 
-  logic [4:0] rst_pipe;
+  logic [7:0] rst_pipe;
   logic [2:0] axi_rst_pipe;
 
   always @(negedge clk) begin
-    rst_pipe <= {rst_pipe[3:0], rst_n};
+    rst_pipe <= {rst_pipe[6:0], rst_n};
     if (now_cycle() % 2 == 0) begin
       axi_rst_pipe <= {axi_rst_pipe[1:0], axi_rst_n};
     end
   end
 
-  // Core reset window, approximated from the pins: from the edge that samples rst_n low until both mesh readies rise
+  // Core reset window from the pins: from the edge that samples rst_n low until both mesh readies rise
   longint core_window_start = NEVER;
   longint core_window_end = NEVER;
+  longint core_low_last = NEVER;
   bit     core_window_open = 1'b0;
   bit     models_in_reset = 1'b0;
+  bit     logic_in_reset = 1'b0;
   longint ready_rise_cycle [2];
   int     slverr_seen = 0;
 
@@ -208,11 +213,12 @@ module wcb_top_tb;
 
     // Ready outputs stay low while the core logic is in reset
     for (int p = 0; p < 2; p++) begin
-      if (reset_checks_armed && mesh_ready[p] === 1'b1 && rst_pipe[3:1] != 3'b111) begin
+      if (reset_checks_armed && mesh_ready[p] === 1'b1 && rst_pipe[4] == 1'b0) begin
         fail($sformatf("mesh%0d_ready high in a core reset", p));
       end
     end
     if (rst_pipe[0] == 1'b0) begin
+      core_low_last = now;
       if (!core_window_open) begin
         core_window_open = 1'b1;
         core_window_start = now;
@@ -220,10 +226,16 @@ module wcb_top_tb;
         ready_rise_cycle[0] = NEVER;
         ready_rise_cycle[1] = NEVER;
       end
-    end else if (core_window_open) begin
+    end else if (core_window_open && rst_pipe[4:0] == 5'b11111) begin
+      // From edge k + 5 on, where k is the last edge that sampled rst_n low; ready rises at k + 5 and is first seen
+      // high at k + 6
       for (int p = 0; p < 2; p++) begin
         if (mesh_ready[p] === 1'b1 && ready_rise_cycle[p] == NEVER) begin
           ready_rise_cycle[p] = now;
+          if (reset_checks_armed && now != core_low_last + 6) begin
+            fail($sformatf("mesh%0d_ready rose %0d cycles after the last edge that sampled rst_n low, expected 5", p,
+                           now - core_low_last - 1));
+          end
         end
       end
       if (ready_rise_cycle[0] != NEVER && ready_rise_cycle[1] != NEVER) begin
@@ -245,9 +257,20 @@ module wcb_top_tb;
       model.models_reset();
     end else if (models_in_reset) begin
       models_in_reset = 1'b0;
-      model.golden_rebase();
       if (verbose) begin
         note("bench models leave reset");
+      end
+    end
+
+    // Beats taken until the core logic's last reset edge are lost with it, so the expected lines start again from
+    // DRAM at the first edge after that one
+    if (rst_pipe[4] == 1'b0) begin
+      logic_in_reset = 1'b1;
+    end else if (logic_in_reset) begin
+      logic_in_reset = 1'b0;
+      model.golden_rebase();
+      if (verbose) begin
+        note("core logic has left reset");
       end
     end
 
@@ -383,6 +406,8 @@ module wcb_top_tb;
   axi_op_t     edge_read_op;
   bit          edge_read_pending = 1'b0;
   longint      read_address_cycle [int];
+  longint      arready_low_cycle = NEVER;
+  bit          read_first_ready [int];
 
   function automatic bit is_map_register(logic [11:0] addr);
     return addr[11:2] >= REG_MAP0[11:2] && addr[11:2] < REG_MAP0[11:2] + 10'd8;
@@ -392,7 +417,9 @@ module wcb_top_tb;
     return int'(addr[11:2] - REG_MAP0[11:2]);
   endfunction
 
-  // Pulls rst_n low 0.3 cycles after the edge that takes the chosen access, so that it is surely pending
+  // Pulls rst_n low 0.3 cycles after the edge at which the chosen access is presented. The port takes it at the
+  // next edge of axi_clk, after the first edge of clk that samples rst_n low, so the registers cannot do it before
+  // the core logic enters reset and it is answered with SLVERR.
   task automatic trigger_core_reset();
     fork
       begin
@@ -402,16 +429,14 @@ module wcb_top_tb;
     join_none
   endtask
 
-  // Expected response: SLVERR while the core logic is in reset, OKAY outside it, either on the window's edges
+  // Expected response by the cycles of the interface specification (Resets): with clk edges n to k sampling rst_n
+  // low, a response given at an edge of axi_clk from n + 6 to k + 7 is SLVERR and any other is OKAY. The bench sees
+  // it at the next edge of axi_clk, two cycles later.
   function automatic void check_response(logic [1:0] resp, logic [31:0] data, bit is_read);
     longint now;
     bit in_window;
-    bit out_of_window;
     now = now_cycle();
-    in_window = core_window_start != NEVER && now >= core_window_start + 2
-                && (core_window_end == NEVER || now < core_window_end - 1);
-    out_of_window = core_window_start == NEVER || now < core_window_start
-                    || (core_window_end != NEVER && now > core_window_end);
+    in_window = core_window_start != NEVER && now >= core_window_start + 8 && now <= core_low_last + 9;
     if (resp == RESP_SLVERR) begin
       slverr_seen++;
     end
@@ -421,7 +446,7 @@ module wcb_top_tb;
     if (in_window && is_read && data != 32'h0) begin
       fail($sformatf("AXI read during a core reset returned %h, expected 0", data));
     end
-    if (out_of_window && resp != RESP_OKAY) begin
+    if (!in_window && resp != RESP_OKAY) begin
       fail($sformatf("AXI %s answered %0d outside a reset, expected OKAY", is_read ? "read" : "write", resp));
     end
   endfunction
@@ -433,13 +458,16 @@ module wcb_top_tb;
                      s_axil_arvalid, s_axil_arready, s_axil_rvalid));
     end
 
-    // Channel ready outputs fall in the axi_clk cycle after axi_clk samples either reset low, and stay low while the
-    // logic is in reset; the bench judges the two axi_clk edges after each edge that sampled a reset low
-    if (reset_checks_armed && (axi_rst_pipe[2:1] != 2'b11 || rst_pipe[2] == 1'b0 || rst_pipe[4] == 1'b0)) begin
+    // Channel ready outputs are low while the channel logic is in reset, and while the channel sees the core reset
+    // flag, which covers the axi_clk cycles that end 6 or 7 clk cycles after an edge that sampled rst_n low
+    if (reset_checks_armed && (axi_rst_pipe[2] == 1'b0 || rst_pipe[7:6] != 2'b11)) begin
       if (s_axil_awready === 1'b1 || s_axil_wready === 1'b1 || s_axil_arready === 1'b1) begin
         fail($sformatf("AXI ready high in a reset (awready %b wready %b arready %b)", s_axil_awready, s_axil_wready,
                        s_axil_arready));
       end
+    end
+    if (s_axil_arready !== 1'b1) begin
+      arready_low_cycle = now_cycle();
     end
 
     if (!axi_rst_n) begin
@@ -483,15 +511,6 @@ module wcb_top_tb;
             end
           end
         end
-        if (write_address_done && write_data_done && write_op.id == axi_reset_trigger_id) begin
-          axi_reset_trigger_id = -1;
-          trigger_core_reset();
-          // A read presented now meets the first axi_clk edge that samples rst_n low
-          if (edge_read_pending) begin
-            axi_read_queue.push_front(edge_read_op);
-            edge_read_pending = 1'b0;
-          end
-        end
         if (s_axil_bvalid === 1'b1 && !write_response_seen) begin
           write_response_seen = 1'b1;
           if (!write_address_done || !write_data_done) begin
@@ -533,6 +552,15 @@ module wcb_top_tb;
         if (is_map_register(write_op.addr)) begin
           model.map_write_started(map_slice(write_op.addr));
         end
+        if (write_op.id == axi_reset_trigger_id) begin
+          axi_reset_trigger_id = -1;
+          trigger_core_reset();
+          // A read presented now meets the first axi_clk edge that samples rst_n low
+          if (edge_read_pending) begin
+            axi_read_queue.push_front(edge_read_op);
+            edge_read_pending = 1'b0;
+          end
+        end
       end
 
       // Read engine
@@ -540,11 +568,8 @@ module wcb_top_tb;
         if (s_axil_arvalid && s_axil_arready === 1'b1) begin
           read_address_done = 1'b1;
           read_address_cycle[read_op.id] = now_cycle();
+          read_first_ready[read_op.id] = arready_low_cycle == now_cycle() - 2;
           s_axil_arvalid <= 1'b0;
-          if (read_op.id == axi_reset_trigger_id) begin
-            axi_reset_trigger_id = -1;
-            trigger_core_reset();
-          end
         end
         if (s_axil_rvalid === 1'b1 && !read_response_seen) begin
           read_response_seen = 1'b1;
@@ -575,6 +600,10 @@ module wcb_top_tb;
         s_axil_arvalid <= 1'b1;
         s_axil_araddr <= read_op.addr;
         s_axil_rready <= rready_wait == 0;
+        if (read_op.id == axi_reset_trigger_id) begin
+          axi_reset_trigger_id = -1;
+          trigger_core_reset();
+        end
       end
     end
   end
@@ -778,6 +807,13 @@ module wcb_top_tb;
     @(posedge axi_clk);
     #(period_ns * 0.3);
     axi_rst_n = level;
+  endtask
+
+  // Until the core logic's first reset edge has passed, so that a beat presented now is not taken before the reset
+  task automatic wait_core_logic_in_reset();
+    while (!logic_in_reset) begin
+      @(negedge clk);
+    end
   endtask
 
   task automatic wait_core_out_of_reset(int limit = 200);
@@ -1706,6 +1742,7 @@ module wcb_top_tb;
     end else begin
       note($sformatf("S3: read of A outstanding at the scheduler when rst_n fell at cycle %0d", now_cycle()));
     end
+    wait_core_logic_in_reset();
     model.send_beat(0, line_b, 0, random_data(), 32'h0);
     wait_cycles(12);
     model.hold_returns[0] = 1'b0;
@@ -1807,7 +1844,7 @@ module wcb_top_tb;
   endtask
 
   // Loop bounds held in variables, so that Verilator does not unroll these loops into the test coroutine
-  int short_reset_rounds = 4;
+  int short_reset_rounds = 6;
   int read_wait_steps = 4;
 
   // rst_n low for exactly one rising edge of clk, one that axi_clk shares
@@ -1820,18 +1857,29 @@ module wcb_top_tb;
     rst_n = 1'b1;
   endtask
 
-  // Core resets of one cycle while both ports feed slice 3 and hold beats in the crossbar. Every beat taken before
-  // the reset is lost, so none may reach the slice after it. The slice neither drains nor reads meanwhile, because
-  // a request or drain beat between the pin and the logic's own reset would meet schedulers already reset.
-  // The resets run starts with this case; +test=short_reset runs it alone.
+  // Core resets of one cycle while the ports hold beats in the crossbar. Every beat taken before the logic's reset
+  // is lost, so none may reach a slice after it. In the first four rounds both ports feed slice 3. In the last two
+  // port 0 feeds slice 3 alone at one beat per cycle and port 1 feeds slice 4, so spine 0's launch stage holds a
+  // beat at the edge before the reset edge, which the middle stage must drop. The slices neither drain nor read
+  // meanwhile, because a request or drain beat between the pin and the logic's own reset would meet schedulers
+  // already reset. The resets run starts with this case; +test=short_reset runs it alone.
   task automatic test_short_reset();
     watchdog_cycles = 6000;
     for (int round = 0; round < short_reset_rounds; round++) begin
       reg_write(REG_CONTROL, 32'd127);
       reg_write(REG_AGE_PERIOD, 32'd0);
-      for (int n = 0; n < 16; n++) begin
-        model.send_partial(0, key_of(3, fresh_tag(0)), n == 0 ? round % 2 : 0);
-        model.send_partial(1, key_of(3, fresh_tag(1)), n == 0 ? 1 - round % 2 : 0);
+      if (round < 4) begin
+        for (int n = 0; n < 16; n++) begin
+          model.send_partial(0, key_of(3, fresh_tag(0)), n == 0 ? round % 2 : 0);
+          model.send_partial(1, key_of(3, fresh_tag(1)), n == 0 ? 1 - round % 2 : 0);
+        end
+      end else begin
+        for (int n = 0; n < 32; n++) begin
+          model.send_partial(0, key_of(3, fresh_tag(0)), 0);
+        end
+        for (int n = 0; n < 16; n++) begin
+          model.send_partial(1, key_of(4, fresh_tag(1)), 0);
+        end
       end
       wait_cycles(12 + round);
       core_reset_pulse();
@@ -1902,6 +1950,9 @@ module wcb_top_tb;
       fail($sformatf("the AXI read waiting across the core reset got %0d data %h, expected OKAY and 0x38",
                      axi_result_resp[id_after], axi_result_data[id_after]));
     end
+    if (!read_first_ready.exists(id_after) || !read_first_ready[id_after]) begin
+      fail("the AXI read waiting across the core reset was not taken in the first cycle of ready after it");
+    end
     wait_core_out_of_reset();
 
     // Drain credits after the reset: exactly eight lines drain while the receiver frees nothing
@@ -1969,6 +2020,9 @@ module wcb_top_tb;
     if (axi_result_resp[id_after] != RESP_OKAY || axi_result_data[id_after] != 32'h62) begin
       fail($sformatf("MAP3 read in the first cycle after the AXI reset got %0d data %h, expected OKAY and 0x62",
                      axi_result_resp[id_after], axi_result_data[id_after]));
+    end
+    if (!read_first_ready.exists(id_after) || !read_first_ready[id_after]) begin
+      fail("the MAP3 read after the AXI reset was not taken in the first cycle of ready after it");
     end
     if (!axi_result_dropped.exists(id_write) && !axi_result_resp.exists(id_write)) begin
       fail("the AXI write cut by the AXI reset neither completed nor was dropped");

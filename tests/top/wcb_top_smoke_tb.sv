@@ -346,35 +346,24 @@ module wcb_top_smoke_tb;
     if (ports_this_cycle == 3) both_ports_cycles++;
   end
 
-  // Ready and reset: no transfer while the logic behind the port is in reset,
-  // and ready low in the cycle after the pin is sampled low
-  logic rst_n_sampled = 1'b0;
-  logic axi_rst_n_sampled = 1'b0;
-  logic core_rst_n_on_axi = 1'b0;
-
+  // Ready and reset: ready low in every cycle in which the logic behind the
+  // port is in reset, and the AXI ports also while the channel sees the core reset
   always @(posedge clk) begin
-    if (!dut.east_rst_n && ((mesh0_valid && mesh0_ready) || (mesh1_valid && mesh1_ready))) begin
-      fail("mesh transfer while the crossbar is in reset");
+    if (!dut.east_rst_n && (mesh0_ready || mesh1_ready)) begin
+      fail("mesh ready high while the crossbar is in reset");
     end
-    if (!rst_n_sampled && (mesh0_ready || mesh1_ready)) begin
-      fail("mesh ready high in the cycle after rst_n was sampled low");
+    if (!dut.band_rst_n[0] && |sched_valid) begin
+      fail("scheduler valid high while the request path is in reset");
     end
-    if ((!rst_n_sampled || !dut.band_rst_n[0]) && |(sched_valid & sched_ready)) begin
-      fail("scheduler transfer while the request path is in reset");
-    end
-    rst_n_sampled <= rst_n;
   end
 
+  logic axi_rst_n_sampled = 1'b0;
+
   always @(posedge axi_clk) begin
-    if ((!axi_rst_n_sampled || !core_rst_n_on_axi) && (s_axil_awready || s_axil_wready || s_axil_arready)) begin
-      fail("AXI ready high in the cycle after a reset was sampled low");
-    end
-    if ((!dut.axi_logic_rst_n || !dut.east_rst_n) &&
-        ((s_axil_awvalid && s_axil_awready) || (s_axil_wvalid && s_axil_wready) || (s_axil_arvalid && s_axil_arready))) begin
-      fail("AXI transfer while the logic behind it is in reset");
+    if ((!dut.axi_logic_rst_n || dut.core_down) && (s_axil_awready || s_axil_wready || s_axil_arready)) begin
+      fail("AXI ready high while the channel logic is in reset or sees the core reset");
     end
     axi_rst_n_sampled <= axi_rst_n;
-    core_rst_n_on_axi <= rst_n;
   end
 
   // A pin bank never loads over a beat that stays
