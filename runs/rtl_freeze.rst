@@ -42,7 +42,7 @@ is not yet measured on a routed database.
 Changes after the freeze
 ------------------------
 
-Two RTL changes followed the freeze, each on a failing test:
+Three RTL changes followed the freeze, each on a failing test or check:
 
 ==========  ===============================================================
 Commit      Change and reason
@@ -60,12 +60,43 @@ Commit      Change and reason
             ``wcb_slice.sv`` line 396 fired before reset had acted (pending
             row ``wcb_top:gatesim:*`` of the top's sign-off run on
             ``top-final-6``).
+``0ded8af`` The reset synchronizers are plain two-flop chains, and no
+            first stage feeds logic. Each mesh ready output is
+            ``ready_q & east_rst_n``, each scheduler valid
+            ``output_valid & band_rst_n[0]`` and the AXI4-Lite ready
+            outputs ``ready_q & axi_logic_rst_n & ~core_down``, so each is
+            low in exactly the cycles in which the logic behind it is in
+            reset and changes only at a clock edge. The core reset flag is
+            set from the east retiming and reset registers, and the
+            registers do no access while it, the channel's copy of it or
+            the channel's own reset is asserted. The synchronizer of
+            ``rst_n`` on ``axi_clk`` is gone. The nine retiming registers
+            are marked ``keep``. Reason: the top's sign-off run on
+            ``top-final-7`` failed the crossings check for ``rst_n`` and
+            ``axi_rst_n`` (reset crossing scheme, pending row
+            ``wcb_top:crossings:reset/rst_n``), because the first
+            synchronizer stage (``core_first_n``, ``axi_first_n``,
+            ``axi_core_first_n``) fed the ready outputs and the reset flags,
+            where a metastable first stage can reach that logic. The
+            design review's item V3 sets aside an asynchronously asserted
+            last stage, which would move ``mesh0_ready`` at any point of
+            the cycle, outside its 400 ps budget. Synthesis had also merged
+            the retiming registers into ``east_retime_n_reg``, which missed
+            its flat reset path to ``u_slice0`` by 0.6 ps (``flat-5``).
 ==========  ===============================================================
 
 The second change adds no cell: the register that arms the assertions is
 read by nothing else, and the partition's synthesized netlist holds no
 ``assertions_armed``. The first adds one register and one AND input to each
 mesh ready output.
+
+The third change takes out the first change's register and the synchronizer
+of ``rst_n`` on ``axi_clk``, and the ``axi_rst_n`` flag register with its copy
+on ``clk``. The interface specification (Resets) now gives the cycles. With
+the ``clk`` edges n to k sampling ``rst_n`` low, the core logic takes its reset
+at edges n+4 to k+4, the mesh ports are closed in the cycles that start at
+edges n+3 to k+3, and ``mesh{p}_ready`` rises again at edge k+5, where the old
+design closed them from edge n on.
 
 The second build on ``e786c92`` synthesized the partition to 30,083 cells,
 which sized its outline at 66.096 x 253.800 um (core area 16,485.43 um2) and
