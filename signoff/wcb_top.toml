@@ -80,7 +80,7 @@ reason = "lockup latch of the scan chain where it passes from clk flops to axi_c
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
-reason = "each reset pin feeds only two-flop synchronizers in wcb_reset_control, on clk and on axi_clk; the SDC bounds their wires and takes no hold check"
+reason = "rst_n feeds only the two-flop synchronizer on clk and axi_rst_n only the one on axi_clk, both in wcb_reset_control; the SDC bounds their wires and takes no hold check"
 
 [[crossing]]
 scheme = "static"
