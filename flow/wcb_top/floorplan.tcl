@@ -90,7 +90,7 @@ create_blockage -region [list [expr {$width - 12.0}] $band_bottom $width $height
 suppress_message PPL 70
 
 # South edge: each return and drain pin straight below the partition pin that
-# it feeds or is fed by, on the same layer
+# it feeds or is fed by, on the same layer and as wide as that layer's wire
 foreach name $slices {
   set inst [$block findInst $name]
   lassign [$inst getLocation] origin_x origin_y
@@ -105,10 +105,11 @@ foreach name $slices {
       continue
     }
     set x [expr {($origin_x + ([$shape xMin] + [$shape xMax]) / 2) / double($dbu)}]
-    set layer [[$shape getTechLayer] getName]
+    set layer [$shape getTechLayer]
+    set wire [expr {double([$layer getWidth]) / $dbu}]
     foreach bterm [$net getBTerms] {
-      place_pin -pin_name [$bterm getName] -layer $layer -location [list $x 0] -pin_size {0.048 0.288} \
-        -force_to_die_boundary
+      place_pin -pin_name [$bterm getName] -layer [$layer getName] -location [list $x 0] \
+        -pin_size [list $wire 0.288] -force_to_die_boundary
     }
   }
 }
