@@ -719,19 +719,28 @@ module wcb_top_tb;
     wait_cycles(10);
   endtask
 
-  // A beat that waited behind a locked entry can allocate after the flush was taken, so flush again until every
-  // line's last beat has gone out with a write
+  // A beat that waited behind a locked entry can allocate after the flush was taken, and the model cannot tell
+  // whether a beat taken before a write request went out with it. So flush again until every line's last beat has
+  // gone out with a write and a whole flush drains nothing.
   task automatic flush_and_settle(int limit = 6000);
+    int writes_before;
+    bit quiet;
     wait_mesh_idle();
     wait_cycles(40);
-    for (int round = 0; round < 4; round++) begin
+    quiet = 1'b0;
+    for (int round = 0; round < 6; round++) begin
+      writes_before = model.dram_writes;
       flush_wait(limit);
-      if (model.pending_lines() == 0) begin
+      quiet = model.dram_writes == writes_before;
+      if (model.pending_lines() == 0 && quiet) begin
         break;
       end
     end
     if (model.pending_lines() != 0) begin
-      fail($sformatf("%0d lines still hold beats after four flushes", model.pending_lines()));
+      fail($sformatf("%0d lines still hold beats after six flushes", model.pending_lines()));
+    end
+    if (!quiet) begin
+      fail("each of six flushes drained lines");
     end
   endtask
 
