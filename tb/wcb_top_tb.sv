@@ -405,6 +405,7 @@ module wcb_top_tb;
   int          axi_ready_delay_max = 0;
   axi_op_t     edge_read_op;
   bit          edge_read_pending = 1'b0;
+  int          edge_read_wait = 0;
   longint      read_address_cycle [int];
   longint      arready_low_cycle = NEVER;
   bit          read_first_ready [int];
@@ -555,11 +556,19 @@ module wcb_top_tb;
         if (write_op.id == axi_reset_trigger_id) begin
           axi_reset_trigger_id = -1;
           trigger_core_reset();
-          // A read presented now meets the first axi_clk edge that samples rst_n low
           if (edge_read_pending) begin
-            axi_read_queue.push_front(edge_read_op);
-            edge_read_pending = 1'b0;
+            edge_read_wait = 2;
           end
+        end
+      end
+
+      // The edge read is presented one axi_clk cycle after the write. The port takes it while the write waits at the
+      // registers, so it can start only after the write's SLVERR, while the channel sees the core reset.
+      if (edge_read_wait > 0) begin
+        edge_read_wait--;
+        if (edge_read_wait == 0) begin
+          axi_read_queue.push_front(edge_read_op);
+          edge_read_pending = 1'b0;
         end
       end
 
