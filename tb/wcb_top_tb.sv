@@ -1108,6 +1108,10 @@ module wcb_top_tb;
   endtask
 
   // A slice full of partial entries: late returns out of order (slice 2), then scheduler backpressure (slice 3)
+  // Loop bounds of the timeout case, held in variables like the others
+  int timeout_slices = 8;
+  int timeout_entries = SLICE_ENTRIES;
+
   task automatic test_flush();
     key_t keys [$];
     logic [31:0] masks [$];
@@ -1117,6 +1121,7 @@ module wcb_top_tb;
     int lines;
     longint reads_before;
     longint requests_before;
+    int waited;
     watchdog_cycles = 14000;
     reg_write(REG_CONTROL, 32'd127);
     reg_write(REG_AGE_PERIOD, 32'd0);
@@ -1228,6 +1233,31 @@ module wcb_top_tb;
                        model.golden[keys[n]].reads_total, model.golden[keys[n]].writes_total));
       end
     end
+    // Every entry of every slice times out on its own. Each slice's entries all hold a partial line, the watermark is
+    // out of reach and no flush is requested, so every line must be read and drained after its timeout, which comes
+    // at most 3 AGE_PERIOD cycles after its allocation.
+    reg_write(REG_CONTROL, 32'd127);
+    reg_write(REG_AGE_PERIOD, 32'd16);
+    for (int s = 0; s < timeout_slices; s++) begin
+      for (int n = 0; n < timeout_entries; n++) begin
+        model.send_partial(s % 2, key_of(s, fresh_tag(s % 2)));
+      end
+    end
+    wait_mesh_idle();
+    waited = 0;
+    while (model.pending_lines() != 0 && waited < 3000) begin
+      wait_cycles(10);
+      waited += 10;
+    end
+    if (model.pending_lines() != 0) begin
+      fail($sformatf("%0d lines did not time out and drain within 3000 cycles of the last beat, with AGE_PERIOD 16",
+                     model.pending_lines()));
+    end else begin
+      note($sformatf("all %0d lines timed out and drained within %0d cycles of the last beat",
+                     timeout_slices * timeout_entries, waited));
+    end
+    wait_settled();
+
     reg_write(REG_CONTROL, 32'h38);
     reg_write(REG_AGE_PERIOD, 32'h400);
     final_checks();
