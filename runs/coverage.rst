@@ -117,9 +117,9 @@ taken from the wrong half (``wcb_entry_table.sv`` line 130)   below
 (``wcb_axil_channel.sv`` line 86)                             run since e40c987, see below
 23: the round-robin state of the arbiter of slice 0           No test can catch it from the interface, which
 inverted (``wcb_slice_arbiter.sv`` line 36)                   leaves the order of two ports' beats to one slice
-                                                              free
-27: the middle stage of spine 0 keeps its targets in the      Open. Only a core reset of one cycle shows it, and
-first cycle of a core reset (``wcb_spine.sv`` line 28)        that case fails on the RTL itself, see below
+                                                              free (see the draws on the reset change below)
+27: the middle stage of spine 0 keeps its targets in the      Caught by the ``resets`` run since 86dc1c3, see
+first cycle of a core reset (``wcb_spine.sv`` line 28)        the draws on the reset change below
 ============================================================  ==================================================
 
 The first two were checked by hand on the mutant build of this draw, rebuilt
@@ -250,6 +250,103 @@ The bench's cost is small. In the mutant build with no mutant on, the
 10,563 to 11,077. The twelve runs took 21.3 s together on 1a472b6 and 18.1 s
 on e40c987, so the machine's load moves the time more than the cases do.
 
+Draws on the reset synchronizer change
+--------------------------------------
+
+Commit 0ded8af gates every ready output by the registered reset of the logic
+behind it (``runs/reset_synchronizers.rst``), so the ports stay open until
+the logic enters reset. Both draws were run on the changed RTL, each with its
+own folder under ``build/`` and ``-j 4`` on cores 0 to 3
+(``signoff run signoff/wcb_top.toml --only lock,design,mutants``, with
+``--seed 2`` for the second draw).
+
+======================  ==========  ==========  ==========  ==========  ==========  ==========
+Draw                    Bar         86dc1c3     86dc1c3,    5ef9599     5ef9599,    d0c674f
+                                                seed 2                  seed 2
+======================  ==========  ==========  ==========  ==========  ==========  ==========
+mutants, all modules    26 of 30    29 of 30    30 of 30    29 of 30    29 of 30    29 of 30
+mutants, control        14 of 20    19 of 20    19 of 20    19 of 20    20 of 20    20 of 20
+survivors                           4, 110      100         4, 110      23          4
+mutants check                       750 s       584 s       768 s       701 s       616 s
+======================  ==========  ==========  ==========  ==========  ==========  ==========
+
+Mutant 27 of the second draw, which leaves spine 0's middle stage out of the
+core reset, is now caught by the ``resets`` run. The ports stay open until
+the logic enters reset, so beats pass through the spines up to the edge
+before the reset edge, and the first four short-reset rounds alone already
+catch it. The two rounds added in 86dc1c3 make a beat in spine 0's launch
+stage at that edge certain, since port 0 alone feeds slice 3 at one beat per
+cycle. The same change, built outside ``signoff`` on a copy of the RTL with
+the bench of 86dc1c3, stops the ``short_reset`` run at::
+
+    [382] MISMATCH slice 3 read of line 1d84120ea, which has no beat since its last write
+
+On 86dc1c3 the ``resets`` run also failed with mutant 23 of the second draw
+on, but not because of what the mutant changes. The mutant keeps slice 0's
+priority with the port that won last, so port 1's later beats left later,
+and a partial beat of line 301000003, taken at cycle 3373, reached slice 6
+after the entry of its line had been chosen for drain. As the interface
+specification (Where requests meet) allows, it waited and then took a new
+entry (read at 3600, written at 3695). The bench had taken the write request
+at 3498 as the one that carried the beat and judged the block settled at
+3609::
+
+    [3498] sched6 write tag 01000003 entry 12
+    [3600] sched6  read tag 01000003 entry 0
+    [3609] MISMATCH line 301000003 byte 34 is 50 in DRAM, expected a3
+    [3695] sched6 write tag 01000003 entry 0
+
+Since 4d9e1ce a settle flushes again until a whole flush drains nothing. An
+edit of a copy of the RTL that keeps the priority of slice 0's arbiter with
+the last winner and turns it over in idle cycles gives the same failure at
+3609 with the bench of 86dc1c3, and passes all twelve runs with that of
+4d9e1ce. The mutant itself survives the draw on 5ef9599.
+It changes only which port's beat slice 0 takes first when both wait, which
+the interface specification (Where requests meet) leaves free. Note that the
+interface states no bound on how long one port can wait behind the other at
+one slice, so a test of the round robin would first need such a rule.
+
+Control mutant 100 of the second draw on 86dc1c3 leaves ``start_read`` out of
+the SLVERR condition of the channel logic. A read that starts while the
+channel sees the core reset then waits until the reset ends and is answered
+OKAY. Since 5ef9599 the ``resets`` run presents its read one ``axi_clk``
+cycle after the write at the core reset, so the read is taken while the write
+waits at the registers and starts only after the write's SLVERR. The draw on
+5ef9599 catches it::
+
+    100,control,caught,"test=resets,seed=7",rtl/top/wcb_axil_channel.sv:105: u_axil_channel.start_read stuck at 0 ...
+
+Control mutant 110 of the first draw holds bit 1 of the next age of one
+entry of slice 3 at 0, so that entry never gets past age 1 and never times
+out. Since d0c674f the ``flush`` run fills every entry of every slice with a
+partial line, with the watermark out of reach, no flush and ``AGE_PERIOD``
+16, and requires every line to be read and drained on its own. Without a
+mutant all 384 lines drain within 300 cycles of the last beat. An edit of a
+copy of the RTL that holds that bit at 0 in entry 17 of every slice stops
+the run at::
+
+    [7024] MISMATCH 8 lines did not time out and drain within 3000 cycles of the last beat, with AGE_PERIOD 16
+
+and the draw on d0c674f catches the mutant in the ``flush`` run.
+
+Survivor 4 of the first draw is still the write enable of data bank 3 of
+slice 1 held at 1 at the macro pin. We looked for a case again and found
+none: every write reaches the macro through the staging registers of
+``wcb_bank_write``, which load only in a cycle that writes, and the macro has
+no other write port, so the repeated write stores bytes that the word already
+holds. From a random start the staging registers write random bytes to one
+word until the first real write, but a word's bytes are all written, by beats
+or by the merge, before its entry drains. No port can see it, so we wrote no
+test. ``signoff``'s analysis did not set it aside::
+
+    Output 0 of miter "spread" was asserted in frame 0.  Time =     0.21 sec
+
+The coverage check passes on 5ef9599 and on d0c674f
+(``--only lock,design,bench,coverage``, 259 s and 279 s): 718 of 718 lines
+and 265 of 268 branches. The three branches not reached are the saturating
+arms of the three counters described above, now at ``wcb_registers.sv`` lines
+218, 223 and 228.
+
 Bench runs from a random start
 ------------------------------
 
@@ -279,11 +376,10 @@ Open items
 
 * The bench step alone takes 16 to 21 minutes on four cores, against an aim of
   20 minutes for the whole of ``make ci``, which was not timed.
-* Survivor 27 of the second draw needs a core reset of one cycle, and that
-  case fails on the RTL, whose mesh ready outputs rise again before the logic
-  enters reset. Survivor 23 changes only an order that the interface leaves
-  free.
-* Control mutant 110 of the d056cc1 draw survives the age-order case.
+* Survivor 23 of the second draw changes only an order that the interface
+  leaves free. Survivor 4 of the first draw changes no function.
+* The interface states no bound on how long one port can wait behind the
+  other at one slice, so the round robin of the slice arbiters is not tested.
 * The counters' saturation is not reached by any run.
 * The RTL assertions of ``wcb_slice.sv`` fire from a random start before the
   reset acts.

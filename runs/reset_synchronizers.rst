@@ -91,6 +91,10 @@ two marks set and a read in the first cycle after it. Its log::
     [840] S4: write and line of A held at the scheduler and the receiver when rst_n fell at cycle 840
     [1553] a read was taken at cycle 1526, after rst_n fell, and was answered 2
 
+The bench changed three more times for the mutants (``runs/coverage.rst``).
+On ``d0c674f`` the same command again passes 16 of 16 items at 32 GB/s, with
+7.9 s of simulation for the twelve runs.
+
 The bench now holds each ready output low in every cycle in which the logic
 behind it is in reset, judged from the pins: 4 ``clk`` edges back for
 ``rst_n`` and 2 ``axi_clk`` edges back for ``axi_rst_n``. It also checks that
