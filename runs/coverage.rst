@@ -260,15 +260,15 @@ own folder under ``build/`` and ``-j 4`` on cores 0 to 3
 (``signoff run signoff/wcb_top.toml --only lock,design,mutants``, with
 ``--seed 2`` for the second draw).
 
-======================  ==========  ==========  ==========  ==========  ==========  ==========
-Draw                    Bar         86dc1c3     86dc1c3,    5ef9599     5ef9599,    d0c674f
-                                                seed 2                  seed 2
-======================  ==========  ==========  ==========  ==========  ==========  ==========
-mutants, all modules    26 of 30    29 of 30    30 of 30    29 of 30    29 of 30    29 of 30
-mutants, control        14 of 20    19 of 20    19 of 20    19 of 20    20 of 20    20 of 20
-survivors                           4, 110      100         4, 110      23          4
-mutants check                       750 s       584 s       768 s       701 s       616 s
-======================  ==========  ==========  ==========  ==========  ==========  ==========
+========================  ========  ========  ========  ========  ========  ========  ========
+Draw                      Bar       86dc1c3   86dc1c3,  5ef9599   5ef9599,  d0c674f   d0c674f,
+                                              seed 2              seed 2              seed 2
+========================  ========  ========  ========  ========  ========  ========  ========
+mutants, all modules      26 of 30  29 of 30  30 of 30  29 of 30  29 of 30  29 of 30  29 of 30
+mutants, control          14 of 20  19 of 20  19 of 20  19 of 20  20 of 20  20 of 20  20 of 20
+survivors                           4, 110    100       4, 110    23        4         23
+mutants check                       750 s     584 s     768 s     701 s     616 s     600 s
+========================  ========  ========  ========  ========  ========  ========  ========
 
 Mutant 27 of the second draw, which leaves spine 0's middle stage out of the
 core reset, is now caught by the ``resets`` run. The ports stay open until
