@@ -102,6 +102,12 @@ behind it is in reset, judged from the pins: 4 ``clk`` edges back for
 the right side of its window, and that the first access after each reset is
 taken in the first cycle of ready.
 
+The four-state simulation on Icarus (``make test-xcheck``) passes on
+``d0c674f``, with its deliberate case before reset failing as it should
+(``XCHECK FAIL in 4 of 200 cycles``). The top smoke bench, whose reset checks
+now follow the same cycles, passes its reduced sequence on the partition's RTL
+(``tests/top/run_smoke.sh`` built by hand with ``-O0``).
+
 Checks seen to fail
 -------------------
 
@@ -127,8 +133,8 @@ new rounds left out).
 Not run
 -------
 
-The crossings check, gate-level simulation and flat timing of the reset
-paths were not run on this change. Each mesh ready output now takes
+The crossings check, gate-level simulation, the scan tests and flat timing
+of the reset paths were not run on this change. Each mesh ready output now takes
 ``east_rst_n`` and each scheduler valid ``band_rst_n[0]``, both registers of
 high fanout, so the output paths of ``mesh{p}_ready`` (400 ps) and
 ``sched{s}_valid`` (400 ps) need to be read in the next build's timing.
