@@ -91,12 +91,22 @@ two marks set and a read in the first cycle after it. Its log::
     [840] S4: write and line of A held at the scheduler and the receiver when rst_n fell at cycle 840
     [1553] a read was taken at cycle 1526, after rst_n fell, and was answered 2
 
+The bench changed three more times for the mutants (``runs/coverage.rst``).
+On ``d0c674f`` the same command again passes 16 of 16 items at 32 GB/s, with
+7.9 s of simulation for the twelve runs.
+
 The bench now holds each ready output low in every cycle in which the logic
 behind it is in reset, judged from the pins: 4 ``clk`` edges back for
 ``rst_n`` and 2 ``axi_clk`` edges back for ``axi_rst_n``. It also checks that
 ``mesh{p}_ready`` rises at edge k+5, that every AXI4-Lite response falls on
 the right side of its window, and that the first access after each reset is
 taken in the first cycle of ready.
+
+The four-state simulation on Icarus (``make test-xcheck``) passes on
+``d0c674f``, with its deliberate case before reset failing as it should
+(``XCHECK FAIL in 4 of 200 cycles``). The top smoke bench, whose reset checks
+now follow the same cycles, passes its reduced sequence on the partition's RTL
+(``tests/top/run_smoke.sh`` built by hand with ``-O0``).
 
 Checks seen to fail
 -------------------
@@ -123,8 +133,8 @@ new rounds left out).
 Not run
 -------
 
-The crossings check, gate-level simulation and flat timing of the reset
-paths were not run on this change. Each mesh ready output now takes
+The crossings check, gate-level simulation, the scan tests and flat timing
+of the reset paths were not run on this change. Each mesh ready output now takes
 ``east_rst_n`` and each scheduler valid ``band_rst_n[0]``, both registers of
 high fanout, so the output paths of ``mesh{p}_ready`` (400 ps) and
 ``sched{s}_valid`` (400 ps) need to be read in the next build's timing.

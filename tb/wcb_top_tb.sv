@@ -405,6 +405,7 @@ module wcb_top_tb;
   int          axi_ready_delay_max = 0;
   axi_op_t     edge_read_op;
   bit          edge_read_pending = 1'b0;
+  int          edge_read_wait = 0;
   longint      read_address_cycle [int];
   longint      arready_low_cycle = NEVER;
   bit          read_first_ready [int];
@@ -555,11 +556,19 @@ module wcb_top_tb;
         if (write_op.id == axi_reset_trigger_id) begin
           axi_reset_trigger_id = -1;
           trigger_core_reset();
-          // A read presented now meets the first axi_clk edge that samples rst_n low
           if (edge_read_pending) begin
-            axi_read_queue.push_front(edge_read_op);
-            edge_read_pending = 1'b0;
+            edge_read_wait = 2;
           end
+        end
+      end
+
+      // The edge read is presented one axi_clk cycle after the write. The port takes it while the write waits at the
+      // registers, so it can start only after the write's SLVERR, while the channel sees the core reset.
+      if (edge_read_wait > 0) begin
+        edge_read_wait--;
+        if (edge_read_wait == 0) begin
+          axi_read_queue.push_front(edge_read_op);
+          edge_read_pending = 1'b0;
         end
       end
 
@@ -719,19 +728,28 @@ module wcb_top_tb;
     wait_cycles(10);
   endtask
 
-  // A beat that waited behind a locked entry can allocate after the flush was taken, so flush again until every
-  // line's last beat has gone out with a write
+  // A beat that waited behind a locked entry can allocate after the flush was taken, and the model cannot tell
+  // whether a beat taken before a write request went out with it. So flush again until every line's last beat has
+  // gone out with a write and a whole flush drains nothing.
   task automatic flush_and_settle(int limit = 6000);
+    int writes_before;
+    bit quiet;
     wait_mesh_idle();
     wait_cycles(40);
-    for (int round = 0; round < 4; round++) begin
+    quiet = 1'b0;
+    for (int round = 0; round < 6; round++) begin
+      writes_before = model.dram_writes;
       flush_wait(limit);
-      if (model.pending_lines() == 0) begin
+      quiet = model.dram_writes == writes_before;
+      if (model.pending_lines() == 0 && quiet) begin
         break;
       end
     end
     if (model.pending_lines() != 0) begin
-      fail($sformatf("%0d lines still hold beats after four flushes", model.pending_lines()));
+      fail($sformatf("%0d lines still hold beats after six flushes", model.pending_lines()));
+    end
+    if (!quiet) begin
+      fail("each of six flushes drained lines");
     end
   endtask
 
@@ -1090,6 +1108,10 @@ module wcb_top_tb;
   endtask
 
   // A slice full of partial entries: late returns out of order (slice 2), then scheduler backpressure (slice 3)
+  // Loop bounds of the timeout case, held in variables like the others
+  int timeout_slices = 8;
+  int timeout_entries = SLICE_ENTRIES;
+
   task automatic test_flush();
     key_t keys [$];
     logic [31:0] masks [$];
@@ -1099,6 +1121,7 @@ module wcb_top_tb;
     int lines;
     longint reads_before;
     longint requests_before;
+    int waited;
     watchdog_cycles = 14000;
     reg_write(REG_CONTROL, 32'd127);
     reg_write(REG_AGE_PERIOD, 32'd0);
@@ -1210,6 +1233,31 @@ module wcb_top_tb;
                        model.golden[keys[n]].reads_total, model.golden[keys[n]].writes_total));
       end
     end
+    // Every entry of every slice times out on its own. Each slice's entries all hold a partial line, the watermark is
+    // out of reach and no flush is requested, so every line must be read and drained after its timeout, which comes
+    // at most 3 AGE_PERIOD cycles after its allocation.
+    reg_write(REG_CONTROL, 32'd127);
+    reg_write(REG_AGE_PERIOD, 32'd16);
+    for (int s = 0; s < timeout_slices; s++) begin
+      for (int n = 0; n < timeout_entries; n++) begin
+        model.send_partial(s % 2, key_of(s, fresh_tag(s % 2)));
+      end
+    end
+    wait_mesh_idle();
+    waited = 0;
+    while (model.pending_lines() != 0 && waited < 3000) begin
+      wait_cycles(10);
+      waited += 10;
+    end
+    if (model.pending_lines() != 0) begin
+      fail($sformatf("%0d lines did not time out and drain within 3000 cycles of the last beat, with AGE_PERIOD 16",
+                     model.pending_lines()));
+    end else begin
+      note($sformatf("all %0d lines timed out and drained within %0d cycles of the last beat",
+                     timeout_slices * timeout_entries, waited));
+    end
+    wait_settled();
+
     reg_write(REG_CONTROL, 32'h38);
     reg_write(REG_AGE_PERIOD, 32'h400);
     final_checks();
