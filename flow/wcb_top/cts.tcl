@@ -1,44 +1,76 @@
-# wcb_top trial clock tree: a scripted trunk of SLVT BUFx12f along the band, then
-# tool-built leaf trees for the band's own flops
+# wcb_top clock tree: a scripted trunk of SLVT BUFx12f to the partition pins,
+# band branches balanced by one delay stage at their roots, and the register
+# block's clk and axi_clk registers on neighbouring taps with like leaf trees
 source flow/load.tcl
 source flow/report.tcl
 load_stage $out_dir/placed.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set width [expr {double([$die xMax]) / $dbu}]
 set trunk_master [[ord::get_db] findMaster $clock_buffer]
-set clock_port [$block findBTerm clk]
-set clock_net [$clock_port getNet]
 
-# Sinks of the core clock: the partitions' clock pins, and the flops and clock
-# gates of the band
+# Sinks
+# The register block holds the registers on either side of the axi_clk
+# crossing, which the floorplan marks with the property register_block. Its clk
+# registers get a branch of their own.
+set register_block {}
+foreach inst [$block getInsts] {
+  if {[odb::dbBoolProperty_find $inst register_block] ne "NULL"} {
+    dict set register_block [$inst getName] 1
+  }
+}
+if {![dict size $register_block]} {
+  error "no register of the register block in the database"
+}
+set clock_net [[$block findBTerm clk] getNet]
+set axi_net [[$block findBTerm axi_clk] getNet]
 set partition_pins {}
 set band_sinks {}
+set register_sinks {}
 foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] getName] eq "wcb_slice"} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] eq "wcb_slice"} {
     lappend partition_pins $iterm
   } elseif {[$iterm getIoType] eq "INPUT"} {
-    lappend band_sinks $iterm
+    if {[dict exists $register_block [$inst getName]]} {
+      lappend register_sinks $iterm
+    } else {
+      lappend band_sinks $iterm
+    }
+  }
+}
+set axi_sinks {}
+foreach iterm [$axi_net getITerms] {
+  if {[$iterm getIoType] eq "INPUT"} {
+    lappend axi_sinks $iterm
   }
 }
 if {[llength $partition_pins] != 8} {
   error "expected eight partition clock pins, found [llength $partition_pins]"
 }
-foreach iterm [concat $partition_pins $band_sinks] {
+foreach iterm [concat $partition_pins $band_sinks $register_sinks $axi_sinks] {
   $iterm disconnect
 }
+puts "sinks: [llength $band_sinks] band, [llength $register_sinks] register block clk, [llength $axi_sinks] axi_clk"
 
-# One trunk buffer at x y (um), fed by net, driving a new net of its own name
-proc trunk_buffer {name x y feed} {
+# One clock cell of master at x y (um), fed by net, driving a new net of its own name
+proc clock_cell {name master x y feed} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block $::trunk_master $name]
-  $buffer setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $feed
+  set cell [odb::dbInst_create $block $master $name]
+  $cell setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $cell setPlacementStatus PLACED
+  [$cell findITerm A] connect $feed
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
+  [$cell findITerm Y] connect $net
   return $net
+}
+
+proc location {inst} {
+  lassign [$inst getLocation] x y
+  return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
 }
 
 # Partition clock pins, west to east
@@ -49,45 +81,91 @@ foreach iterm $partition_pins {
 }
 set taps [lsort -real -index 1 $taps]
 set band_y [expr {[lindex $taps 0 2] + 12.0}]
-set die [$block getDieArea]
-set width [expr {double([$die xMax]) / $dbu}]
 
-# Trunk: from the pin on the east edge up into the band, then west to its middle.
-# A buffer every 100 um or so keeps each stage's slope short on M7.
-set pin_y [expr {double([[lindex [[lindex [$clock_port getBPins] 0] getBoxes] 0] yMin]) / $dbu}]
-set net [trunk_buffer clk_trunk_root [expr {$width - 3.0}] $pin_y $clock_net]
-set net [trunk_buffer clk_trunk_rise [expr {$width - 3.0}] $band_y $net]
+# Trunk
+# From the pin on the east edge up into the band, then west to its middle, with
+# a buffer at most every 105 um: on the M4 and M5 wires that global route gives
+# the trunk, about the length at which a BUFx12f stage costs least per um.
+set stage_length 105.0
+set pin_y [expr {double([[lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0] yMin]) / $dbu}]
+set trunk_x [expr {$width - 3.0}]
+set net [clock_cell clk_trunk_root $trunk_master $trunk_x $pin_y $clock_net]
+set net [clock_cell clk_trunk_rise $trunk_master $trunk_x $band_y $net]
 set middle [expr {([lindex $taps 3 1] + [lindex $taps 4 1]) / 2}]
-set steps [expr {int(ceil(($width - $middle) / 100.0))}]
+set steps [expr {int(ceil(($trunk_x - $middle) / $stage_length))}]
 for {set i 1} {$i < $steps} {incr i} {
-  set x [expr {$width - 3.0 - $i * ($width - 3.0 - $middle) / $steps}]
-  set net [trunk_buffer clk_trunk_$i $x $band_y $net]
+  set net [clock_cell clk_trunk_$i $trunk_master [expr {$trunk_x - $i * ($trunk_x - $middle) / $steps}] $band_y $net]
 }
 
-# A balanced tree along the band from the middle: halves, quarters, then each
-# partition, so every partition pin sees the same length of trunk
-set center [trunk_buffer clk_trunk_center $middle $band_y $net]
-set leaf_nets {}
+# A balanced tree from the middle of the band: halves, then pairs of
+# partitions. Each pair's buffer drives its two partition pins directly, and the
+# roots of the two band branches above them.
+set center [clock_cell clk_trunk_center $trunk_master $middle $band_y $net]
+set pair_nets {}
 foreach half {0 1} {
   set quarter_x [expr {([lindex $taps [expr {4 * $half + 1}] 1] + [lindex $taps [expr {4 * $half + 2}] 1]) / 2}]
-  set quarter [trunk_buffer clk_trunk_h$half $quarter_x $band_y $center]
+  set quarter [clock_cell clk_trunk_h$half $trunk_master $quarter_x $band_y $center]
   foreach pair {0 1} {
     set first [expr {4 * $half + 2 * $pair}]
     set pair_x [expr {([lindex $taps $first 1] + [lindex $taps [expr {$first + 1}] 1]) / 2}]
-    set eighth [trunk_buffer clk_trunk_q$first $pair_x $band_y $quarter]
+    set pair_net [clock_cell clk_trunk_q$first $trunk_master $pair_x $band_y $quarter]
     foreach s [list $first [expr {$first + 1}]] {
-      lassign [lindex $taps $s] iterm x y
-      set partition_net [trunk_buffer clk_partition_$s $x [expr {$y + 3.0}] $eighth]
-      $iterm connect $partition_net
-      lappend leaf_nets [trunk_buffer clk_band_$s $x $band_y $eighth]
+      [lindex $taps $s 0] connect $pair_net
+      dict set pair_nets $s $pair_net
     }
   }
 }
 
-# The band's sinks go to the band leaf nearest in x. Clock gates hang on the
-# leaf itself, and the free flops on a buffer of their own, which stands in for a
-# gate's delay so both kinds of branch reach their flops at about the same depth.
-proc nearest_leaf {x} {
+proc middle_of {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $::dbu}] \
+    [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $::dbu}]]
+}
+
+# Clock gates at the middle of their registers
+# The placer puts a clock gate beside its enable logic, up to 190 um from the
+# middle of its registers (mesh port 1's beat gates), and the tree below it then
+# spans that far. Each gate moves to the middle of its registers, so that its
+# tree reaches them all in about the same time as a compact one.
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  if {![llength $loads]} {
+    continue
+  }
+  lassign [middle_of $loads] x y
+  lassign [location $inst] gate_x gate_y
+  if {abs($x - $gate_x) + abs($y - $gate_y) > 20.0} {
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    incr gates_moved
+  }
+}
+detailed_placement
+puts "clock gates moved to the middle of their registers: $gates_moved"
+
+# Band branches
+# Each band sink belongs to the section above the nearest partition. A section's
+# branch root stands at the middle of its sinks and drives the section's clock
+# gates and one buffer for its free flops.
+proc nearest_section {x} {
   set best 0
   foreach s {1 2 3 4 5 6 7} {
     if {abs($x - [lindex $::taps $s 1]) < abs($x - [lindex $::taps $best 1])} {
@@ -96,35 +174,158 @@ proc nearest_leaf {x} {
   }
   return $best
 }
-set free_nets {}
-foreach s {0 1 2 3 4 5 6 7} {
-  set leaf_net [lindex $leaf_nets $s]
-  lassign [[[lindex [$leaf_net getITerms] 0] getInst] getLocation] x y
-  dict set free_nets $s [trunk_buffer clk_free$s [expr {double($x) / $dbu + 2.0}] [expr {double($y) / $dbu}] \
-    $leaf_net]
-}
+set section_sinks {}
 foreach iterm $band_sinks {
   lassign [$iterm getAvgXY] found x y
-  set s [nearest_leaf [expr {double($x) / $dbu}]]
-  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-    $iterm connect [lindex $leaf_nets $s]
-  } else {
-    $iterm connect [dict get $free_nets $s]
+  dict lappend section_sinks [nearest_section [expr {double($x) / $dbu}]] $iterm
+}
+set branch_roots {}
+set tree_nets {}
+foreach s {0 1 2 3 4 5 6 7} {
+  if {![dict exists $section_sinks $s]} {
+    continue
+  }
+  set sinks [dict get $section_sinks $s]
+  lassign [middle_of $sinks] x y
+  set branch_net [clock_cell clk_band_$s $trunk_master $x $y [dict get $pair_nets $s]]
+  dict set branch_roots clk_band_$s 1
+  set free_net [clock_cell clk_free_$s $trunk_master [expr {$x + 2.0}] $y $branch_net]
+  lappend tree_nets [$branch_net getName] [$free_net getName]
+  foreach iterm $sinks {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      $iterm connect $branch_net
+    } else {
+      $iterm connect $free_net
+    }
   }
 }
 
-# Double width and spacing on the trunk's nets
+# Register block, clk side
+# Its clk registers hang on a branch of their own from the pair buffer of the
+# two east partitions, like a band section without clock gates.
+lassign [middle_of $register_sinks] register_x register_y
+set register_net [clock_cell clk_registers $trunk_master $register_x $register_y [dict get $pair_nets 7]]
+dict set branch_roots clk_registers 1
+foreach iterm $register_sinks {
+  $iterm connect $register_net
+}
+
+# Register block, axi_clk side
+# axi_clk must reach the register block with the core clock's latency at every
+# corner, so its path repeats the core clock's path to the register branch with
+# the same cells, count and wire lengths: root at the pin, then a stage for each
+# trunk stage from the rise to the east pair buffer. Its wires run up and down
+# the east edge on the vertical layers, so that they take no horizontal track
+# in the band. Its root in the register block is a neighbour of the clk side's.
+set trunk_path [list clk_trunk_root clk_trunk_rise]
+for {set i 1} {$i < $steps} {incr i} {
+  lappend trunk_path clk_trunk_$i
+}
+lappend trunk_path clk_trunk_center clk_trunk_h1 clk_trunk_q6
+set lengths {}
+for {set i 1} {$i < [llength $trunk_path]} {incr i} {
+  lassign [location [$block findInst [lindex $trunk_path [expr {$i - 1}]]]] x0 y0
+  lassign [location [$block findInst [lindex $trunk_path $i]]] x1 y1
+  lappend lengths [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+set axi_pin_y [expr {double([[lindex [[lindex [[$block findBTerm axi_clk] getBPins] 0] getBoxes] 0] yMin]) / $dbu}]
+set axi_x [expr {$width - 1.5}]
+lassign [location [$block findInst clk_trunk_q6]] x0 y0
+set last_length [expr {abs($register_x - $x0) + abs($register_y - $y0)}]
+# Places of the axi_clk stages for the trunk's stage lengths times scale, or ""
+# when they do not fit: of the ways up or down for each stage that stay on the
+# east edge, the one whose last stage lies as far from the register block as the
+# east pair buffer does.
+proc axi_places {scale} {
+  set low 10.0
+  set high [expr {double([$::die yMax]) / $::dbu - 5.0}]
+  set count [llength $::lengths]
+  set best ""
+  set found ""
+  for {set ways 0} {$ways < (1 << $count)} {incr ways} {
+    set y $::axi_pin_y
+    set places {}
+    for {set bit 0} {$bit < $count} {incr bit} {
+      set length [expr {$scale * [lindex $::lengths $bit]}]
+      set y [expr {$y + (($ways >> $bit) & 1 ? $length : -$length)}]
+      if {$y < $low || $y > $high} {
+        break
+      }
+      lappend places $y
+    }
+    if {[llength $places] < $count} {
+      continue
+    }
+    set error [expr {abs(abs($::register_x + 2.0 - $::axi_x) + abs($::register_y - $y) - $::last_length)}]
+    if {$best eq "" || $error < $best} {
+      set best $error
+      set found $places
+    }
+  }
+  return $found
+}
+set places [axi_places 1.0]
+if {$places eq ""} {
+  error "the axi_clk stages ([lmap value $lengths {format %.1f $value}] um) do not fit on the east edge"
+}
+set net [clock_cell axi_clk_trunk_root $trunk_master $axi_x $axi_pin_y $axi_net]
+set i 0
+foreach y $places {
+  set net [clock_cell axi_clk_trunk_[incr i] $trunk_master $axi_x $y $net]
+}
+set axi_register_net [clock_cell axi_clk_registers $trunk_master [expr {$register_x + 2.0}] $register_y $net]
+dict set branch_roots axi_clk_registers 1
+foreach iterm $axi_sinks {
+  $iterm connect $axi_register_net
+}
+
+# Register block leaves
+# Both sides get the same tree from their roots: a BUFx4 for every 16 registers
+# in a column of the floorplan's array, at their middle, and a BUFx4 for every
+# four of those. With the middle level they reach the band's latency, which
+# comes from a clock gate and its tree.
+proc register_leaves {root_net name} {
+  set sinks {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  set sinks [lsort -integer -index 0 [lsort -integer -index 1 $sinks]]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+  set groups {}
+  for {set first 0} {$first < [llength $sinks]} {incr first 16} {
+    lappend groups [lmap sink [lrange $sinks $first [expr {$first + 15}]] {lindex $sink 2}]
+  }
+  set count 0
+  for {set first 0} {$first < [llength $groups]} {incr first 4} {
+    set quarter [lrange $groups $first [expr {$first + 3}]]
+    lassign [middle_of [concat {*}$quarter]] x y
+    set middle_net [clock_cell ${name}_middle_[expr {$first / 4}] $master $x $y $root_net]
+    foreach group $quarter {
+      lassign [middle_of $group] x y
+      set leaf_net [clock_cell ${name}_leaf_[incr count] $master $x $y $middle_net]
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $leaf_net
+      }
+    }
+  }
+  return $count
+}
+puts "register block leaves: [register_leaves $register_net clk_registers] clk, \
+[register_leaves $axi_register_net axi_clk_registers] axi_clk"
+
+# Double width and spacing on the trunks' nets
 create_ndr -name clock_trunk -spacing {*2} -width {*2}
 foreach net [$block getNets] {
-  if {[string match clk_trunk_* [$net getName]] || [string match clk_partition_* [$net getName]]} {
+  if {[string match clk_trunk_* [$net getName]] || [string match axi_clk_trunk_* [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
 }
 
-# Leaf trees: the band leaves, the register clock's own net (short, at the east
-# end) and every gated net behind them
-set tree_nets [lmap net [concat $leaf_nets [dict values $free_nets]] {$net getName}]
-lappend tree_nets [[[$block findBTerm axi_clk] getNet] getName]
+# Leaf trees under every branch root, free buffer and clock gate
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set gated [[$inst findITerm GCLK] getNet]
@@ -140,22 +341,78 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx12f_ASAP7_75t
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40
 detailed_placement
 global_connect
+puts "[clock format [clock seconds] -format %T] leaf trees built"
 
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
-# Balance the band to the partitions
+# axi_clk stage lengths
+# The trunk's nets from the middle on carry two branches or several loads, the
+# axi_clk stages one wire each, so the same lengths leave axi_clk early. The
+# lengths are scaled until both clocks reach their register branch roots at the
+# same time at the slow corner, by the secant through the last two tries.
+proc axi_lag {scale} {
+  set places [axi_places $scale]
+  set i 0
+  foreach y $places {
+    set inst [[ord::get_db_block] findInst axi_clk_trunk_[incr i]]
+    $inst setLocation [expr {round($::axi_x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set lag [expr {[pin_clock_arrival [get_pins axi_clk_registers/A] axi_clk slow] - \
+    [pin_clock_arrival [get_pins clk_registers/A] clk slow]}]
+  puts [format "axi_clk stages scaled by %.3f: %.1f ps behind the core clock" $scale $lag]
+  return $lag
+}
+set largest_scale 1.0
+while {[axi_places [expr {$largest_scale + 0.05}]] ne "" && $largest_scale < 3.0} {
+  set largest_scale [expr {$largest_scale + 0.05}]
+}
+set tries [list [list 1.0 [axi_lag 1.0]]]
+set scale [expr {min(1.3, $largest_scale)}]
+for {set try 0} {$try < 4} {incr try} {
+  lappend tries [list $scale [axi_lag $scale]]
+  lassign [lindex $tries end-1] scale0 lag0
+  lassign [lindex $tries end] scale1 lag1
+  if {abs($lag1) < 2.0 || $lag1 == $lag0} {
+    break
+  }
+  set scale [expr {max(0.5, min($largest_scale, $scale1 - $lag1 * ($scale1 - $scale0) / ($lag1 - $lag0)))}]
+}
+set best_try [lindex [lsort -real -index 1 [lmap try $tries {list [lindex $try 0] [expr {abs([lindex $try 1])}]}]] 0]
+if {[lindex $best_try 0] != [lindex $tries end 0]} {
+  axi_lag [lindex $best_try 0]
+}
+
+# Band target
 # A partition's registers see its clock pin's arrival plus the partition's own
-# insertion (its mean, from FLOW_BLOCK_FIGURES). The tree builder balances each
-# tree under a clock gate or free buffer on its own, so each such tree whose
-# flops are on average more than 10 ps early gets delay buffers in front of its
-# root, in three rounds measured at the slow corner. Every core-clock register
-# of the top counts, the gated ones too, and the partitions are left out.
+# insertion, which lies in the window of FLOW_BLOCK_FIGURES. The top's registers
+# aim at the middle of that window behind the mean pin arrival.
 set channel [open $::env(FLOW_BLOCK_FIGURES)]
-set partition_insertion [dict get [read $channel] insertion_mean_ps]
+set block_figures [read $channel]
 close $channel
+set window_middle [expr {([dict get $block_figures insertion_min_ps] + [dict get $block_figures insertion_max_ps]) / 2}]
 
+proc partition_arrivals {corner} {
+  set times {}
+  foreach iterm $::partition_pins {
+    lappend times [pin_clock_arrival [get_pins [[$iterm getInst] getName]/clk] clk $corner]
+  }
+  return $times
+}
+proc mean {values} {
+  if {![llength $values]} {
+    error "mean of no values"
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Trees: the driver that each register's clock pin hangs under (a clock gate, a
+# free buffer or a register branch root), found by walking up the drivers
 proc tree_root {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 40} {incr depth} {
@@ -165,132 +422,371 @@ proc tree_root {iterm} {
         set driver [$candidate getInst]
       }
     }
-    if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]] || \
-        [string match clk_free* [$driver getName]]} {
+    if {$driver eq ""} {
+      return ""
+    }
+    set name [$driver getName]
+    if {[string match ICG* [[$driver getMaster] getName]] || [string match clk_free_* $name] || \
+        $name eq "clk_registers" || $name eq "axi_clk_registers"} {
       return $driver
     }
     set net [[$driver findITerm A] getNet]
   }
   return ""
 }
-
 proc root_input {root} {
   return [$root findITerm [expr {[string match ICG* [[$root getMaster] getName]] ? "CLK" : "A"}]]
 }
+# The branch root above a tree root
+proc branch_of {root} {
+  set inst $root
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set name [$inst getName]
+    if {[string match clk_band_? $name] || [string match clk_early_? $name] || \
+        $name in {clk_registers axi_clk_registers}} {
+      return $name
+    }
+    set driver ""
+    foreach candidate [[[root_input $inst] getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst $driver
+  }
+  return ""
+}
 
-set band_flops {}
-foreach pin [sta::all_registers -clock_pins -clock clk] {
+set trees {}
+foreach pin [concat [sta::all_registers -clock_pins -clock clk] [sta::all_registers -clock_pins -clock axi_clk]] {
   set iterm [sta::sta_to_db_pin $pin]
-  if {![[[$iterm getInst] getMaster] isBlock]} {
-    lappend band_flops [list $iterm $pin]
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock] || [string match ICG* [$master getName]]} {
+    continue
+  }
+  set root [tree_root $iterm]
+  if {$root eq ""} {
+    error "no tree root above [get_full_name $pin]"
+  }
+  dict lappend trees $root $pin
+}
+
+proc root_mean {root corner} {
+  set clock [expr {[$root getName] eq "axi_clk_registers" ? "axi_clk" : "clk"}]
+  set times {}
+  foreach pin [dict get $::trees $root] {
+    lappend times [pin_clock_arrival $pin $clock $corner]
+  }
+  return [mean $times]
+}
+proc tree_means {corner} {
+  set means {}
+  foreach root [dict keys $::trees] {
+    dict set means $root [root_mean $root $corner]
+  }
+  return $means
+}
+
+# One delay stage in front of a root: its input is cut and fed through a new
+# cell of master, or the cell already there takes master
+proc set_delay_stage {root master name} {
+  set input [root_input $root]
+  set feed [$input getNet]
+  foreach candidate [$feed getITerms] {
+    if {[$candidate isOutputSignal] && [[$candidate getInst] getName] eq $name} {
+      [$candidate getInst] swapMaster $master
+      return
+    }
+  }
+  lassign [$root getLocation] x y
+  set cell [odb::dbInst_create [ord::get_db_block] $master $name]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  $net setSigType CLOCK
+  $input disconnect
+  [$cell findITerm A] connect $feed
+  [$cell findITerm Y] connect $net
+  $input connect $net
+}
+
+proc remove_delay_stage {root name} {
+  set input [root_input $root]
+  set stage [[ord::get_db_block] findInst $name]
+  set feed [[$stage findITerm A] getNet]
+  set stage_net [[$stage findITerm Y] getNet]
+  $input disconnect
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $stage_net
+  $input connect $feed
+}
+
+# Delay of each candidate stage in place, measured once in front of the first
+# band branch root at the slow corner as the change of that root's output
+set candidates {}
+foreach vt {SL L R} {
+  foreach cell {HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
+    lappend candidates ${cell}_ASAP7_75t_$vt
   }
 }
-set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
-set delays 0
-for {set round 0} {$round < 3} {incr round} {
-  estimate_parasitics -placement
-  set pin_times {}
-  foreach iterm $partition_pins {
-    lappend pin_times [pin_clock_arrival [get_pins [[$iterm getInst] getName]/clk] clk slow]
+lappend candidates BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+set probe [$block findInst [lindex [dict keys $branch_roots] 0]]
+set probe_pin [get_pins [$probe getName]/Y]
+set before [pin_clock_arrival $probe_pin clk slow]
+set stage_delay {}
+foreach name $candidates {
+  set_delay_stage $probe [[ord::get_db] findMaster $name] clk_delay_probe
+  if {$name eq [lindex $candidates 0]} {
+    estimate_parasitics -placement
   }
-  set target [expr {[tcl::mathop::+ {*}$pin_times] / [llength $pin_times] + $partition_insertion}]
-  set arrivals {}
-  foreach flop $band_flops {
-    lassign $flop iterm pin
-    set root [tree_root $iterm]
-    if {$root eq ""} {
-      continue
-    }
-    set time [pin_clock_arrival $pin clk slow]
-    if {$time ne ""} {
-      dict lappend arrivals $root $time
+  dict set stage_delay $name [expr {[pin_clock_arrival $probe_pin clk slow] - $before}]
+}
+remove_delay_stage $probe clk_delay_probe
+puts "[clock format [clock seconds] -format %T] delay stages in place (slow): [dict map {name delay} $stage_delay {format %.1f $delay}]"
+
+# The candidate whose delay is nearest to need, or "" when none is nearer than no stage
+proc nearest_stage {need} {
+  set best ""
+  set error [expr {abs($need)}]
+  dict for {name delay} $::stage_delay {
+    if {abs($need - $delay) < $error} {
+      set best $name
+      set error [expr {abs($need - $delay)}]
     }
   }
-  dict for {root times} $arrivals {
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    set count [expr {int(($target - $mean) / 14.0)}]
-    if {$target - $mean < 10.0 || $count < 1} {
-      continue
+  return $best
+}
+
+# Balance at the slow corner
+# First each branch: one stage at its root brings the latest of its trees to
+# 12 ps past the target. Then any tree that is still more than 12 ps early gets
+# one stage at its own root. Each is set twice, the second time from the
+# arrivals that the first gave. The register block's two sides come after that.
+set target [expr {[mean [partition_arrivals slow]] + $window_middle}]
+proc stage_master {root name} {
+  foreach candidate [[[root_input $root] getNet] getITerms] {
+    if {[$candidate isOutputSignal] && [[$candidate getInst] getName] eq $name} {
+      return [[[$candidate getInst] getMaster] getName]
     }
-    lassign [$root getLocation] x y
+  }
+  return ""
+}
+# The stage in front of root that adds about need ps more than the one there now
+proc adjust_stage {root name need} {
+  set master [stage_master $root $name]
+  set have [expr {$master eq "" ? 0.0 : [dict get $::stage_delay $master]}]
+  set stage [nearest_stage [expr {$have + $need}]]
+  if {$stage ne ""} {
+    set_delay_stage $root [[ord::get_db] findMaster $stage] $name
+  } elseif {$master ne ""} {
+    remove_delay_stage $root $name
+  }
+}
+# Trees that the pair level leaves late
+# A tree whose registers arrive more than 20 ps past the target when fed at the
+# pair level moves to an early branch, fed by the quarter buffer of its half
+# and standing at the middle of those trees. These are the mesh ports' beat
+# gates and the spines, whose registers span 100 um and more.
+set late {}
+dict for {root value} [tree_means slow] {
+  if {[string match clk_band_? [branch_of $root]] && $value > $target + 20.0} {
+    dict lappend late [expr {[lindex [location $root] 0] < $middle ? 0 : 1}] $root
+  }
+}
+dict for {half roots} $late {
+  lassign [middle_of [lmap root $roots {root_input $root}]] x y
+  set quarter_net [[[$block findInst clk_trunk_h$half] findITerm Y] getNet]
+  set early_net [clock_cell clk_early_$half $trunk_master $x $y $quarter_net]
+  foreach root $roots {
     set input [root_input $root]
-    for {set i 0} {$i < $count} {incr i} {
-      set feed [$input getNet]
-      set buffer [odb::dbInst_create $block $delay_master "clk_band_delay_[incr delays]"]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      set net [odb::dbNet_create $block "clk_band_delay_${delays}_net"]
-      $net setSigType CLOCK
-      $input disconnect
-      [$buffer findITerm A] connect $feed
-      [$buffer findITerm Y] connect $net
-      $input connect $net
+    $input disconnect
+    $input connect $early_net
+  }
+  puts "early branch $half: [llength $roots] trees"
+}
+if {[dict size $late]} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+for {set round 0} {$round < 2} {incr round} {
+  set branch_latest {}
+  dict for {root value} [tree_means slow] {
+    set branch [branch_of $root]
+    if {$branch eq "axi_clk_registers"} {
+      continue
+    }
+    if {![dict exists $branch_latest $branch] || $value > [dict get $branch_latest $branch]} {
+      dict set branch_latest $branch $value
     }
   }
-  detailed_placement
-  puts "band balance round $round: target [format %.1f $target] ps, $delays delay buffers so far"
-}
-# Balance the register clock to the core clock
-# axi_clk comes from the same source as clk and its domain exchanges data with
-# the core every cycle, so its short tree at the east end is delayed to reach its
-# flops at the core's target. Without this, hold repair met -400 ps on every
-# crossing and ran out of buffers (RSZ-0060).
-set axi_net [[$block findBTerm axi_clk] getNet]
-set axi_times {}
-foreach pin [sta::all_registers -clock_pins -clock axi_clk] {
-  set time [pin_clock_arrival $pin axi_clk slow]
-  if {$time ne ""} {
-    lappend axi_times $time
+  dict for {branch latest} $branch_latest {
+    adjust_stage [$block findInst $branch] ${branch}_delay [expr {$target + 12.0 - $latest}]
   }
+  estimate_parasitics -placement
 }
-set axi_mean [expr {[tcl::mathop::+ {*}$axi_times] / [llength $axi_times]}]
-set axi_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
-set axi_loads [$axi_net getITerms]
-lassign [[lindex [[$block findBTerm axi_clk] getBPins] 0] getBoxes] box
-set x [expr {[$box xMin] - 4000}]
-set y [$box yMin]
-set feed $axi_net
-set count [expr {int(round(($target - $axi_mean) / 17.5))}]
-for {set i 0} {$i < $count} {incr i} {
-  set buffer [odb::dbInst_create $block $axi_master "clk_axi_delay_$i"]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $feed
-  set feed [odb::dbNet_create $block "clk_axi_delay_${i}_net"]
-  $feed setSigType CLOCK
-  [$buffer findITerm Y] connect $feed
-}
-foreach iterm $axi_loads {
-  $iterm disconnect
-  $iterm connect $feed
+set tree_stages {}
+for {set round 0} {$round < 2} {incr round} {
+  dict for {root value} [tree_means slow] {
+    if {[branch_of $root] in {clk_registers axi_clk_registers}} {
+      continue
+    }
+    if {![dict exists $tree_stages $root]} {
+      if {$target - $value < 12.0} {
+        continue
+      }
+      dict set tree_stages $root clk_tree_delay_[dict size $tree_stages]
+    }
+    adjust_stage $root [dict get $tree_stages $root] [expr {$target - $value}]
+  }
+  estimate_parasitics -placement
 }
 detailed_placement
 estimate_parasitics -placement
-set axi_after {}
-foreach pin [sta::all_registers -clock_pins -clock axi_clk] {
-  lappend axi_after [pin_clock_arrival $pin axi_clk slow]
-}
-puts [format "axi_clk: mean %.1f ps before, %.1f ps after %d delay buffers, target %.1f ps" $axi_mean \
-  [expr {[tcl::mathop::+ {*}$axi_after] / [llength $axi_after]}] $count $target]
+puts "[clock format [clock seconds] -format %T] band balanced"
 
+# The axi_clk side takes the stage that brings its mean nearest to the clk
+# side's at both corners, weighing a difference at the slow corner by 30 ps and
+# at the fast one by 20 ps.
+set register_root [$block findInst clk_registers]
+set axi_root [$block findInst axi_clk_registers]
+proc side_means {corner} {
+  return [list [root_mean $::register_root $corner] [root_mean $::axi_root $corner]]
+}
+set best ""
+set best_cost ""
+foreach stage [concat [list ""] [dict keys $stage_delay]] {
+  if {$stage ne ""} {
+    set new [expr {[$block findInst axi_clk_registers_delay] eq "NULL"}]
+    set_delay_stage $axi_root [[ord::get_db] findMaster $stage] axi_clk_registers_delay
+    if {$new} {
+      detailed_placement
+      estimate_parasitics -placement
+    }
+  }
+  lassign [side_means slow] clk_slow axi_slow
+  lassign [side_means fast] clk_fast axi_fast
+  set cost [expr {max(abs($axi_slow - $clk_slow) / 30.0, abs($axi_fast - $clk_fast) / 20.0)}]
+  puts [format "axi_clk stage %-22s slow %+.1f fast %+.1f ps (estimate during the choice)" [expr {$stage eq "" ? "none" : $stage}] \
+    [expr {$axi_slow - $clk_slow}] [expr {$axi_fast - $clk_fast}]]
+  if {$best_cost eq "" || $cost < $best_cost} {
+    set best $stage
+    set best_cost $cost
+  }
+}
+if {$best ne ""} {
+  set_delay_stage $axi_root [[ord::get_db] findMaster $best] axi_clk_registers_delay
+} else {
+  remove_delay_stage $axi_root axi_clk_registers_delay
+}
+detailed_placement
 global_connect
 estimate_parasitics -placement
 
-# Insertion delay at the partition pins and at the band's flops, slow corner
-set partition_times {}
-foreach iterm $partition_pins {
-  set pin [get_pins [[$iterm getInst] getName]/clk]
-  lappend partition_times [format %.1f [pin_clock_arrival $pin clk slow]]
+write_db $out_dir/cts_tree.odb
+
+# Clock figures at both corners
+# Partition pins; the top's core registers (the band and the register block's
+# clk side); registers on port paths against their clock's mean; the axi_clk
+# side of the register block against its clk side, by their means and their
+# widest pair.
+proc stats {values} {
+  set values [lsort -real $values]
+  return [list [lindex $values 0] [lindex $values end] [mean $values]]
+}
+proc register_arrivals {clock corner} {
+  set times {}
+  foreach pin [sta::all_registers -clock_pins -clock $clock] {
+    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+    if {![$master isBlock] && ![string match ICG* [$master getName]]} {
+      dict set times $pin [pin_clock_arrival $pin $clock $corner]
+    }
+  }
+  return $times
+}
+set port_registers {}
+set inputs {}
+set outputs {}
+foreach port [get_ports {mesh* sched* s_axil_* irq}] {
+  if {[get_property $port direction] eq "input"} {
+    lappend inputs $port
+  } else {
+    lappend outputs $port
+  }
+}
+foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+    [get_fanin -to $outputs -startpoints_only -only_cells]] {
+  dict set port_registers [get_full_name $cell] 1
+}
+proc clock_figures {} {
+  set figures {}
+  foreach corner {slow fast} {
+    dict set figures partition_pin_${corner}_ps [lmap value [partition_arrivals $corner] {format %.1f $value}]
+    set core [register_arrivals clk $corner]
+    set axi [register_arrivals axi_clk $corner]
+    lassign [stats [dict values $core]] least largest core_mean
+    lassign [stats [dict values $axi]] axi_least axi_largest axi_mean
+    dict set figures band_${corner}_ps [format "%.1f %.1f %.1f" $least $largest $core_mean]
+    set port_least ""
+    set port_largest ""
+    dict for {pin time} [dict merge $core $axi] {
+      if {[dict exists $::port_registers [get_full_name [$pin instance]]]} {
+        set off [expr {$time - ([dict exists $axi $pin] ? $axi_mean : $core_mean)}]
+        if {$port_least eq "" || $off < $port_least} {
+          set port_least $off
+        }
+        if {$port_largest eq "" || $off > $port_largest} {
+          set port_largest $off
+        }
+      }
+    }
+    dict set figures port_register_off_${corner}_ps [format "%.1f %.1f" $port_least $port_largest]
+    set register_side {}
+    foreach pin [dict get $::trees $::register_root] {
+      lappend register_side [dict get $core $pin]
+    }
+    lassign [stats $register_side] clk_least clk_largest clk_mean
+    dict set figures axi_minus_clk_${corner}_ps [format "%.1f %.1f %.1f" [expr {$axi_mean - $clk_mean}] \
+      [expr {$axi_least - $clk_largest}] [expr {$axi_largest - $clk_least}]]
+  }
+  return $figures
+}
+set delays 0
+foreach inst [$block getInsts] {
+  if {[string match *_delay [$inst getName]] || [string match clk_tree_delay_* [$inst getName]]} {
+    incr delays
+  }
+}
+if {[catch {clock_figures} clock]} {
+  puts $::errorInfo
+  error $clock
+}
+set figures [dict merge [dict create target_ps [format %.1f $target] delay_stages $delays] $clock]
+dict for {key value} $figures {
+  puts "clock $key: $value"
 }
 set latency [clock_latency_figures clk slow]
 report_clock_latency -clocks clk -scenes slow > $out_dir/cts_latency.rpt
-write_db $out_dir/cts_tree.odb
 
+# Repair, counting the hold buffers
+set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin 5 -setup_margin 10
+dict set figures hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 repair_timing -setup -setup_margin 10 -repair_tns 100
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-report_stage cts [dict merge $latency [dict create partition_pin_ps $partition_times]]
+report_stage cts [dict merge $latency $figures]
 write_db $out_dir/cts.odb
+
+# The same clock figures without derate, as the clock budget counts them
+unset_timing_derate
+set channel [open $out_dir/cts_clock.rpt w]
+dict for {key value} [clock_figures] {
+  puts $channel [format "%-28s %s" $key $value]
+}
+close $channel

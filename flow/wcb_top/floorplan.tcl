@@ -86,6 +86,108 @@ source $platform/openRoad/tapcell.tcl
 # half density here made the legalizer fail on 414 cells of the crowded corner.
 create_blockage -region [list [expr {$width - 12.0}] $band_bottom $width $height] -soft
 
+# Register block at the band's east end
+# Every axi_clk register and every clk register on a path to or from one stand
+# together just west of that corner, at the foot of the band nearest the AXI
+# pins, so that the two clocks reach them from neighbouring taps. They are
+# placed here in columns from the east, the axi_clk registers first, each
+# column followed by a free one for their logic, and held in place (FIRM).
+# The scan stage rebuilds every flop that has a scan twin, which would lose its
+# place, so these become scan flops here. Each carries the property
+# register_block, by which the tree stage finds them.
+set registers {}
+foreach cell [all_registers -cells] {
+  dict set registers [get_full_name $cell] 1
+}
+set members {}
+foreach cell [concat [all_registers -clock axi_clk -cells] \
+    [get_fanin -to [all_registers -clock axi_clk -data_pins] -startpoints_only -only_cells] \
+    [get_fanout -from [all_registers -clock axi_clk -output_pins] -endpoints_only -only_cells]] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {[dict exists $registers [get_full_name $cell]] && ![[$inst getMaster] isBlock]} {
+    dict set members [$inst getName] $inst
+  }
+}
+set scan_enable [$block findNet scan_en]
+set placed_members {}
+dict for {name inst} $members {
+  set twin [scan_twin [$inst getMaster]]
+  if {$twin ne ""} {
+    set nets {}
+    foreach pin {CLK D QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $twin $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$inst findITerm $pin] connect $net
+      }
+    }
+    [$inst findITerm SE] connect $scan_enable
+  }
+  odb::dbBoolProperty_create $inst register_block 1
+  set axi [expr {[[$inst findITerm CLK] getNet] eq [[$block findBTerm axi_clk] getNet]}]
+  lappend placed_members [list $axi $inst]
+}
+set placed_members [lsort -integer -decreasing -index 0 $placed_members]
+
+set block_east [expr {round(($width - 12.0) * $dbu)}]
+set block_south [expr {round(($band_bottom + 0.54) * $dbu)}]
+set column_width 0
+foreach member $placed_members {
+  set column_width [expr {max($column_width, [[[lindex $member 1] getMaster] getWidth])}]
+}
+set block_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $block_south && [$box xMin] < $block_east - 2 * $column_width && [$box xMax] >= $block_east} {
+    lappend block_rows [list [$box yMin] $row]
+  }
+}
+set block_rows [lsort -integer -index 0 $block_rows]
+set taken {}
+foreach other [$block getInsts] {
+  set box [$other getBBox]
+  if {[$other isFixed] && [$box xMax] > $block_east - 40 * $column_width && [$box yMin] >= $block_south} {
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set rows_used [expr {int(ceil([llength $placed_members] / 10.0))}]
+set column_east $block_east
+set next 0
+while {$next < [llength $placed_members]} {
+  set column_x [expr {$column_east - $column_width}]
+  foreach entry [lrange $block_rows 0 [expr {$rows_used - 1}]] {
+    if {$next >= [llength $placed_members]} {
+      break
+    }
+    lassign $entry row_y row
+    set site [[$row getSite] getWidth]
+    set origin [lindex [$row getOrigin] 0]
+    set x [expr {$origin + (($column_x - $origin) / $site) * $site}]
+    set free 1
+    if {[dict exists $taken $row_y]} {
+      foreach span [dict get $taken $row_y] {
+        if {[lindex $span 1] > $x && [lindex $span 0] < $x + $column_width} {
+          set free 0
+        }
+      }
+    }
+    if {!$free} {
+      continue
+    }
+    set inst [lindex $placed_members $next 1]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus FIRM
+    incr next
+  }
+  set column_east [expr {$column_x - $column_width}]
+}
+puts [format "register block: %d registers in %d rows from x %.2f to %.2f um" [llength $placed_members] $rows_used \
+  [expr {double($column_east + $column_width) / $dbu}] [expr {double($block_east) / $dbu}]]
+
 # Pins
 suppress_message PPL 70
 
