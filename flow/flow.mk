@@ -32,7 +32,7 @@ wcb_slice_BLACKBOX :=
 wcb_slice_PLACE_DENSITY ?= 0.55
 wcb_slice_VALID_BANK ?= *valid_bank*
 wcb_slice_TOP_LAYER := M6
-wcb_slice_ROUTE_PASSES ?= 2
+wcb_slice_ROUTE_PASSES ?= 24
 # Padding of the entry table's cells in detailed placement (two sites) did not
 # thin that patch out on the first floorplan (slice-route-9), so none is set.
 # Timing repair on the routed database (flow/eco.tcl): the top's route does
@@ -52,7 +52,12 @@ wcb_slice_ASYNC_INPUTS :=
 wcb_top_RTL ?= $(COMMON_RTL) $(wildcard rtl/slice/*.sv) $(wildcard rtl/top/*.sv)
 wcb_top_PARAMETERS ?=
 wcb_top_BLACKBOX := wcb_slice
-wcb_top_PLACE_DENSITY ?= 0.60
+# The top's own cells fill about a fifth of the band. At a target density of
+# 0.60 the placer packed them into a strip along the partitions' north edges
+# and a few clumps in the east half, where the detailed router left 30,863
+# markers (top-route-7), while the band's upper half stayed empty. At 0.35
+# they spread over the band's height.
+wcb_top_PLACE_DENSITY ?= 0.35
 wcb_top_TOP_LAYER := M7
 wcb_top_ROUTE_PASSES ?= 1
 wcb_top_PAD_CELLS :=
@@ -87,11 +92,12 @@ $(foreach stage,$(TOP_ROUTED_STAGES),$(eval \
 $(foreach stage,$(TOP_ROUTED_STAGES),$(eval \
   $(FLOW_BUILD)/wcb_top/$(stage).odb: export FLOW_BLOCK_LIBS_FAST = $(SLICE_FINAL_VIEWS)/wcb_slice_fast.lib))
 $(FLOW_BUILD)/wcb_top/route.inputs: $(SLICE_FINAL_VIEWS)/wcb_slice_slow.lib $(SLICE_FINAL_VIEWS)/wcb_slice_fast.lib
-# The router's passes are bounded by level. The partition's route does not
-# converge on this floorplan (slice-route-7: 7,634 violations after passes of
-# 63 and 104 minutes), so the partition stops after two passes and the top,
-# whose first pass takes about an hour on twelve threads, after one. What that
-# leaves stands in the router's violation report and in the sign-off DRC.
+# The router's passes are bounded by level. On the revised floorplan the
+# partition's route fell from 18,683 violations after its first pass to 3,946
+# after its second (slice-route-10a, 13 and 20 minutes on eight threads), so it
+# runs on until none are left, within 24 passes. The top's first pass takes
+# about an hour on twelve threads, and it stops after one. What that leaves
+# stands in the router's violation report and in the sign-off DRC.
 $(FLOW_BUILD)/wcb_top/%: export FLOW_ROUTE_PASSES = $(wcb_top_ROUTE_PASSES)
 $(FLOW_BUILD)/wcb_slice/%: export FLOW_ROUTE_PASSES = $(wcb_slice_ROUTE_PASSES)
 # The top routes against the routed partition's accessible abstract

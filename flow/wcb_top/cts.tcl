@@ -317,8 +317,11 @@ proc register_leaves {root_net name} {
 puts "register block leaves: [register_leaves $register_net clk_registers] clk, \
 [register_leaves $axi_register_net axi_clk_registers] axi_clk"
 
-# Double width and spacing on the trunks' nets
-create_ndr -name clock_trunk -spacing {*2} -width {*2}
+# Double spacing on the trunks' nets
+# M4 to M7 allow only their listed wire widths (0.024 um, then 0.12 um on M4
+# and M5), so a double-width rule left Rect Only markers on every clock net
+# that carried it, 201 of them in top-route-7.
+create_ndr -name clock_trunk -spacing {*2}
 foreach net [$block getNets] {
   if {[string match clk_trunk_* [$net getName]] || [string match axi_clk_trunk_* [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
