@@ -59,3 +59,4 @@ scan-stitch-4-top,2026-12-21,placed,21.4,0.0,-35.0,,,6247,"stitch of 6a87da3 and
 scan-shift-4,2026-12-21,check,,,,,,,"make test-scan on the netlists of scan-stitch-4 (tree) and scan-stitch-4-top (placed): 4 of 4 and 36 of 36 chains shift clean, one lockup latch; test-scan-faulty, test-scan-faulty-sync and test-scan-faulty-lockup catch every faulty copy; runs/scan_stitch_4.rst"
 slice-grt-10,2026-12-21,grt,-30.6,-62.3,-2.8,0,,8533,"as slice-grt-10b with chains stitched by clock-gate group (flow/stitch.tcl): tree 208.5-245.9 ps at SS on placement parasitics (skew 37.3), 583 delay buffers, 2,754 hold buffers in the repair's count; no overflow; M2 45.1%, M3 68.6%, M4 24.1%, M5 46.9%, M6 3.2%; 534,599 um"
 slice-route-10a,2026-12-21,route,,,,,3946,8533,"detailed route of slice-grt-10 on 8 threads, bounded to two passes: 18,683 violations after the first (13 min), 3,946 after the second (20 min); 861 M2 end-of-line keep-out, 638 M3 spacing; 2,449 of them at y 120-200 um, no patch holding most of them; the stage runs again to convergence"
+slice-route-10b,2026-12-21,route,,,,,72,8533,"detailed route of slice-grt-10 on 8 threads toward convergence: 18,683, 3,946, 3,489, then 392, 162, 140, 104, 95 and 72 violations at passes 3-9, then 72 at passes 9-11 (about 3 minutes a pass), all Rect Only on M4 and M5 of the spine's double-width nets (clk_spine_center_net 36, quarter nets 33) and 3 M4 spacing; stopped at pass 11, no database written"

@@ -124,3 +124,27 @@ group (``flow/stitch.tcl``, ``runs/scan_stitch_4.rst``). The tree stage gave
 the repair's count, and global route left no overflow (M2 45.1%, M3 68.6%,
 M4 24.1%, M5 46.9%, M6 3.2%, 534,599 um of wire), with setup -30.6 ps and hold
 -2.8 ps after the stage's repair. The detailed route runs on this database.
+
+Detailed route
+--------------
+
+Bounded to two passes (``slice-route-10a``, eight threads), the router left
+18,683 violations after its first pass (13 minutes) and 3,946 after its second
+(20 minutes), against 29,726 and 11,729 on the first floorplan
+(``slice-route-9``). The markers were spread over y = 120 to 200 um, with no
+patch holding most of them. Run on toward convergence (``slice-route-10b``),
+it came down to 72 by the ninth pass and stayed there::
+
+   [INFO DRT-0199]   Number of violations = 392.
+   [INFO DRT-0199]   Number of violations = 162.
+   [INFO DRT-0199]   Number of violations = 140.
+   [INFO DRT-0199]   Number of violations = 104.
+   [INFO DRT-0199]   Number of violations = 95.
+   [INFO DRT-0199]   Number of violations = 72.
+
+69 of the 72 were ``Rect Only`` markers on M4 and M5 of the spine's nets
+(``clk_spine_center_net`` 36, the quarter nets 33). The spine carried a rule of
+double width and spacing, and M4 and M5 allow only the widths of their width
+table (0.024 um, then 0.12 um), so the router cannot draw a legal 0.048 um
+wire. The run was stopped after its eleventh pass, and the spine's rule is now
+double spacing alone.

@@ -209,8 +209,11 @@ for {set quarter 0} {$quarter < 4} {incr quarter} {
 }
 puts "spine: $tap_count taps"
 
-# Double width and spacing on the spine
-create_ndr -name clock_spine -spacing {*2} -width {*2}
+# Double spacing on the spine
+# M4 to M6 allow only their listed wire widths (0.024 um, then 0.12 um on M4
+# and M5), so a double-width rule left 72 Rect Only markers on the spine's
+# nets that no later pass of the router removed (slice-route-10b).
+create_ndr -name clock_spine -spacing {*2}
 foreach net [$block getNets] {
   if {[string match clk_spine_* [$net getName]] || $net eq $clock_net} {
     assign_ndr -ndr clock_spine -net [$net getName]
