@@ -60,3 +60,6 @@ scan-shift-4,2026-12-21,check,,,,,,,"make test-scan on the netlists of scan-stit
 slice-grt-10,2026-12-21,grt,-30.6,-62.3,-2.8,0,,8533,"as slice-grt-10b with chains stitched by clock-gate group (flow/stitch.tcl): tree 208.5-245.9 ps at SS on placement parasitics (skew 37.3), 583 delay buffers, 2,754 hold buffers in the repair's count; no overflow; M2 45.1%, M3 68.6%, M4 24.1%, M5 46.9%, M6 3.2%; 534,599 um"
 slice-route-10a,2026-12-21,route,,,,,3946,8533,"detailed route of slice-grt-10 on 8 threads, bounded to two passes: 18,683 violations after the first (13 min), 3,946 after the second (20 min); 861 M2 end-of-line keep-out, 638 M3 spacing; 2,449 of them at y 120-200 um, no patch holding most of them; the stage runs again to convergence"
 slice-route-10b,2026-12-21,route,,,,,72,8533,"detailed route of slice-grt-10 on 8 threads toward convergence: 18,683, 3,946, 3,489, then 392, 162, 140, 104, 95 and 72 violations at passes 3-9, then 72 at passes 9-11 (about 3 minutes a pass), all Rect Only on M4 and M5 of the spine's double-width nets (clk_spine_center_net 36, quarter nets 33) and 3 M4 spacing; stopped at pass 11, no database written"
+slice-cts-11,2026-12-21,cts,11.2,0.0,5.0,,,8568,"tree of slice-cts-10 with the spine's rule at double spacing only (flow/wcb_slice/cts.tcl of 1cd2787, run by hand on 6 threads from the flow's placed database and adopted by the flow with its checksums): 514 gates (399 clones), 580 leaves, 32 taps; insertion 231.5-269.6 ps at SS on placement parasitics (skew 38.1), 800 delay buffers, 3,145 hold buffers in the repair's count; a copy with widths 0.12 um on M4-M5 and 0.16 um on M6 (slice-cts-12 trial) gave the same figures on these parasitics"
+slice-grt-11,2026-12-21,grt,-19.4,-45.5,-10.6,0,,8568,"global route of slice-cts-11: no overflow in the final route; M2 45.4%, M3 68.5%, M4 24.3%, M5 47.2%, M6 3.4%; 537,652 um"
+slice-route-11,2026-12-21,route,-19.4,-45.0,-14.5,,0,8568,"detailed route of slice-grt-11 on 6 threads to convergence: 17,385, 3,338, ... 89, 18, 8, 8, 0 violations in 10 passes, 41 minutes; the partition's first route without a violation"
