@@ -1,24 +1,14 @@
-# Timing repair on the routed database (ECO)
-# Off at both levels (FLOW_ECO 0 in flow.mk): on a database read from disk the
-# router holds no global routes, and the repair below stops with RSZ-0074 in
-# the router's incremental mode. Routing every net afresh before it lets the
-# repair run, but the detailed router then takes up every net again, also
-# with the database's own guides read back for the unchanged nets
-# (runs/slice_route_9.rst).
-# Setup and hold are repaired on the extracted wires of the routed database.
-# Only the nets whose pins changed lose their wires; global route then routes
-# them incrementally and the detailed router connects them among the routed
-# nets, in the number of passes that the level gives (FLOW_ECO_PASSES).
+# Timing repair on the routed database
 set ::clock_tree_built 1
 source flow/load.tcl
 source flow/report.tcl
+source flow/routed.tcl
 load_stage $out_dir/route.odb
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set started [clock seconds]
 
-# A level whose route does not converge skips the repair (FLOW_ECO 0): the
-# detailed router would take another full pass over every violation. The
-# routed database then passes unchanged.
+# A level with FLOW_ECO 0 passes its routed database on unchanged.
 if {!$::env(FLOW_ECO)} {
   puts "eco: no repair at this level (FLOW_ECO 0)"
   estimate_parasitics -global_routing
@@ -27,84 +17,167 @@ if {!$::env(FLOW_ECO)} {
   exit
 }
 
-# Only the nets that the repair changes are routed again: global route keeps
-# the others in its incremental mode, and the detailed router then routes only
-# the nets that have guides and no wires. The repair estimates a changed net
-# from its placement; a global-route estimate stopped it with RSZ-0074 (a
-# changed net without a global route).
-global_route -start_incremental
-estimate_parasitics -placement
+proc elapsed {} {
+  return [expr {[clock seconds] - $::started}]
+}
 
-# Parasitics of the routed wires, at each corner from the kit's one rule set,
-# in place of the estimates for every net that the repair leaves alone
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/eco_before.spef
+# Pin shapes of a master, to show that a swap keeps every wire on its pin
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+
+# The nets that the repair changes are estimated from placement, every other
+# net keeps its extracted parasitics.
+estimate_parasitics -placement
+read_extraction $out_dir/eco_before.spef
+set before [corner_slacks]
+puts "eco: before repair $before"
+set wires_before [block_wire_shapes $block]
+
+# Threshold swaps
+# Setup is repaired first by swapping cells on the failing paths for their next
+# faster flavour (R to L, L to SL) in place. Every flavour of a cell has the
+# same outline and pin shapes (checked below), so the routed wires stay on
+# their pins and no net is routed again. The swaps are made here, by odb,
+# because the resizer's swaps, reported to the global router's incremental
+# mode, took the wires off every net of the swapped cells (228 nets in
+# slice-eco-2).
+set states [cell_states $block]
+set faster {R L L SL}
+for {set pass 0} {$pass < 40} {incr pass} {
+  set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max 5]
+  set candidates [dict create]
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || [dict exists $candidates [$inst getName]]} {
+        continue
+      }
+      set clocked 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set clocked 1
+        }
+      }
+      if {$clocked || ![regexp {^(.*)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> cell flavour]} {
+        continue
+      }
+      set master [[ord::get_db] findMaster ${cell}_ASAP7_75t_[dict get $faster $flavour]]
+      if {$master eq "NULL"} {
+        continue
+      }
+      set usable 1
+      foreach pattern $dont_use {
+        if {[string match $pattern [$master getName]]} {
+          set usable 0
+        }
+      }
+      if {$usable} {
+        dict set candidates [$inst getName] [list $inst $master]
+      }
+    }
+  }
+  if {![dict size $candidates]} {
+    break
+  }
+  dict for {name candidate} $candidates {
+    lassign $candidate inst master
+    $inst swapMaster $master
+  }
+}
+set swapped 0
+foreach inst [changed_cells $block $states] {
+  lassign [dict get $states [$inst getName]] master location orient
+  set old [[ord::get_db] findMaster $master]
+  set new [$inst getMaster]
+  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient
+      || [regsub {_(L|R|SL)$} $master ""] ne [regsub {_(L|R|SL)$} [$new getName] ""]
+      || [pin_shapes $old] ne [pin_shapes $new]} {
+    error "eco: [$inst getName] changed beyond a threshold swap ($master to [$new getName])"
+  }
+  incr swapped
+}
+set after_swaps [corner_slacks]
+
+puts "eco: $swapped cells swapped at [elapsed] s, $after_swaps"
+
+# The resizer reports every change to the global router, which must be in its
+# incremental mode before the first one (the first change crashed it
+# otherwise). The swaps were made behind the estimator's back, so the
+# parasitics are set up again, from the same extraction, since no wire moved.
+remove_fillers
+global_route -start_incremental -allow_congestion
+estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $out_dir/eco_before.spef
 }
-puts "before repair:"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-set before_setup [sta::worst_slack_cmd max]
-set before_hold [sta::worst_slack_cmd min]
 
-# Each cell's master and place, to find what the repair changed
-proc cell_states {block} {
-  set states [dict create]
-  foreach inst [$block getInsts] {
-    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  return $states
-}
+# Incremental round
+# Hold buffers, and setup sizing where the swaps were not enough, with the
+# router's incremental mode tracking the nets that they change
 set states [cell_states $block]
+repair_timing -hold -hold_margin 3 -repair_tns 100
+repair_timing -setup -sequence sizeup,vt_swap -skip_last_gasp -setup_margin 5 -repair_tns 100
 
-# Setup and hold in one call, with the margins of the global route's repair
-repair_timing -setup -hold -setup_margin 5 -hold_margin 3 -repair_tns 100
-detailed_placement
-check_placement -verbose
+# Only new and resized cells are legalized, and only nets on them are routed again.
+legalize_cells $block [changed_cells $block $states]
+set changed [changed_cells $block $states]
+set nets [cell_nets $changed]
+global_route -end_incremental -allow_congestion
 
-# The wires of every net on a new, resized or moved cell are taken out
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {![dict exists $states $name] || [dict get $states $name] ne $now} {
-    lappend changed $inst
-  }
-}
-set nets [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
+# A net that lost or changed its wire without a changed cell on it is routed
+# again too, and counted. A clock net never is.
+set damaged {}
+dict for {name shapes} [block_wire_shapes $block] {
+  if {![dict exists $nets $name] && [dict get $wires_before $name] ne $shapes} {
+    set net [$block findNet $name]
+    if {[$net getSigType] eq "CLOCK"} {
+      error "eco: clock net $name lost its wire in the repair"
     }
+    dict set nets $name $net
+    lappend damaged $name
   }
 }
-foreach net [dict values $nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [llength $changed] cells changed, [dict size $nets] nets to route again"
-global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt
+puts "eco: [llength $changed] cells changed, [dict size $nets] nets to route ([llength $damaged] without a\
+  changed cell), at [elapsed] s"
+set markers [route_changed_nets $block $nets $out_dir]
 
-detailed_route -output_drc $out_dir/eco_drc.rpt -drc_report_iter_step 10 \
-  -droute_end_iter [expr {$::env(FLOW_ECO_PASSES) - 1}] -verbose 1
-set markers 0
-if {[file exists $out_dir/eco_drc.rpt]} {
-  set channel [open $out_dir/eco_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
+# Nets whose wires differ from the routed database, and clock nets among them
+set rerouted [changed_wires $wires_before [block_wire_shapes $block]]
+set unexpected {}
+set clock_rerouted {}
+foreach name $rerouted {
+  if {![dict exists $nets $name]} {
+    lappend unexpected $name
+  }
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    lappend clock_rerouted $name
+  }
 }
+puts "eco: [llength $rerouted] nets with new wires, [llength $unexpected] of them not changed by the repair\
+  ([lrange $unexpected 0 9]), [llength $clock_rerouted] clock nets ([lrange $clock_rerouted 0 9])"
 
 # The figures after the repair are read on the extracted new wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/eco_after.spef
-foreach corner $corners {
-  read_spef -corner $corner $out_dir/eco_after.spef
+read_extraction $out_dir/eco_after.spef
+set figures [dict create router_markers $markers swapped_cells $swapped eco_cells [llength $changed] \
+  eco_nets [dict size $nets] damaged_nets [llength $damaged] rerouted_nets [llength $rerouted] \
+  unchanged_rerouted [llength $unexpected] clock_rerouted [llength $clock_rerouted] seconds [elapsed]]
+dict for {key value} $before {
+  dict set figures before_$key $value
 }
-report_stage eco [dict create router_markers $markers eco_cells [llength $changed] eco_nets [dict size $nets] \
-  before_setup_ps [format %.1f [sta::time_sta_ui $before_setup]] before_hold_ps [format %.1f [sta::time_sta_ui $before_hold]]]
+dict for {key value} [corner_slacks] {
+  dict set figures $key $value
+}
+report_stage eco $figures
 write_db $out_dir/eco.odb

@@ -36,13 +36,16 @@ wcb_slice_ROUTE_PASSES ?= 2
 # The entry table's registers and their match and clock-gate logic held 63% of
 # the router's violations in a patch at the target density (slice-route-8), so
 # the detailed placer keeps two free sites on each side of its cells.
-# Timing repair on the routed database (flow/eco.tcl): the top's route does
-# not converge in its one pass, and an ECO's detailed route there would take
-# another pass of about an hour, so the top skips it. The partition's repair
-# takes one more pass of the router; it is off until a trial of the stage has
-# ended (runs/slice_route_9.rst).
-wcb_slice_ECO ?= 0
-wcb_slice_ECO_PASSES ?= 1
+# Timing repair on the routed database (flow/eco.tcl), with the changed nets
+# routed among the held wiring of every other net. On slice-route-9
+# (slice-eco-3): 205 threshold swaps and 256 hold buffers took setup from
+# -42.5 to +15.2 ps (slow) and hold from -25.5 to +0.7 ps (fast); the 505 nets
+# on changed cells were routed again and no other, 37 router markers on their
+# new wires after six passes, 20 minutes on four threads. A trial with eight
+# passes stayed at 53 markers from its fifth pass on and grew to 25 GB in a
+# later one. The top's stage has not been tried this way and stays off.
+wcb_slice_ECO ?= 1
+wcb_slice_ECO_PASSES ?= 6
 wcb_top_ECO ?= 0
 wcb_top_ECO_PASSES ?= 0
 wcb_slice_PAD_CELLS := u_entries.*

@@ -1,0 +1,101 @@
+# Scratch session of an ECO route: the changed nets among held special wiring
+source flow/settings.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_lef $macro_lef
+foreach lef [split $::env(FLOW_BLOCK_ROUTE_LEFS)] {
+  if {$lef ne ""} {
+    read_lef $lef
+  }
+}
+read_def $::env(ECO_ROUTE_DEF)
+set block [ord::get_db_block]
+
+set channel [open $::env(ECO_ROUTE_NETS)]
+set changed [dict create]
+foreach name [split [read $channel] \n] {
+  if {$name ne ""} {
+    dict set changed $name 1
+  }
+}
+close $channel
+
+# Held nets
+# Every other routed net becomes special wiring with exactly its shapes, so the
+# router treats it as fixed: it neither rips it up nor reports what lies
+# between two held shapes.
+set held 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[dict exists $changed [$net getName]] || [$net isSpecial] || $wire eq "NULL"} {
+    continue
+  }
+  set special [odb::dbSWire_create $net ROUTED]
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set point [$path_shape cget -point]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $special $via [$point getX] [$point getY] NONE
+      } else {
+        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+  }
+  $itr -delete
+  $path -delete
+  $path_shape -delete
+  odb::dbWire_destroy $wire
+  $net setSpecial
+  incr held
+}
+puts "eco route: $held nets held, [dict size $changed] to route"
+
+# Routing area
+# The router's first pass visits every tile of the die, which on the top
+# costs as much as a full pass. Where the changed nets lie in a corner, the
+# die is cut down to their pins' extent with a margin, and cells and ports
+# wholly outside it are taken out of this session.
+if {[info exists ::env(ECO_ROUTE_AREA)] && $::env(ECO_ROUTE_AREA) ne ""} {
+  lassign $::env(ECO_ROUTE_AREA) x0 y0 x1 y1
+  $block setDieArea [odb::new_Rect $x0 $y0 $x1 $y1]
+  set removed 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    set box [$bterm getBBox]
+    if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
+      odb::dbBTerm_destroy $bterm
+    }
+  }
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
+      odb::dbRow_destroy $row
+    }
+  }
+  puts "eco route: die cut to $::env(ECO_ROUTE_AREA), $removed cells outside it"
+}
+
+set top_layer $::env(FLOW_TOP_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+global_route -allow_congestion
+detailed_route -output_drc $::env(ECO_ROUTE_DRC) -droute_end_iter [expr {$::env(FLOW_ECO_PASSES) - 1}] -verbose 1
+write_def $::env(ECO_ROUTE_OUT)
