@@ -48,3 +48,6 @@ top-final-7,2026-12-21,final,-143.3,-23963.8,-75.0,,36484,7251,"no repair after 
 flat-5,2026-12-21,flat,-176.8,-29765.7,-75.0,,,,"make flat-timing on slice-final-9 and top-final-7: func SS setup -176.8 hold -40.5, func FF hold -75.0; clk insertion 750.9-903.4 ps at SS, skew 152.5 (p1-p99 98.4); partition reset registers -0.6 ps; runs/flat_timing.rst"
 scan-shift-3,2026-12-21,check,,,,,,,"make test-scan on the final netlists of slice-final-9 and top-final-7: 4 of 4 partition chains and 36 of 36 top chains (79,305 flops) shift clean; no chain ends on a synchronizer's first stage; no lockup latch"
 target-check-4,2026-12-21,check,,,,,,,"make check-targets on slice-final-9 and top-final-7 after both sign-off runs: partition utilization 51.55% PASS; outline 608.69 x 308.88 um (1.971) PASS; widest channel 9.94 um PASS; SLVT partition 7.49%, top 9.80%, chip 7.80% PASS; IR split 0.917% + 1.866% = 2.782% PASS"
+slice-eco-1,2026-12-21,eco,,,,,,,"repair stage on a copy of slice-route-9's route.odb, incremental round in place: 76 resizer swaps (+6.1 ps), 252 hold buffers (+3.0 ps), 498 nets without wires, guides off the 37,253 others; one router pass over the routed block counted 2,225,790 violations in 50 min, then checkConnectivity break on untouched nets and a crash; runs/eco_repair_1.rst"
+slice-eco-2,2026-12-21,eco,10.5,0.0,-19.8,,2737,,"changed nets routed in a scratch session among held special wiring, one pass (2,737 markers on new wires); the resizer's swaps in the incremental mode had taken the wires off 228 nets of swapped cells: 725 nets with new wires, 227 without a changed cell, 10 of them clock nets; runs/eco_repair_1.rst"
+slice-eco-3,2026-12-21,eco,15.2,0.0,0.7,,37,8518,"205 threshold swaps by odb (setup +10.6 ps, no wire changed), 256 hold buffers, 505 nets on changed cells routed in the scratch session in six passes (37 markers on new wires, 20 min on 4 threads); 505 nets with new wires and no other, 0 of 1,474 clock nets; setup fast +267.4, hold slow +10.5; runs/eco_repair_1.rst"
