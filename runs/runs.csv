@@ -63,3 +63,6 @@ slice-route-10b,2026-12-21,route,,,,,72,8533,"detailed route of slice-grt-10 on 
 slice-cts-11,2026-12-21,cts,11.2,0.0,5.0,,,8568,"tree of slice-cts-10 with the spine's rule at double spacing only (flow/wcb_slice/cts.tcl of 1cd2787, run by hand on 6 threads from the flow's placed database and adopted by the flow with its checksums): 514 gates (399 clones), 580 leaves, 32 taps; insertion 231.5-269.6 ps at SS on placement parasitics (skew 38.1), 800 delay buffers, 3,145 hold buffers in the repair's count; a copy with widths 0.12 um on M4-M5 and 0.16 um on M6 (slice-cts-12 trial) gave the same figures on these parasitics"
 slice-grt-11,2026-12-21,grt,-19.4,-45.5,-10.6,0,,8568,"global route of slice-cts-11: no overflow in the final route; M2 45.4%, M3 68.5%, M4 24.3%, M5 47.2%, M6 3.4%; 537,652 um"
 slice-route-11,2026-12-21,route,-19.4,-45.0,-14.5,,0,8568,"detailed route of slice-grt-11 on 6 threads to convergence: 17,385, 3,338, ... 89, 18, 8, 8, 0 violations in 10 passes, 41 minutes; the partition's first route without a violation"
+slice-eco-1,2026-12-21,eco,,,,,,,"repair stage on a copy of slice-route-9's route.odb, incremental round in place: 76 resizer swaps (+6.1 ps), 252 hold buffers (+3.0 ps), 498 nets without wires, guides off the 37,253 others; one router pass over the routed block counted 2,225,790 violations in 50 min, then checkConnectivity break on untouched nets and a crash; runs/eco_repair_1.rst"
+slice-eco-2,2026-12-21,eco,10.5,0.0,-19.8,,2737,,"changed nets routed in a scratch session among held special wiring, one pass (2,737 markers on new wires); the resizer's swaps in the incremental mode had taken the wires off 228 nets of swapped cells: 725 nets with new wires, 227 without a changed cell, 10 of them clock nets; runs/eco_repair_1.rst"
+slice-eco-3,2026-12-21,eco,15.2,0.0,0.7,,37,8518,"205 threshold swaps by odb (setup +10.6 ps, no wire changed), 256 hold buffers, 505 nets on changed cells routed in the scratch session in six passes (37 markers on new wires, 20 min on 4 threads); 505 nets with new wires and no other, 0 of 1,474 clock nets; setup fast +267.4, hold slow +10.5; runs/eco_repair_1.rst"
