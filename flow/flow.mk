@@ -202,7 +202,8 @@ $(FLOW_BUILD)/%/route.odb: $(FLOW_BUILD)/%/route.inputs
 
 # Fill, final database, DEF, netlist and SPEF
 # Timing repair on the routed database, with an incremental route of the changed nets
-$(FLOW_BUILD)/%/eco.inputs: $(FLOW_BUILD)/%/route.odb $(LOAD_SCRIPTS) constraints/%.sdc flow/eco.tcl FORCE
+$(FLOW_BUILD)/%/eco.inputs: $(FLOW_BUILD)/%/route.odb $(LOAD_SCRIPTS) constraints/%.sdc flow/eco.tcl \
+  flow/eco_route.tcl flow/routed.tcl FORCE
 	$(call checksum,$($*_ECO) $($*_ECO_PASSES))
 $(FLOW_BUILD)/%/eco.odb: $(FLOW_BUILD)/%/eco.inputs
 	$(call stage,eco,flow/eco.tcl)
