@@ -88,10 +88,12 @@ create_blockage -region [list [expr {$width - 12.0}] $band_bottom $width $height
 
 # Register block at the band's east end
 # Every axi_clk register and every clk register on a path to or from one stand
-# together just west of that corner, at the foot of the band nearest the AXI
-# pins, so that the two clocks reach them from neighbouring taps. They are
-# placed here in columns from the east, the axi_clk registers first, each
-# column followed by a free one for their logic, and held in place (FIRM).
+# together just west of that corner, 9 um above the foot of the band, so
+# that the two clocks reach them from neighbouring taps. They are placed here in
+# columns from the east, the axi_clk registers first, each column followed by a
+# free one for their logic, and held in place (FIRM). At the foot of the band
+# their logic spilled into the east end below it, whose wires then crossed the
+# partition (3,796 gcells of overflow at global route).
 # The scan stage rebuilds every flop that has a scan twin, which would lose its
 # place, so these become scan flops here. Each carries the property
 # register_block, by which the tree stage finds them.
@@ -133,7 +135,7 @@ dict for {name inst} $members {
 set placed_members [lsort -integer -decreasing -index 0 $placed_members]
 
 set block_east [expr {round(($width - 12.0) * $dbu)}]
-set block_south [expr {round(($band_bottom + 0.54) * $dbu)}]
+set block_south [expr {round(($band_bottom + 9.0) * $dbu)}]
 set column_width 0
 foreach member $placed_members {
   set column_width [expr {max($column_width, [[[lindex $member 1] getMaster] getWidth])}]
