@@ -48,3 +48,9 @@ top-final-7,2026-12-21,final,-143.3,-23963.8,-75.0,,36484,7251,"no repair after 
 flat-5,2026-12-21,flat,-176.8,-29765.7,-75.0,,,,"make flat-timing on slice-final-9 and top-final-7: func SS setup -176.8 hold -40.5, func FF hold -75.0; clk insertion 750.9-903.4 ps at SS, skew 152.5 (p1-p99 98.4); partition reset registers -0.6 ps; runs/flat_timing.rst"
 scan-shift-3,2026-12-21,check,,,,,,,"make test-scan on the final netlists of slice-final-9 and top-final-7: 4 of 4 partition chains and 36 of 36 top chains (79,305 flops) shift clean; no chain ends on a synchronizer's first stage; no lockup latch"
 target-check-4,2026-12-21,check,,,,,,,"make check-targets on slice-final-9 and top-final-7 after both sign-off runs: partition utilization 51.55% PASS; outline 608.69 x 308.88 um (1.971) PASS; widest channel 9.94 um PASS; SLVT partition 7.49%, top 9.80%, chip 7.80% PASS; IR split 0.917% + 1.866% = 2.782% PASS"
+top-floorplan-8,2026-12-21,floorplan,,,,,,4506,"south return and drain pins at their layer's wire width, read back: 2,632 on M3 at 0.018 um and 2,576 on M5 at 0.024 um (0.048 um before); register block (91 axi_clk and 228 clk registers) placed as an array at the band's east end; runs/top_cts_8.rst"
+top-cts-8a,2026-12-21,cts,10.0,0.0,5.0,,,6736,"revised tree of flow/wcb_top/cts.tcl on trial partition views moved to the revised window (middle 212.6 ps derated), register block at the foot of the band; derated: partition pins 289.2-293.6 ps, top registers 480.1-549.2 ps, axi_clk minus clk -12.4 ps SS and +1.9 ps FF; 90 delay cells, 3,718 hold buffers"
+top-grt-8a,2026-12-21,grt,-63.7,-4306.8,-4.1,3796,,6850,"global route of top-cts-8a: 3,796 gcells of overflow (18 in the band), over slice 7 from the register block's logic in the east end below the band (241 cells at y 225-250 um); worst setup response_data[8] from the event log; re-routed apart: pins 329.4-345.7 ps plain, axi_clk minus clk -55.9 ps SS"
+top-cts-8b,2026-12-21,cts,10.3,0.0,5.0,,,6888,"top-cts-8 with the trees of mesh and scheduler input registers aimed 25 ps early: 2,515 hold endpoints and 4,980 hold buffers (3,718 in top-cts-8a), port registers to -50.2 ps plain; taken out"
+top-cts-8,2026-12-21,cts,10.9,0.0,5.0,,,6798,"trial partition views as top-cts-8a, register block 9 um above the foot of the band; plain: partition pins 277.2-280.0 ps, top registers 449.5-507.9 ps (mean 481.7), port registers -32.2 to +22.2 ps, axi_clk minus clk -8.2 ps SS and +4.6 ps FF (pairs -15.4 to +3.6, +0.5 to +11.2); 102 delay cells (1,836 in top-cts-7), 3,757 hold buffers (1,460); 40,548 cells; runs/top_cts_8.rst"
+top-grt-8,2026-12-21,grt,-87.7,-15985.2,-26.3,0,,6849,"global route of top-cts-8, no overflow; re-routed apart with global-route parasitics, plain: partition pins 326.8-348.9 ps, top registers 504.6-589.9 ps, axi_clk minus clk -58.2 ps SS and -39.6 ps FF; worst setup at u_event_log.entry registers; 24 hold buffers; runs/top_cts_8.rst"
