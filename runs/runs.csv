@@ -66,3 +66,9 @@ slice-route-11,2026-12-21,route,-19.4,-45.0,-14.5,,0,8568,"detailed route of sli
 slice-eco-1,2026-12-21,eco,,,,,,,"repair stage on a copy of slice-route-9's route.odb, incremental round in place: 76 resizer swaps (+6.1 ps), 252 hold buffers (+3.0 ps), 498 nets without wires, guides off the 37,253 others; one router pass over the routed block counted 2,225,790 violations in 50 min, then checkConnectivity break on untouched nets and a crash; runs/eco_repair_1.rst"
 slice-eco-2,2026-12-21,eco,10.5,0.0,-19.8,,2737,,"changed nets routed in a scratch session among held special wiring, one pass (2,737 markers on new wires); the resizer's swaps in the incremental mode had taken the wires off 228 nets of swapped cells: 725 nets with new wires, 227 without a changed cell, 10 of them clock nets; runs/eco_repair_1.rst"
 slice-eco-3,2026-12-21,eco,15.2,0.0,0.7,,37,8518,"205 threshold swaps by odb (setup +10.6 ps, no wire changed), 256 hold buffers, 505 nets on changed cells routed in the scratch session in six passes (37 markers on new wires, 20 min on 4 threads); 505 nets with new wires and no other, 0 of 1,474 clock nets; setup fast +267.4, hold slow +10.5; runs/eco_repair_1.rst"
+top-floorplan-8,2026-12-21,floorplan,,,,,,4506,"south return and drain pins at their layer's wire width, read back: 2,632 on M3 at 0.018 um and 2,576 on M5 at 0.024 um (0.048 um before); register block (91 axi_clk and 228 clk registers) placed as an array at the band's east end; runs/top_cts_8.rst"
+top-cts-8a,2026-12-21,cts,10.0,0.0,5.0,,,6736,"revised tree of flow/wcb_top/cts.tcl on trial partition views moved to the revised window (middle 212.6 ps derated), register block at the foot of the band; derated: partition pins 289.2-293.6 ps, top registers 480.1-549.2 ps, axi_clk minus clk -12.4 ps SS and +1.9 ps FF; 90 delay cells, 3,718 hold buffers"
+top-grt-8a,2026-12-21,grt,-63.7,-4306.8,-4.1,3796,,6850,"global route of top-cts-8a: 3,796 gcells of overflow (18 in the band), over slice 7 from the register block's logic in the east end below the band (241 cells at y 225-250 um); worst setup response_data[8] from the event log; re-routed apart: pins 329.4-345.7 ps plain, axi_clk minus clk -55.9 ps SS"
+top-cts-8b,2026-12-21,cts,10.3,0.0,5.0,,,6888,"top-cts-8 with the trees of mesh and scheduler input registers aimed 25 ps early: 2,515 hold endpoints and 4,980 hold buffers (3,718 in top-cts-8a), port registers to -50.2 ps plain; taken out"
+top-cts-8,2026-12-21,cts,10.9,0.0,5.0,,,6798,"trial partition views as top-cts-8a, register block 9 um above the foot of the band; plain: partition pins 277.2-280.0 ps, top registers 449.5-507.9 ps (mean 481.7), port registers -32.2 to +22.2 ps, axi_clk minus clk -8.2 ps SS and +4.6 ps FF (pairs -15.4 to +3.6, +0.5 to +11.2); 102 delay cells (1,836 in top-cts-7), 3,757 hold buffers (1,460); 40,548 cells; runs/top_cts_8.rst"
+top-grt-8,2026-12-21,grt,-87.7,-15985.2,-26.3,0,,6849,"global route of top-cts-8, no overflow; re-routed apart with global-route parasitics, plain: partition pins 326.8-348.9 ps, top registers 504.6-589.9 ps, axi_clk minus clk -58.2 ps SS and -39.6 ps FF; worst setup at u_event_log.entry registers; 24 hold buffers; runs/top_cts_8.rst"
