@@ -37,13 +37,14 @@ wcb_slice_ROUTE_PASSES ?= 24
 # thin that patch out on the first floorplan (slice-route-9), so none is set.
 # Timing repair on the routed database (flow/eco.tcl), with the changed nets
 # routed among the held wiring of every other net. On slice-route-9
-# (slice-eco-3): 205 threshold swaps and 256 hold buffers took setup from
-# -42.5 to +15.2 ps (slow) and hold from -25.5 to +0.7 ps (fast); the 505 nets
-# on changed cells were routed again and no other, 37 router markers on their
-# new wires after six passes, 20 minutes on four threads. A trial with eight
-# passes stayed at 53 markers from its fifth pass on and grew to 25 GB in a
-# later one. The top's stage has not been tried this way and stays off.
-wcb_slice_ECO ?= 1
+# (slice-eco-3) 205 threshold swaps and 256 hold buffers took setup from
+# -42.5 to +15.2 ps (slow) and hold from -25.5 to +0.7 ps (fast), and only the
+# 505 nets on changed cells were routed again. On the clean route of
+# slice-route-11 (slice-eco-4) it met setup (+18.4 ps) and hold (+2.0 ps) in
+# 9 minutes, but left 30 markers on the new wires, 21 of them M2 and M3 shorts,
+# where the route it started from had none. It stays off until its own route
+# lands clean, and the partition is signed off on the router's result.
+wcb_slice_ECO ?= 0
 wcb_slice_ECO_PASSES ?= 6
 wcb_top_ECO ?= 0
 wcb_top_ECO_PASSES ?= 0
