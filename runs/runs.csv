@@ -73,3 +73,6 @@ top-cts-8b,2026-12-21,cts,10.3,0.0,5.0,,,6888,"top-cts-8 with the trees of mesh 
 top-cts-8,2026-12-21,cts,10.9,0.0,5.0,,,6798,"trial partition views as top-cts-8a, register block 9 um above the foot of the band; plain: partition pins 277.2-280.0 ps, top registers 449.5-507.9 ps (mean 481.7), port registers -32.2 to +22.2 ps, axi_clk minus clk -8.2 ps SS and +4.6 ps FF (pairs -15.4 to +3.6, +0.5 to +11.2); 102 delay cells (1,836 in top-cts-7), 3,757 hold buffers (1,460); 40,548 cells; runs/top_cts_8.rst"
 top-grt-8,2026-12-21,grt,-87.7,-15985.2,-26.3,0,,6849,"global route of top-cts-8, no overflow; re-routed apart with global-route parasitics, plain: partition pins 326.8-348.9 ps, top registers 504.6-589.9 ps, axi_clk minus clk -58.2 ps SS and -39.6 ps FF; worst setup at u_event_log.entry registers; 24 hold buffers; runs/top_cts_8.rst"
 slice-eco-4,2026-12-21,eco,18.4,0.0,2.0,,30,8568,"repair stage (flow/eco.tcl of 119625c) on slice-route-11, six threads, by hand in a scratch folder: before -43.8 ps setup (SS) and -27.2 ps hold (FF); 224 threshold swaps took setup to +18.8 ps with no wire changed, then hold buffers; 284 cells changed, 555 nets routed again, no other net and no clock net; setup +18.4 ps, hold +2.0 ps (FF) on extraction; 30 router markers on the new wires (19 M2 shorts, 2 M3, 1 M4, 4 M3 spacing), where the base had none; 557 s; not taken into the build, the stage stays off"
+top-placed-9,2026-12-21,place,20.2,0.0,-6.4,,,7067,"RTL with plain reset synchronizers and nine retiming registers (merge of the reset change), chains stitched by clock-gate group, placement density 0.35 in place of 0.60 (top-placed-9a at 0.60 packed the cells into a strip along the partitions' north edges); 35,587 cells"
+top-cts-9,2026-12-21,cts,-8.5,-8.5,-1.6,,,7267,"revised top tree (4aec7ec) with the trunk's rule at double spacing only, on the tree-stage views of slice-cts-11: partition pins 391.1-414.3 ps at SS (top-cts-8 with double width: 277.2-280.0), band mean 617.6 ps, axi_clk less clk -52.6 to -74.9 ps at SS and -24.8 to -37.3 at FF, 85 delay stages, 7,871 hold buffers in the repair's count; runs/top_cts_9.rst"
+top-grt-9,2026-12-21,grt,-34.0,-791.3,-13.9,0,,7671,"global route of top-cts-9: no overflow in the final route, M4 36.3%, M6 32.1%, M7 0.7%; before repair setup -130.9 and hold -42.2 ps; 50,721 cells"
