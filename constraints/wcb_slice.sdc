@@ -34,8 +34,6 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-# The clock pin is driven by the last buffer of the top's trunk.
-set_driving_cell -lib_cell BUFx12f_ASAP7_75t_SL -pin Y [get_ports clk]
 set_load 10 [all_outputs]
 
 # Port budgets from the mean clock arrival
