@@ -13,158 +13,118 @@ the schedulers and the AXI4-Lite registers.
 
 ![Routed partition](doc/images/slice_routed.png)
 
-*Routed `wcb_slice` of run `slice-final-9` (66.10 x 253.80 um), signal
-layers M2 to M6: the nine register files stand in two columns, the valid
-bank at the top of the west column.*
+*Routed `wcb_slice` of run `slice-route-11` (66.10 x 253.80 um), signal
+layers M2 to M6: the nine register files stand in two columns against the
+west and east edges around a central logic region of 42.5 um, the valid bank
+heading the west column and the east column one slot lower.*
 
-**Status: not signed off.** The RTL was frozen at commit `b9263ab`; two
-changes followed, each on a failing test (`15e4640`: the mesh ports hold
-ready low until the logic has left reset; `e786c92`: the partition's
-assertions wait for the first reset; `runs/rtl_freeze.rst`). Both levels have
-been built a second time from that RTL through every stage to GDS, with
-bounded detailed routes that do not converge: the partition stops after two
-router passes with 11,729 violations (`slice-route-9`), the top after one
-with 36,484 (`top-route-7`). Both sign-off runs have been made in full on
-this build and recorded (`runs/signoff.csv`): every check has run on both
-levels (SIGNOFF FAIL on both), and each miss is a row of `signoff/pending`;
-the rows that the runs found stale have been taken out. Runs of the checks
-concerned alone (`--only`) then gave, for the partition, clocks, slack and
-electrical open and record passing, and for the top, structure and
-gate-level simulation passing and crossings and macros open; the top's
-clocks and levels checks had not ended when these results were committed. The figures below come
-from the runs named in the table, each a row of `runs/runs.csv`; the sign-off
-figures come from `signoff run signoff/wcb_slice.toml --record` and
-`signoff run signoff/wcb_top.toml --record` on the second build, made with
-the flow files of `c09f8cb`. The bench figures come from the sign-off runs'
-bench step.
+**Status: not signed off.** The RTL was frozen at commit `b9263ab`; three
+changes followed, each on a failing test or a sign-off report (`15e4640`,
+`e786c92`, and `0ded8af`: plain two-flop reset synchronizers with every
+ready output gated by the registered reset of the logic behind it, and the
+nine reset retiming registers kept apart; `runs/rtl_freeze.rst`). The
+partition has been rebuilt on the revised floorplan and clock tree of
+`doc/spec.rst`, and its detailed route now converges: no violation after ten
+passes (`slice-route-11`). Its sign-off run on that build (`slice-final-11`,
+flow of `1cd2787` with the partition's SDC of `1e48288`, recorded in
+`runs/signoff.csv`) passes routing, DRC, LVS, IR, power, the function checks
+and the die-area goal, and misses setup by 43.8 ps, hold by 27.2 ps, the
+clock slew limit by 1.1 ps at three pins, 41 slew pins and the SDC's
+clock driver (the SDC has since gone back to the specification's driver).
+The top has been placed, given its revised tree and globally routed on the
+revised partition's tree-stage views (`top-grt-9`); it has not been routed
+in detail or signed off since the first full pass (`top-final-7`), whose
+figures below still stand for the top. The figures come from the runs named
+in the table, each a row of `runs/runs.csv` with a record in `runs/`.
 
 ![Routed top](doc/images/top_routed.png)
 
-*`wcb_top` of run `top-final-7` (608.69 x 308.88 um): eight partitions in a
-row under the band along the north edge that holds the top's logic, and the
-port strip along the south edge.*
+*`wcb_top` of run `top-final-7` (608.69 x 308.88 um), the first full pass:
+eight partitions in a row under the band along the north edge that holds the
+top's logic, and the port strip along the south edge.*
 
 ## Targets and measured results
 
 Timing figures are at SS (0.63 V, 100 C) with 5% OCV, 30 ps setup and 8 ps
-hold uncertainty, scan flops and clock gates; hold is at FF. Figures marked
-"sign-off" are from the full sign-off run of that level on its extracted
-layout; the flow's own figures use its extraction with one rule set. The
-macro's view is typical only, so every figure that rests on it is an
-estimate. The top is placed, routed and timed on the partition's tree-stage
-views; its sign-off run times it on the routed partition's views.
+hold uncertainty; hold is at FF. "Sign-off" figures are from the full
+sign-off run of that level. The macro's view is typical only, so every figure
+that rests on it is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained drain of one fed slice | 32.0 GB/s | 32.0 GB/s | sign-off `bench`, both levels |
-| bench runs | all pass | 16 of 16 items (top), 14 of 14 (partition) | sign-off `bench`, `top-final-7`, `slice-final-9` |
-| RTL coverage, lines / branches | 90% / 90% | 100% / 98.9% (top), 100% / 100% (partition's modules) | sign-off `coverage`, both levels |
-| mutants, all / control | 85% / 70% | 29 of 30 / 19 of 20 (top draw), 26 of 30 / 18 of 20 (partition draw); 28 of 30 on the top's second draw | sign-off `mutants`, both levels |
-| gate-level simulation, synthesized and final netlists | all pass | 22 of 22 (partition), 24 of 24 (top) | sign-off `gatesim`, both levels |
-| core clock, partition setup | 1.0 GHz | -42.5 ps at SS after routing, no repair after routing | sign-off `slack`, `slice-final-9` |
-| hold at FF, partition | 0 ps | -25.5 ps, 482 endpoints | sign-off `slack`, `slice-final-9` |
-| core clock, top setup | 1.0 GHz | -143.3 ps at SS, 684 endpoints | sign-off `slack`, `top-final-7` |
-| hold at FF, top | 0 ps | -75.0 ps, 3,277 endpoints (axi_clk write data to clk registers) | sign-off `slack`, `top-final-7` |
-| insertion delay, flat | 595 ps | 903.4 ps at SS, derated (750.9 ps earliest) | `flat-5`, `runs/flat_timing.rst` |
-| clock skew, flat | 100 ps | 152.5 ps at SS (1% to 99% of sinks: 98.4 ps) | `flat-5` |
-| flat setup / hold | 0 ps | -176.8 ps at SS / -75.0 ps at FF; partition reset registers -0.6 ps at SS | `flat-5` |
-| partition utilization | 52% | 51.55% | sign-off `placement`, `slice-final-9`; `target-check-4` |
-| outline | about 2:1 | 608.69 x 308.88 um (1.971:1) | `target-check-4` |
-| channels between partitions | 12 um | 9.94 um | `target-check-4` |
-| SLVT share | 32% of cells | 7.49% partition, 9.80% top, 7.80% chip | `target-check-4` |
-| static IR drop | 1% partition, 2% top | 0.92% partition (ideal supplies at its M6 pins), 1.87% top (its M9 pins); 2.78% in all | sign-off `ir`, both levels; `target-check-4` |
-| detailed route | no violation | partition 11,729 after two bounded passes; top 36,484 after one | `slice-route-9`, `top-route-7` |
-| DRC | clean | partition: 354 markers in 13 rules in the 37 windows checked; top: 11,873 markers in 25 rules in the 379 windows checked | sign-off `drc`, both levels |
-| LVS | clean | partition: 220 shorts; top: 1,185 shorts | sign-off `lvs`, both levels |
-| antennas | clean | not applicable: the kit has no antenna rules | sign-off `antenna` |
-| scan chains shift | all chains | 4 of 4 (partition), 36 of 36 (top) on the final netlists | `scan-shift-3` |
-| power | | partition 81.0 mW on the workload (67.7 mW of it the macros' 2 mW each); top 673.5 mW with eight partitions | sign-off `power`, both levels |
-| partition cells (ENTRIES 48) | about 26,000 | 36,483 placed (30,074 synthesized) | `slice-final-9` |
-| top cells (own logic) | about 15,000 | 45,808 placed | `top-final-7` |
+| sustained drain of one fed slice | 32.0 GB/s | 32.0 GB/s | sign-off `bench`, `slice-final-11`; top bench on `d0c674f` |
+| bench runs | all pass | 14 of 14 (partition), 16 of 16 (top) | sign-off `bench`, `slice-final-11`; `signoff run signoff/wcb_top.toml --only lock,design,bench` on `d0c674f` (`runs/reset_synchronizers.rst`) |
+| RTL coverage, lines / branches | 90% / 90% | 100% / 98.9% (top: 718 of 718, 265 of 268), 100% / 100% (partition) | sign-off `coverage` |
+| mutants, all / control | 85% / 70% | 29 of 30 / 20 of 20 on both top draws; partition draw passes | sign-off `mutants`, `runs/coverage.rst` |
+| gate-level simulation | all pass | 22 of 22 (partition, `slice-final-11`), 24 of 24 (top, `top-final-7`) | sign-off `gatesim` |
+| partition setup at 1.0 GHz | 0 ps | -43.8 ps, 39 endpoints (enables of cloned clock gates) | sign-off `slack`, `slice-final-11` |
+| partition hold at FF | 0 ps | -27.2 ps, 160 endpoints (scan inputs) | sign-off `slack`, `slice-final-11` |
+| repair stage on the routed partition | | setup +18.4 ps, hold +2.0 ps, 555 nets rerouted, no clock net; 30 markers (21 shorts) on the new wires, so off | `slice-eco-4` |
+| partition clock, own tree | window of 75 ps ending by 240 ps | 226.8 to 283.6 ps routed, 56.8 ps of skew (first pass: 342.9 to 475.6) | `slice-final-11`, `runs/slice_cts_10.rst` |
+| top trunk to the partition pins | 300 to 320 ps | 391.1 to 414.3 ps at the tree stage (single-width trunk) | `top-cts-9` |
+| top setup / hold | 0 ps | -143.3 ps / -75.0 ps at FF (first pass); -34.0 / -13.9 ps at global route of the revised top | sign-off `slack`, `top-final-7`; `top-grt-9` |
+| insertion delay, flat | 595 ps | 903.4 ps at SS, derated (first pass); not measured on the revised build | `flat-5` |
+| clock skew, flat | 100 ps | 152.5 ps at SS (first pass); not measured on the revised build | `flat-5` |
+| partition clock slew at TT | 60 ps | 61.1 ps at 3 of 8,662 pins | sign-off `clocks`, `slice-final-11` |
+| partition die area | 17,000 um2 | 16,775 um2 | sign-off `goals`, `slice-final-11` |
+| top die area | 192,000 um2 | 188,020 um2 (608.69 x 308.88 um) | `target-check-4` |
+| partition utilization | 52% | 52.0% after routing | `slice-final-11` |
+| SLVT share | 32% of cells | 7.1% partition (`slice-final-11`), 5.4% top (`top-grt-9`) | flow figures |
+| static IR drop | 1% partition, 2% top | 0.96% partition (`slice-final-11`); 1.87% top (`top-final-7`) | sign-off `ir` |
+| detailed route | no violation | partition: 0 after 10 passes; top: 36,484 after one pass (first pass) | `slice-route-11`, `top-route-7` |
+| DRC, LVS | clean | partition: clean; top: 11,873 markers and 1,185 shorts (first pass) | sign-off `drc`, `lvs`, `slice-final-11`, `top-final-7` |
+| scan chains | all shift | 4 of 4 and 36 of 36 on the first pass's final netlists; new stitch: 4 of 4 on the tree netlist, 36 of 36 on the placed top | `scan-shift-3`, `runs/scan_stitch_4.rst` |
+| power | | partition 82.5 mW on the workload at TT | sign-off `power`, `slice-final-11` |
+| partition cells | about 30,074 synthesized | 37,199 after routing | `slice-final-11`, `doc/spec.rst` (Size) |
+| top cells (own logic) | about 24,717 synthesized | 50,721 at global route (7,871 hold buffers) | `top-grt-9` |
 
-Run names are rows of `runs/runs.csv`; each deciding run has a record in
-`runs/`. `signoff/pending` lists every miss of both sign-off runs and of the
-project's own checks, with its figure.
+`signoff/pending` lists every miss of the sign-off runs and of the project's
+own checks, with its figure and cause.
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/spec.rst`, `doc/interface.rst`), the design
-review (`doc/design_review.rst`), Murphi models of the messages and of the
-slice pipeline (`doc/models.rst`, `make model`), the RTL of both levels at
-`ENTRIES` = 48 (frozen, with two changes after the freeze), the
-self-checking top bench with its reference model, the codec unit test and
-the four-state check, the constraints of both modes, and the flow of every
-stage to GDS, which both levels have run twice. CI runs the bench with
-coverage and mutants, the codec test, the partition flow through placement
-with the floorplan and scan check, and early sign-off runs of both levels.
-The project's own checks run: scan shift (`make test-scan`, on the final
-netlists), flat timing (`make flat-timing`) and the target checks
-(`make check-targets`), each seen failing on a bad input; the target checks
-and the IR split pass (`target-check-4`). Both sign-off runs pass the
-function checks (bench, coverage, mutants, gate-level simulation), the logic
-checks but the top's reset crossings, and the placement, grid, power, IR,
-corner, parasitic, SDC, constraint and exception checks.
+review with the revision's findings V1 to V7 (`doc/design_review.rst`), the
+Murphi models, the RTL of both levels, the self-checking bench with its
+reference model, the codec test and the four-state check, the constraints of
+both modes, and the flow of every stage to GDS. The partition's revised
+floorplan routes without a violation, and its sign-off passes routing, DRC,
+LVS, IR, power, grid, structure, crossings, equivalence, macros, gate-level
+simulation, bench, coverage, mutants and the die-area goal. Scan chains are
+stitched within each clock gate's group, with a lockup latch where a top
+chain changes clock (`runs/scan_stitch_4.rst`). The reset synchronizers are
+plain chains (`runs/reset_synchronizers.rst`). The repair stage on a routed
+database reroutes only the nets it changes and leaves every clock wire as it
+is (`runs/eco_repair_1.rst`).
 
-Open, in the order the work will take them:
+Open:
 
-- The partition's floorplan. Its route does not converge: 72% of the
-  violations lie in a patch at x = 30 to 54 um, y = 150 to 190 um, where the
-  valid bank's pins, the pocket above the east bank column and the entry
-  table's write clock gates meet (`runs/slice_route_9.rst`). Pins at their
-  layer's wire width cut the markers along the south edge from 771 to 180;
-  padding the entry table's cells in detailed placement made the patch
-  worse (11,729 violations after two passes against 7,548). The next
-  floorplan needs a density bound over that corner in global placement, or
-  a macro stack without the pocket.
-- Timing after routing. The repair stage on the routed database
-  (`flow/eco.tcl`) is off at both levels: in its trials on `slice-route-9`
-  the repair itself met setup (+5.1 ps) and hold (+3.0 ps, 249 buffers) on
-  the extracted wires, but the routes that followed did not serve (see
-  `runs/slice_route_9.rst`): with the router's own guides kept for the
-  unchanged nets, the detailed router still took up every net. The
-  partition misses setup by 42.5 ps and hold by 25.5 ps, the top setup by
-  143.3 ps and hold by 75.0 ps (sign-off).
-- The top's route: the band along the north edge holds 30,863 of its 36,484
-  markers, and the south port pins 4,362 `Rect Only` markers on M5
-  (`runs/top_route_7.rst`).
-- The top's reset crossings: the first stage of each reset synchronizer
-  (`core_first_n`, `axi_first_n`, `axi_core_first_n`) also closes the ready
-  outputs and sets the reset flags at once, as the interface specification
-  (Resets) asks, so the sign-off `reset` scheme, which admits only a chain,
-  fails. On release the later stages hold those terms; on assertion a
-  metastable first stage can reach the ready logic. This wants a structure
-  the scheme accepts.
-- The top's abstract of the partition: the top is routed on the tree-stage
-  abstract, whose implant-layer obstructions end 0.43 um inside the
-  partition's edge, while the routed partition's abstract has them 0.04 um
-  inside (sign-off `macros`). Pins and metal obstructions agree.
-- Clock: flat across both routed levels the insertion delay reaches
-  903.4 ps against 595 ps and the skew 152.5 ps against 100 ps (`flat-5`).
-  The trunk to the partition pins takes about 320 ps where the plan gives it
-  200 ps. The partitions' reset registers miss their flat setup by 0.6 ps,
-  through the one retiming register that synthesis left for all eight.
-- The partition is 36,483 cells against the estimate of 26,000, and the top's
-  own logic 45,808 against 15,000, much of it hold and delay buffers. The
-  synthesized counts are within the size limits of the sign-off
-  configuration.
-- Mutants: the top's second draw (`--seed 2`) catches 28 of 30 on the
-  changed RTL; its survivors 27 (spine 0's middle stage not reset, which
-  shows only with a beat in the launch stage at a one-cycle reset) and 23 (an
-  order the interface leaves free), and the default draw's survivor 4, have
-  no catching test (`runs/coverage.rst`).
-- Scan chains change clock gate 43 to 210 times a chain with no lockup latch,
-  and top chain 35 changes between `clk` and `axi_clk` twice; shift hold then
-  rests on the balanced trees and hold repair in shift mode
-  (`runs/scan_shift.rst`).
-- Synthesis merged the top's per-partition reset retiming registers into one
-  (`u_reset_control.east_retime_n_reg` drives all eight partitions), which the
-  RTL means to keep apart; the flat reset paths still pass at SS
-  (`runs/flat_timing.rst`).
-- CI time: `.ci/run` on clean clones passed in 10.9 minutes (`1e61989`, a
-  quiet machine) and 20.7 minutes (`6b6e4bd`, beside the top's sign-off
-  DRC); the aim is 20 minutes.
-- The ECO revision (port 1 to the east edge, 500 ps mesh budgets) has not
-  started. The top keeps its north-east corner free for it.
+- Partition timing: setup -43.8 ps at the enables of cloned clock gates and
+  hold -27.2 ps at FF on scan inputs. The repair stage meets both
+  (`slice-eco-4`), but its route of the changed nets leaves 21 shorts, so it
+  is off until that route lands clean.
+- Partition clock: the tree's window is 56.8 ps wide but ends at 283.6 ps
+  against 240 ps. The spine's double-width rule was not a legal width on M4
+  to M6 (72 `Rect Only` markers, `slice-route-10b`); with double spacing
+  alone the spine is slower. A rule with the layers' next legal widths
+  (0.12 um on M4 and M5, 0.16 um on M6) is the next trial. The partition was
+  built with its clock pin driven by a `BUFx12f` in its SDC; the SDC is back
+  on the specification's `BUFx2` and the partition has not been rebuilt on
+  it.
+- Slew: 41 pins over 320 ps in the partition, most at the test-enable pins of
+  cloned clock gates; three clock pins at 61.1 ps at TT.
+- The top: its single-width trunk reaches the partition pins at 391 to
+  414 ps (`top-cts-9`), so its band and the `axi_clk` path moved with it;
+  7,871 hold buffers; no detailed route or sign-off of the revised top yet.
+  Its placement now spreads over the band (density 0.35), which is the cause
+  found for the first pass's band markers (`runs/top_cts_9.rst`).
+- Flat timing, scan shift on final netlists and the target checks have not
+  been run on the revised build.
+- Mutants: the default draw's survivor 4 (a bank's write enable held high)
+  rewrites only bytes that the word already holds, and no test catches it
+  (`runs/coverage.rst`).
+- The ECO revision of the mesh ports and the hand-off views have not been
+  built.
 
 ## Using the repository
 
@@ -182,6 +142,7 @@ ASAP7 platform at `$FLOW_HOME/platforms/asap7` (default `/opt/orfs/flow`).
 | `make test-xcheck` | four-state Icarus run: no control output of `wcb_top` unknown after reset |
 | `make place-slice`, `make place-top` | flow to a placed database (`build/flow/LEVEL/placed.odb`) |
 | `make cts-LEVEL`, `make grt-LEVEL`, `make route-LEVEL`, `make eco-LEVEL` | clock tree, global route, detailed route, timing repair on the routed database (off at both levels: `wcb_LEVEL_ECO`) |
+| `make cell-kinds` | placed cells of both levels by kind |
 | `make final-LEVEL` | fill, final database, DEF, netlists, SPEF and GDS |
 | `make image-slice`, `make image-top`, `make image-routed` | layout pictures in `doc/images/` |
 | `make views-slice` | the partition's abstract and its Liberty at each corner, one session a corner |
