@@ -76,3 +76,4 @@ slice-eco-4,2026-12-21,eco,18.4,0.0,2.0,,30,8568,"repair stage (flow/eco.tcl of 
 top-placed-9,2026-12-21,place,20.2,0.0,-6.4,,,7067,"RTL with plain reset synchronizers and nine retiming registers (merge of the reset change), chains stitched by clock-gate group, placement density 0.35 in place of 0.60 (top-placed-9a at 0.60 packed the cells into a strip along the partitions' north edges); 35,587 cells"
 top-cts-9,2026-12-21,cts,-8.5,-8.5,-1.6,,,7267,"revised top tree (4aec7ec) with the trunk's rule at double spacing only, on the tree-stage views of slice-cts-11: partition pins 391.1-414.3 ps at SS (top-cts-8 with double width: 277.2-280.0), band mean 617.6 ps, axi_clk less clk -52.6 to -74.9 ps at SS and -24.8 to -37.3 at FF, 85 delay stages, 7,871 hold buffers in the repair's count; runs/top_cts_9.rst"
 top-grt-9,2026-12-21,grt,-34.0,-791.3,-13.9,0,,7671,"global route of top-cts-9: no overflow in the final route, M4 36.3%, M6 32.1%, M7 0.7%; before repair setup -130.9 and hold -42.2 ps; 50,721 cells"
+slice-final-11,2026-12-21,final,-43.8,-687.4,-27.2,,0,8568,"slice-route-11 through the repair stage (off), fill, extraction, GDS and views; sign-off run recorded: routing, DRC and LVS pass (their pending rows removed), sdc fails on the clock pin's BUFx12f driver (SDC reverted in e6638bc), setup -43.8 ps at a cloned gate's enable, hold -27.2 ps at FF (160), 41 slew pins, clock slew 61.1 ps at 3 pins; insertion 226.8-283.6 ps, skew 56.8 ps; IR 0.958%; 82.5 mW; runs/slice_final_11.rst"
