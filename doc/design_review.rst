@@ -210,9 +210,8 @@ The first full build of both levels (runs ``slice-final-9`` and
 floorplan, the clock budget, the ``axi_clk`` tree, the reset synchronizers and
 the repair of a routed database. The revision was checked by reading and
 calculation against the requirements, the plan and the figures of that build,
-and fixed as below before the specification took it up. ``runs/`` holds none of
-the runs that cover these findings yet, so each stays open until its run is
-recorded there.
+and fixed as below before the specification took it up. The last column names
+the runs made so far, and a finding stays open until its run meets the fix.
 
 .. list-table::
    :header-rows: 1
@@ -235,9 +234,11 @@ recorded there.
        pin at 300 to 320 ps, within 15 ps. The top's registers hang on
        branches whose latency falls in the same flat window, and port
        registers stay within 50 ps of the mean arrival.
-     - Open: a trial tree of the revised partition floorplan, then
-       ``make flat-timing`` on both routed levels (at most 565 ps plain,
-       593 ps derated, skew at most 95 ps).
+     - Open. The partition's routed tree spans 226.8 to 283.6 ps, a window
+       of 56.8 ps that ends 43.6 ps late (``slice-final-11``), and the top's
+       trunk reaches the partition pins at 391.1 to 414.3 ps at the tree
+       stage (``top-cts-9``). ``make flat-timing`` has not been run on the
+       revised build.
    * - V2
      - A clock pin at the middle of the partition's west edge needs a drop of
        about 139 um from the band down the channel on M7, about 58 ps at the
@@ -249,8 +250,11 @@ recorded there.
      - The clock pin stays at the middle of the north edge. The spine gets
        more taps, and clock gates are cloned by region so that no gated leaf
        spans more than about 40 um.
-     - Open: the partition's trial tree, with the path to its latest sink
-       read stage by stage.
+     - Run: the latest sink of ``slice-final-9`` read stage by stage, and
+       trial trees a to e (``runs/slice_cts_10.rst``). Gates are cloned into
+       leaves of at most 32 flops within 40 um (widest 40.0 um), and the
+       latest sink fell from 475.6 to 283.6 ps (``slice-final-11``), still
+       over the window's end (V1).
    * - V3
      - Asserting the last synchronizer stage asynchronously, as a cure for
        R6, lets ``mesh0_ready`` fall anywhere in the cycle when ``rst_n``
@@ -263,9 +267,9 @@ recorded there.
        (``ready = ready_q & reset_released``), so it is low in exactly the
        cycles in which that logic is in reset and changes only on a clock
        edge.
-     - Open: ``+test=resets`` (each reset alone in mid-traffic, an access in
-       the first cycle after each reset ends, R6's assertion), gate-level
-       simulation, and ``signoff run --only crossings``.
+     - Partly run: ``+test=resets`` and the rest of the bench pass 16 of 16
+       on ``d0c674f`` (``runs/reset_synchronizers.rst``). Open: gate-level
+       simulation and the crossings check on a built top.
    * - V4
      - The incremental repair first written for the routed database was the
        sequence that had already failed: it stopped with RSZ-0074, or a fresh
@@ -279,8 +283,10 @@ recorded there.
        on closing, with fillers removed. Where clock wires must not move, the
        changed nets are routed in a scratch session from the DEF with every
        other net held as special wiring, and spliced back.
-     - Open: the repair stage on at both levels and in the ECO, each with
-       nets rerouted against nets changed and the clock nets' wires compared.
+     - Partly run: on the partition the stage reroutes exactly the nets it
+       changes and no clock net (``slice-eco-3``, ``slice-eco-4``), but its
+       route of them left 30 markers, 21 of them shorts, on the clean route
+       of ``slice-route-11``, so it is off. Open: the top and the ECO.
    * - V5
      - With both macro columns starting on one row, 416 macro pins stand
        beside the upper slab, which held the worst bin of ``slice-route-9``
@@ -289,15 +295,18 @@ recorded there.
      - The east column starts one slot lower, so the slab beside the valid
        bank has pins on one side only and the free slot above the east column
        is open floor.
-     - Open: both layouts compared at global route.
+     - Closed: the first floorplan left 30 gcells over at global route
+       (``slice-grt-9``) and 11,729 violations after two router passes; the
+       revised one none after its final global route (``slice-grt-10``) and
+       none after ten router passes (``slice-route-11``).
    * - V6
      - The central region was given as 45 um. 66.10 um less two 0.432 um
        margins, two 8.36 um macros and two 3 um keep-outs leaves about
        42.5 um.
      - minor
      - Corrected in the specification's floorplan.
-     - Closed in the text. The width is measured again on the revised
-       floorplan (open).
+     - Closed: the rows between the keep-outs of the revised floorplan run
+       from 11.83 to 54.00 um, 42.2 um (``slice-cts-10``).
    * - V7
      - Copying the ``clk`` trunk stage for stage for ``axi_clk`` puts about
        700 um of double-width wire on the band's crowded horizontal layers
@@ -310,5 +319,6 @@ recorded there.
        and take their clocks from neighbouring taps with like leaf trees of
        the same cells and layers. The specification allows at most 20 ps
        between the two arrivals at FF and 30 ps at SS.
-     - Open: hold at FF and TT on the crossing paths, and the flow's report
-       of the two arrivals against those limits.
+     - Open: the top's tree reports ``axi_clk`` 24.8 to 37.3 ps ahead of
+       ``clk`` at FF and 52.6 to 74.9 ps at SS (``top-cts-9``), over both
+       limits; the crossing paths' hold has not been signed off.
