@@ -63,37 +63,6 @@ foreach net [$block getNets] {
 }
 puts "eco route: $held nets held, [dict size $changed] to route"
 
-# Routing area
-# The router's first pass visits every tile of the die, which on the top
-# costs as much as a full pass. Where the changed nets lie in a corner, the
-# die is cut down to their pins' extent with a margin, and cells and ports
-# wholly outside it are taken out of this session.
-if {[info exists ::env(ECO_ROUTE_AREA)] && $::env(ECO_ROUTE_AREA) ne ""} {
-  lassign $::env(ECO_ROUTE_AREA) x0 y0 x1 y1
-  $block setDieArea [odb::new_Rect $x0 $y0 $x1 $y1]
-  set removed 0
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
-      odb::dbInst_destroy $inst
-      incr removed
-    }
-  }
-  foreach bterm [$block getBTerms] {
-    set box [$bterm getBBox]
-    if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
-      odb::dbBTerm_destroy $bterm
-    }
-  }
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
-      odb::dbRow_destroy $row
-    }
-  }
-  puts "eco route: die cut to $::env(ECO_ROUTE_AREA), $removed cells outside it"
-}
-
 set top_layer $::env(FLOW_TOP_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 global_route -allow_congestion

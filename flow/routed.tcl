@@ -157,37 +157,8 @@ proc route_changed_nets {block nets out_dir} {
   set channel [open $out_dir/eco_nets.txt w]
   puts $channel [join [dict keys $nets] \n]
   close $channel
-  # Pins of the changed nets, with a margin, against the die
-  set die [$block getDieArea]
-  set boxes {}
-  foreach net [dict values $nets] {
-    foreach iterm [$net getITerms] {
-      lappend boxes [[$iterm getInst] getBBox]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend boxes [$bterm getBBox]
-    }
-  }
-  set margin [expr {20 * [$block getDbUnitsPerMicron]}]
-  set x0 [$die xMax]
-  set y0 [$die yMax]
-  set x1 [$die xMin]
-  set y1 [$die yMin]
-  foreach box $boxes {
-    set x0 [expr {min($x0, [$box xMin] - $margin)}]
-    set y0 [expr {min($y0, [$box yMin] - $margin)}]
-    set x1 [expr {max($x1, [$box xMax] + $margin)}]
-    set y1 [expr {max($y1, [$box yMax] + $margin)}]
-  }
-  set area [list [expr {max($x0, [$die xMin])}] [expr {max($y0, [$die yMin])}] \
-    [expr {min($x1, [$die xMax])}] [expr {min($y1, [$die yMax])}]]
-  lassign $area x0 y0 x1 y1
-  if {double($x1 - $x0) * ($y1 - $y0) > 0.5 * [$die dx] * [$die dy]} {
-    set area ""
-  }
-
   file delete $out_dir/eco_routed.def $out_dir/eco_drc.rpt
-  exec env "ECO_ROUTE_AREA=$area" ECO_ROUTE_DEF=$out_dir/eco_patched.def ECO_ROUTE_NETS=$out_dir/eco_nets.txt \
+  exec env ECO_ROUTE_DEF=$out_dir/eco_patched.def ECO_ROUTE_NETS=$out_dir/eco_nets.txt \
     ECO_ROUTE_OUT=$out_dir/eco_routed.def ECO_ROUTE_DRC=$out_dir/eco_drc.rpt \
     openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit flow/eco_route.tcl \
     > $out_dir/eco_route.log 2>@1
