@@ -112,3 +112,116 @@ would show such a case. The final stage, GDS and sign-off were not run on
 ``slice-eco-3``. The stage's inputs in ``flow/flow.mk`` do not list
 ``flow/routed.tcl`` and ``flow/eco_route.tcl``, so a change to either does
 not rerun it.
+
+ECO revision "mesh port move", runs top-eco-1 and top-eco-2
+===========================================================
+
+The revision (``eco/mesh_port_move.tcl``) works on a copy of ``route.odb`` of
+``top-route-7`` (36,484 router markers), timed with the routed partition's
+views (``slice-final-9``) and the revision's constraints, which are
+``constraints/wcb_top.sdc`` with ``eco/mesh_port_move.sdc.patch`` applied:
+500 ps in and 500 ps for ready on both mesh ports, every other budget as it
+was. It moves the 333 pins of ``mesh1_*`` from the north edge to the east
+edge, adds buffers between the new pins and port 1's existing cells, legalizes
+the new cells alone and routes only the nets on them, with the scratch-session
+route of the repair stage. No existing cell is moved, resized or removed,
+and the clock tree is not touched.
+
+Port 1 keeps its bit order around the north-east corner. On the north edge
+``mesh1_ready`` stood westmost and ``mesh1_data[255]`` nearest the corner, so
+on the east edge ``mesh1_data[255]`` stands nearest the corner and
+``mesh1_ready`` southmost, and each pin's wire to its old cells turns the
+corner inside the wires of the pins after it.
+
+top-eco-1 put the pins 0.288 um apart (the north edge's pitch) from 2 um
+below the corner, which took them down to y = 211 um, 47 um below the band,
+beside slice 7. BUFx4 buffers beside the pins, and repeaters at the middle
+of legs over 100 um, gave 503 new cells. The 836 nets on them routed in 30
+minutes with 2,129 markers left after six passes, 989 of them in the 5 um
+east end beside slice 7, where the lower pins' wires can leave only upward,
+and 941 in the band at x = 540 to 560 um, where the repeaters stood in a row
+along the top edge. Setup from the port 1 inputs fell from -90.6 to -376.4 ps
+and the ready output from +41.1 to -246.5 ps: each BUFx4 stage took about
+150 ps on its leg, and the ready leg was still driven by the existing BUFx2
+output buffer.
+
+top-eco-2 spreads the pins over the band's height as the scheduler pins are
+on the west edge (259.1 to 306.9 um, about 0.144 um apart, 0.288 um on each
+of M4 and M6), drives every leg with a BUFx12f (at the pin for an input, at
+the existing output buffer for ready) and puts each repeater halfway between
+the leg's ends.
+
+=====================================  ================  ================
+Figure                                 top-route-7       top-eco-2
+=====================================  ================  ================
+pins moved                                               333
+cells added (buffers, repeaters)                         444 (333 + 111)
+cells moved, resized, removed                            0, 0, 0
+disturbed share of 45,808 top cells                      0.97% (limit 4%)
+nets on new cells                                        777
+nets with new wires                                      777, no other
+clock nets with new wires                                0 of 2,921
+router markers                         36,484            8 on new wires
+run time, four threads                                   9 min 45 s
+setup, mesh0 inputs (slow)             -71.8 ps          -71.5 ps
+setup, mesh0_ready (slow)              +91.2 ps          +91.0 ps
+setup, mesh1 inputs (slow)             -90.6 ps          -217.6 ps
+setup, mesh1_ready (slow)              +41.1 ps          -46.2 ps
+hold, mesh0 inputs (fast)              -14.6 ps          -14.8 ps
+hold, mesh1 inputs (fast)              -33.6 ps          +18.4 ps
+hold, mesh1_ready (fast)               +161.2 ps         +230.4 ps
+=====================================  ================  ================
+
+The slack columns are both read with the revision's 500 ps budgets on
+extracted wires. The worst port 1 input path runs from ``mesh1_valid``
+through the port's BUFx2 input buffer and an AND gate to the enable of a
+bank clock gate, whose clock arrives 257 ps before the mean arrival that the
+budget counts from::
+
+   500.0 1320.0 ^ input external delay
+    23.1 1352.8 ^ eco_mesh1_valid_pin29036/Y (BUFx12f_ASAP7_75t_L)
+    59.4 1412.2 ^ eco_mesh1_valid_repeater29037/Y (BUFx12f_ASAP7_75t_L)
+    84.7 1497.0 ^ input15282/Y (BUFx2_ASAP7_75t_L)
+   135.7 1632.7 ^ _34646_/Y (AND2x2_ASAP7_75t_R)
+   562.7 1562.7   clock network delay (propagated)
+   -91.1 1441.6   library setup time
+                 -217.6   slack (VIOLATED)
+
+The base already misses that path by 90.6 ps at 500 ps, and mesh port 0,
+whose pins did not move, misses its input budget by 71.5 ps, so the
+revision's input budget is not met by either port. The move itself costs
+about 130 ps on the ready and valid bits, which have the longest legs
+(about 155 um) in this bit order. The data bits' input paths are not among
+the ten worst of the clock group after the move.
+
+How make runs the revision
+--------------------------
+
+The revision gets a build folder of its own beside the base's, for example
+``build/flow/wcb_top_eco``. Its constraints are a copy of
+``constraints/wcb_top.sdc`` patched in that folder
+(``cp constraints/wcb_top.sdc $(@D)/wcb_top.sdc`` and
+``patch -s $(@D)/wcb_top.sdc eco/mesh_port_move.sdc.patch``; ``patch -o``
+through the build link failed with "Too many levels of symbolic links").
+The ECO stage then runs ``eco/mesh_port_move.tcl`` with ``FLOW_DIR`` set to
+that folder, ``FLOW_SDC`` to the patched copy, ``ECO_BASE_ODB`` to the base's
+``build/flow/wcb_top/route.odb``, ``FLOW_ECO_PASSES=6``, and the top's other
+stage variables as ``flow/flow.mk`` exports them for ``wcb_top`` (layers to
+M7, the asynchronous inputs, the tree-stage abstract as ``FLOW_BLOCK_LEFS``,
+the routed partition's Liberty views, and the router's abstract as
+``FLOW_BLOCK_ROUTE_LEFS``), since the pattern rules of ``flow/flow.mk`` export
+them only for ``build/flow/wcb_top``. Its prerequisites are the base's
+``route.odb``, the script, the patch, ``flow/routed.tcl``,
+``flow/eco_route.tcl`` and the load scripts. ``flow/final.tcl`` then runs in
+the same folder on its ``eco.odb`` with the same variables to give the fill,
+DEF, netlist and SPEF, and the GDS rule's ``design_name`` must be ``wcb_top``
+there, not the folder's name. No make target was added here.
+
+Not checked
+-----------
+
+The revision's final stage, GDS, sign-off configuration (variant ``eco`` with
+its ``[frozen]`` table) and sign-off run were not made. The 8 markers are on
+the new wires only; the held wiring is identical shape for shape. The flat
+insertion-delay figures of the revision were not read, though no clock wire
+or clock cell changed.

@@ -51,3 +51,5 @@ target-check-4,2026-12-21,check,,,,,,,"make check-targets on slice-final-9 and t
 slice-eco-1,2026-12-21,eco,,,,,,,"repair stage on a copy of slice-route-9's route.odb, incremental round in place: 76 resizer swaps (+6.1 ps), 252 hold buffers (+3.0 ps), 498 nets without wires, guides off the 37,253 others; one router pass over the routed block counted 2,225,790 violations in 50 min, then checkConnectivity break on untouched nets and a crash; runs/eco_repair_1.rst"
 slice-eco-2,2026-12-21,eco,10.5,0.0,-19.8,,2737,,"changed nets routed in a scratch session among held special wiring, one pass (2,737 markers on new wires); the resizer's swaps in the incremental mode had taken the wires off 228 nets of swapped cells: 725 nets with new wires, 227 without a changed cell, 10 of them clock nets; runs/eco_repair_1.rst"
 slice-eco-3,2026-12-21,eco,15.2,0.0,0.7,,37,8518,"205 threshold swaps by odb (setup +10.6 ps, no wire changed), 256 hold buffers, 505 nets on changed cells routed in the scratch session in six passes (37 markers on new wires, 20 min on 4 threads); 505 nets with new wires and no other, 0 of 1,474 clock nets; setup fast +267.4, hold slow +10.5; runs/eco_repair_1.rst"
+top-eco-1,2026-12-21,eco,-376.4,,,,2129,,"mesh port move on a copy of top-route-7's route.odb, revision SDC (500 ps): mesh1 pins 0.288 um apart down to y 211 um, 503 BUFx4 buffers and repeaters, 836 nets rerouted and no other, no clock net; 989 markers in the east end beside slice 7; mesh1 input setup -90.6 -> -376.4, ready +41.1 -> -246.5; runs/eco_repair_1.rst"
+top-eco-2,2026-12-21,eco,-217.6,,18.4,,8,,"mesh port move: mesh1 pins over the band's height (259.1-306.9 um, M4/M6), 333 BUFx12f at the pins or output buffer and 111 repeaters (444 added, 0.97% of 45,808), 777 nets rerouted and no other, 0 of 2,921 clock nets, 8 markers on new wires, 9 min 45 s; WNS/hold columns are mesh1 input setup (slow) and hold (fast); mesh0 input -71.5, mesh1_ready -46.2; runs/eco_repair_1.rst"
