@@ -141,9 +141,9 @@ minutes with 2,129 markers left after six passes, 989 of them in the 5 um
 east end beside slice 7, where the lower pins' wires can leave only upward,
 and 941 in the band at x = 540 to 560 um, where the repeaters stood in a row
 along the top edge. Setup from the port 1 inputs fell from -90.6 to -376.4 ps
-and the ready output from +41.1 to -246.5 ps: each BUFx4 stage took about
-150 ps on its leg, and the ready leg was still driven by the existing BUFx2
-output buffer.
+and the ready output from +41.1 to -246.5 ps: the BUFx4 repeater on the
+valid leg took 151 ps, and the ready leg was still driven by the existing
+BUFx2 output buffer.
 
 top-eco-2 spreads the pins over the band's height as the scheduler pins are
 on the west edge (259.1 to 306.9 um, about 0.144 um apart, 0.288 um on each
@@ -190,8 +190,8 @@ budget counts from::
 The base already misses that path by 90.6 ps at 500 ps, and mesh port 0,
 whose pins did not move, misses its input budget by 71.5 ps, so the
 revision's input budget is not met by either port. The move itself costs
-about 130 ps on the ready and valid bits, which have the longest legs
-(about 155 um) in this bit order. The data bits' input paths are not among
+127 ps on the valid bit and 87 ps on the ready bit, which have the longest
+legs (about 155 um) in this bit order. The data bits' input paths are not among
 the ten worst of the clock group after the move.
 
 How make runs the revision
