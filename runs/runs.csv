@@ -77,3 +77,5 @@ top-placed-9,2026-12-21,place,20.2,0.0,-6.4,,,7067,"RTL with plain reset synchro
 top-cts-9,2026-12-21,cts,-8.5,-8.5,-1.6,,,7267,"revised top tree (4aec7ec) with the trunk's rule at double spacing only, on the tree-stage views of slice-cts-11: partition pins 391.1-414.3 ps at SS (top-cts-8 with double width: 277.2-280.0), band mean 617.6 ps, axi_clk less clk -52.6 to -74.9 ps at SS and -24.8 to -37.3 at FF, 85 delay stages, 7,871 hold buffers in the repair's count; runs/top_cts_9.rst"
 top-grt-9,2026-12-21,grt,-34.0,-791.3,-13.9,0,,7671,"global route of top-cts-9: no overflow in the final route, M4 36.3%, M6 32.1%, M7 0.7%; before repair setup -130.9 and hold -42.2 ps; 50,721 cells"
 slice-final-11,2026-12-21,final,-43.8,-687.4,-27.2,,0,8568,"slice-route-11 through the repair stage (off), fill, extraction, GDS and views; sign-off run recorded: routing, DRC and LVS pass (their pending rows removed), sdc fails on the clock pin's BUFx12f driver (SDC reverted in e6638bc), setup -43.8 ps at a cloned gate's enable, hold -27.2 ps at FF (160), 41 slew pins, clock slew 61.1 ps at 3 pins; insertion 226.8-283.6 ps, skew 56.8 ps; IR 0.958%; 82.5 mW; runs/slice_final_11.rst"
+top-eco-1,2026-12-21,eco,-376.4,,,,2129,,"mesh port move on a copy of top-route-7's route.odb, revision SDC (500 ps): mesh1 pins 0.288 um apart down to y 211 um, 503 BUFx4 buffers and repeaters, 836 nets rerouted and no other, no clock net; 989 markers in the east end beside slice 7; mesh1 input setup -90.6 -> -376.4, ready +41.1 -> -246.5; runs/eco_repair_1.rst"
+top-eco-2,2026-12-21,eco,-217.6,,18.4,,8,,"mesh port move: mesh1 pins over the band's height (259.1-306.9 um, M4/M6), 333 BUFx12f at the pins or output buffer and 111 repeaters (444 added, 0.97% of 45,808), 777 nets rerouted and no other, 0 of 2,921 clock nets, 8 markers on new wires, 9 min 45 s; WNS/hold columns are mesh1 input setup (slow) and hold (fast); mesh0 input -71.5, mesh1_ready -46.2; runs/eco_repair_1.rst"
