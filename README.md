@@ -123,8 +123,14 @@ Open:
 - Mutants: the default draw's survivor 4 (a bank's write enable held high)
   rewrites only bytes that the word already holds, and no test catches it
   (`runs/coverage.rst`).
-- The ECO revision of the mesh ports and the hand-off views have not been
-  built.
+- The ECO revision: `eco/mesh_port_move.tcl` moves `mesh1_*` to the east
+  edge over the band in bit order on a copy of a routed top, with the
+  revision's SDC as a patch (`eco/mesh_port_move.sdc.patch`). On the first
+  pass's routed top (`top-eco-2`) it added 444 cells (0.97%), rerouted 777
+  nets and no clock net, and left 8 markers on the new wires, but port 1's
+  inputs miss the 500 ps budget by 217.6 ps (`runs/eco_repair_1.rst`). Make
+  does not build the revision yet, and the hand-off views and release 1.0
+  have not been started.
 
 ## Using the repository
 
