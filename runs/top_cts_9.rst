@@ -66,3 +66,25 @@ the stage's repair rounds setup -34.0 ps and hold -13.9 ps on the global
 route's estimate, 50,721 cells. The register array moved 9 um up the band
 after this run (``runs/top_cts_8.rst``), so the next build starts again at
 the floorplan.
+
+Detailed route
+--------------
+
+One pass of the router on ``top-grt-9`` (``top-route-9``, by hand on six
+threads against the routed partition's accessible abstract, about an hour)
+left 35,624 violations, against 36,484 in ``top-route-7``::
+
+   by band of 50 um, from the south edge
+         0     680
+       150     521
+       200     976
+       250   30517
+       300    2657
+
+The south edge went from 5,375 markers to 680 with the pins at their layer's
+width. The band's 33,174 markers are spread from x = 0 to 600 um in no patch,
+most of them M2 and M4 end-of-line and spacing and shorts, 6,858 on clock nets
+and 5,526 against the supply rails. Spreading the cells over the band's height
+did not change the count after one pass. The partition's first pass gave a like
+count (17,385) and its later passes took it to none, so the top's route is
+next run on toward convergence rather than stopped after one pass.
