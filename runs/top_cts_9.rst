@@ -71,7 +71,7 @@ Detailed route
 --------------
 
 One pass of the router on ``top-grt-9`` (``top-route-9``, by hand on six
-threads against the routed partition's accessible abstract, about an hour)
+threads against the routed partition's accessible abstract, 38 minutes)
 left 35,624 violations, against 36,484 in ``top-route-7``::
 
    by band of 50 um, from the south edge
