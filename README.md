@@ -71,7 +71,7 @@ that rests on it is an estimate.
 | partition utilization | 52% | 52.0% after routing | `slice-final-11` |
 | SLVT share | 32% of cells | 7.1% partition (`slice-final-11`), 5.4% top (`top-grt-9`) | flow figures |
 | static IR drop | 1% partition, 2% top | 0.96% partition (`slice-final-11`); 1.87% top (`top-final-7`) | sign-off `ir` |
-| detailed route | no violation | partition: 0 after 10 passes; top: 36,484 after one pass (first pass) | `slice-route-11`, `top-route-7` |
+| detailed route | no violation | partition: 0 after 10 passes; top: 35,624 after one pass of the revised top (first pass: 36,484), 33,174 of them in the band | `slice-route-11`, `top-route-9`, `top-route-7` |
 | DRC, LVS | clean | partition: clean; top: 11,873 markers and 1,185 shorts (first pass) | sign-off `drc`, `lvs`, `slice-final-11`, `top-final-7` |
 | scan chains | all shift | 4 of 4 and 36 of 36 on the first pass's final netlists; new stitch: 4 of 4 on the tree netlist, 36 of 36 on the placed top | `scan-shift-3`, `runs/scan_stitch_4.rst` |
 | power | | partition 82.5 mW on the workload at TT | sign-off `power`, `slice-final-11` |
@@ -115,9 +115,11 @@ Open:
   cloned clock gates; three clock pins at 61.1 ps at TT.
 - The top: its single-width trunk reaches the partition pins at 391 to
   414 ps (`top-cts-9`), so its band and the `axi_clk` path moved with it;
-  7,871 hold buffers; no detailed route or sign-off of the revised top yet.
-  Its placement now spreads over the band (density 0.35), which is the cause
-  found for the first pass's band markers (`runs/top_cts_9.rst`).
+  7,871 hold buffers. One pass of the router on it left 35,624 violations,
+  33,174 in the band with no patch (`top-route-9`, by hand); spreading the
+  band's cells (density 0.35) did not change that count after one pass, and
+  the route is next run toward convergence, as the partition's was. No
+  sign-off of the revised top yet (`runs/top_cts_9.rst`).
 - Flat timing, scan shift on final netlists and the target checks have not
   been run on the revised build.
 - Mutants: the default draw's survivor 4 (a bank's write enable held high)
