@@ -80,3 +80,5 @@ slice-final-11,2026-12-21,final,-43.8,-687.4,-27.2,,0,8568,"slice-route-11 throu
 top-eco-1,2026-12-21,eco,-376.4,,,,2129,,"mesh port move on a copy of top-route-7's route.odb, revision SDC (500 ps): mesh1 pins 0.288 um apart down to y 211 um, 503 BUFx4 buffers and repeaters, 836 nets rerouted and no other, no clock net; 989 markers in the east end beside slice 7; mesh1 input setup -90.6 -> -376.4, ready +41.1 -> -246.5; runs/eco_repair_1.rst"
 top-eco-2,2026-12-21,eco,-217.6,,18.4,,8,,"mesh port move: mesh1 pins over the band's height (259.1-306.9 um, M4/M6), 333 BUFx12f at the pins or output buffer and 111 repeaters (444 added, 0.97% of 45,808), 777 nets rerouted and no other, 0 of 2,921 clock nets, 8 markers on new wires, 9 min 45 s; WNS/hold columns are mesh1 input setup (slow) and hold (fast); mesh0 input -71.5, mesh1_ready -46.2; runs/eco_repair_1.rst"
 top-route-9,2026-12-21,route,,,,,35624,7671,"detailed route of top-grt-9 by hand on 6 threads against the routed partition's accessible abstract (slice-final-11 views), one pass (38 minutes): 35,624 violations against 36,484 in top-route-7; 33,174 in the band (y from 250 um), spread from x 0 to 600 um with no patch, 6,858 of them on clock nets, 5,526 against the supply rails; south edge 680 against 5,375 with the pins at their layer's width; a spread placement (density 0.35) did not change the band's count after one pass"
+slice-route-12,2026-12-21,route,,,,,3,8568,"trial in a scratch folder: the tree of slice-cts-11 with the spine's rule at widths 0.12 um (M4, M5) and 0.16 um (M6) and double spacing, global and detailed route on 6 threads: 18,530 and 3,512 after two passes, 3 Rect Only markers on M4 of clk_spine_quarter0_net from pass 18 to 24 (49 minutes)"
+slice-final-12,2026-12-21,final,-34.4,-501.6,-21.3,,3,8568,"fill and extraction of slice-route-12 with the reverted SDC (clock pin driven by the specification's BUFx2 through 125 um of wire to the centre buffer): insertion 297.9-357.0 ps at SS, skew 59.1 ps, against 226.8-283.6 in slice-final-11 with a BUFx12f driver and single-width spine; the wide rule and the driver both changed, so the run does not separate them; not signed off"

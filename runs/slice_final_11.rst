@@ -56,3 +56,18 @@ shorts on its new wires, and is off.
 Not run on this build: flat timing, scan shift on the final netlist, the
 target checks. The partition's views from this database time the top's
 routed stages.
+
+A wider spine (slice-route-12, slice-final-12)
+----------------------------------------------
+
+A trial gave the spine's rule the layers' next legal widths (0.12 um on M4
+and M5, 0.16 um on M6) with double spacing, from the same placed database.
+It routed down to 3 ``Rect Only`` markers on M4 of
+``clk_spine_quarter0_net``, which stayed from the 18th to the 24th pass. Its
+final stage read the partition's SDC after the clock pin's driver had gone
+back to ``BUFx2``, and the tree then reached its sinks at 297.9 to 357.0 ps
+(skew 59.1 ps), 71 to 73 ps later than ``slice-final-11``. With the driver
+and the rule both changed, the run does not say which costs what. The spine
+has no root buffer at the pin since ``slice-cts-10``, so the port's driver
+now drives 125 um of spine to the centre buffer, and with the
+specification's ``BUFx2`` there the next tree needs a buffer at the pin again.

@@ -106,11 +106,12 @@ Open:
 - Partition clock: the tree's window is 56.8 ps wide but ends at 283.6 ps
   against 240 ps. The spine's double-width rule was not a legal width on M4
   to M6 (72 `Rect Only` markers, `slice-route-10b`); with double spacing
-  alone the spine is slower. A rule with the layers' next legal widths
-  (0.12 um on M4 and M5, 0.16 um on M6) is the next trial. The partition was
-  built with its clock pin driven by a `BUFx12f` in its SDC; the SDC is back
-  on the specification's `BUFx2` and the partition has not been rebuilt on
-  it.
+  alone the spine is slower. The partition was built with its clock pin
+  driven by a `BUFx12f` in its SDC; the SDC is back on the specification's
+  `BUFx2`, which then drives 125 um of spine, since the tree has no buffer at
+  the pin. A trial with the layers' next legal widths (0.12 um on M4 and M5,
+  0.16 um on M6) on that SDC reached its sinks at 297.9 to 357.0 ps and kept
+  3 `Rect Only` markers (`slice-final-12`, `runs/slice_final_11.rst`).
 - Slew: 41 pins over 320 ps in the partition, most at the test-enable pins of
   cloned clock gates; three clock pins at 61.1 ps at TT.
 - The top: its single-width trunk reaches the partition pins at 391 to
