@@ -87,8 +87,11 @@ nets on changed cells                                   505
 nets with new wires                                     505, no other
 clock nets with new wires                               0 of 1,474
 router markers                     11,729               37 on new wires
-run time                                                20 min
+run time                                                14 to 20 min
 =================================  ===================  ===================
+
+The run was repeated on the committed scripts and gave the same figures in
+14.5 minutes, against 20 minutes the first time with other routes running.
 
 Setup WNS after the swaps alone was +10.6 ps, with no wire changed; the
 resizer's setup pass after the hold buffers found nothing to do. The
