@@ -95,7 +95,8 @@ stitched within each clock gate's group, with a lockup latch where a top
 chain changes clock (`runs/scan_stitch_4.rst`). The reset synchronizers are
 plain chains (`runs/reset_synchronizers.rst`). The repair stage on a routed
 database reroutes only the nets it changes and leaves every clock wire as it
-is (`runs/eco_repair_1.rst`).
+is (`runs/eco_repair_1.rst`). CI (`.ci/run` on a clean clone) passed in
+8.2 minutes on `e6638bc` and 7.1 minutes on `fc1125f`.
 
 Open:
 
