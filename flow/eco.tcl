@@ -51,62 +51,67 @@ set wires_before [block_wire_shapes $block]
 # because the resizer's swaps, reported to the global router's incremental
 # mode, took the wires off every net of the swapped cells (228 nets in
 # slice-eco-2).
-set states [cell_states $block]
-set faster {R L L SL}
-for {set pass 0} {$pass < 40} {incr pass} {
-  set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 100 -endpoint_path_count 1 \
-    -slack_max 5]
-  set candidates [dict create]
-  foreach end $ends {
-    foreach pin [[$end path] pins] {
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      if {$inst eq "NULL" || [dict exists $candidates [$inst getName]]} {
-        continue
-      }
-      set clocked 0
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-          set clocked 1
+proc threshold_swaps {} {
+  global block dont_use
+  set states [cell_states $block]
+  set faster {R L L SL}
+  for {set pass 0} {$pass < 40} {incr pass} {
+    set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 100 -endpoint_path_count 1 \
+      -slack_max 5]
+    set candidates [dict create]
+    foreach end $ends {
+      foreach pin [[$end path] pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL" || [dict exists $candidates [$inst getName]]} {
+          continue
         }
-      }
-      if {$clocked || ![regexp {^(.*)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> cell flavour]} {
-        continue
-      }
-      set master [[ord::get_db] findMaster ${cell}_ASAP7_75t_[dict get $faster $flavour]]
-      if {$master eq "NULL"} {
-        continue
-      }
-      set usable 1
-      foreach pattern $dont_use {
-        if {[string match $pattern [$master getName]]} {
-          set usable 0
+        set clocked 0
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            set clocked 1
+          }
         }
-      }
-      if {$usable} {
-        dict set candidates [$inst getName] [list $inst $master]
+        if {$clocked || ![regexp {^(.*)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> cell flavour]} {
+          continue
+        }
+        set master [[ord::get_db] findMaster ${cell}_ASAP7_75t_[dict get $faster $flavour]]
+        if {$master eq "NULL"} {
+          continue
+        }
+        set usable 1
+        foreach pattern $dont_use {
+          if {[string match $pattern [$master getName]]} {
+            set usable 0
+          }
+        }
+        if {$usable} {
+          dict set candidates [$inst getName] [list $inst $master]
+        }
       }
     }
+    if {![dict size $candidates]} {
+      break
+    }
+    dict for {name candidate} $candidates {
+      lassign $candidate inst master
+      $inst swapMaster $master
+    }
   }
-  if {![dict size $candidates]} {
-    break
+  set swapped 0
+  foreach inst [changed_cells $block $states] {
+    lassign [dict get $states [$inst getName]] master location orient
+    set old [[ord::get_db] findMaster $master]
+    set new [$inst getMaster]
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient
+        || [regsub {_(L|R|SL)$} $master ""] ne [regsub {_(L|R|SL)$} [$new getName] ""]
+        || [pin_shapes $old] ne [pin_shapes $new]} {
+      error "eco: [$inst getName] changed beyond a threshold swap ($master to [$new getName])"
+    }
+    incr swapped
   }
-  dict for {name candidate} $candidates {
-    lassign $candidate inst master
-    $inst swapMaster $master
-  }
+  return $swapped
 }
-set swapped 0
-foreach inst [changed_cells $block $states] {
-  lassign [dict get $states [$inst getName]] master location orient
-  set old [[ord::get_db] findMaster $master]
-  set new [$inst getMaster]
-  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient
-      || [regsub {_(L|R|SL)$} $master ""] ne [regsub {_(L|R|SL)$} [$new getName] ""]
-      || [pin_shapes $old] ne [pin_shapes $new]} {
-    error "eco: [$inst getName] changed beyond a threshold swap ($master to [$new getName])"
-  }
-  incr swapped
-}
+set swapped [threshold_swaps]
 set after_swaps [corner_slacks]
 
 puts "eco: $swapped cells swapped at [elapsed] s, $after_swaps"
@@ -124,16 +129,85 @@ foreach corner $corners {
 
 # Incremental round
 # Hold buffers, and setup sizing where the swaps were not enough, with the
-# router's incremental mode tracking the nets that they change
+# router's incremental mode tracking the nets that they change. A full round
+# (FLOW_ECO 2) also repairs slew, with the scan enable freed as in the global
+# route's repair, and holds a wider hold margin, since every net is routed
+# again after it.
+set full [expr {$::env(FLOW_ECO) == 2}]
 set states [cell_states $block]
-repair_timing -hold -hold_margin 3 -repair_tns 100
-repair_timing -setup -sequence sizeup,vt_swap -skip_last_gasp -setup_margin 5 -repair_tns 100
+if {$full} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -hold -hold_margin 10 -repair_tns 100
+  repair_timing -setup -setup_margin 10 -repair_tns 100
+} else {
+  repair_timing -hold -hold_margin 3 -repair_tns 100
+  repair_timing -setup -sequence sizeup,vt_swap -skip_last_gasp -setup_margin 5 -repair_tns 100
+}
 
-# Only new and resized cells are legalized, and only nets on them are routed again.
+# Only new and resized cells are legalized.
 legalize_cells $block [changed_cells $block $states]
 set changed [changed_cells $block $states]
 set nets [cell_nets $changed]
 global_route -end_incremental -allow_congestion
+
+if {$full} {
+  # Full route
+  # Every signal net loses its wire and the router starts again on the global
+  # route's guides, as in the route stage; clock nets are routed again too,
+  # so their wires differ from the routed database's.
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco: [llength $changed] cells changed, [dict size $nets] nets on them, $destroyed nets to route\
+    again, at [elapsed] s"
+  file delete $out_dir/eco_drc.rpt
+  detailed_route -output_drc $out_dir/eco_drc.rpt -drc_report_iter_step 10 \
+    -droute_end_iter [expr {$::env(FLOW_ECO_PASSES) - 1}] -verbose 1
+  set markers 0
+  if {[file exists $out_dir/eco_drc.rpt]} {
+    set channel [open $out_dir/eco_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+  }
+  set clock_rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+      incr clock_rerouted
+    }
+  }
+
+  # Threshold swaps again on the extraction of the new wires
+  read_extraction $out_dir/eco_routed.spef
+  set after_route [corner_slacks]
+  puts "eco: after the route $after_route"
+  set late_swaps [threshold_swaps]
+  read_extraction $out_dir/eco_after.spef
+  set figures [dict create router_markers $markers swapped_cells [expr {$swapped + $late_swaps}] \
+    late_swaps $late_swaps eco_cells [llength $changed] eco_nets [dict size $nets] rerouted_nets $destroyed \
+    clock_rerouted $clock_rerouted seconds [elapsed]]
+  dict for {key value} $before {
+    dict set figures before_$key $value
+  }
+  dict for {key value} $after_route {
+    dict set figures routed_$key $value
+  }
+  dict for {key value} [corner_slacks] {
+    dict set figures $key $value
+  }
+  report_stage eco $figures
+  write_db $out_dir/eco.odb
+  exit
+}
 
 # A net that lost or changed its wire without a changed cell on it is routed
 # again too, and counted. A clock net never is.

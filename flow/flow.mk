@@ -42,10 +42,14 @@ wcb_slice_ROUTE_PASSES ?= 24
 # 505 nets on changed cells were routed again. On the clean route of
 # slice-route-11 (slice-eco-4) it met setup (+18.4 ps) and hold (+2.0 ps) in
 # 9 minutes, but left 30 markers on the new wires, 21 of them M2 and M3 shorts,
-# where the route it started from had none. It stays off until its own route
-# lands clean, and the partition is signed off on the router's result.
-wcb_slice_ECO ?= 0
-wcb_slice_ECO_PASSES ?= 6
+# where the route it started from had none. The partition therefore takes the
+# full round (FLOW_ECO 2): the same repair on the extracted wires, then every
+# signal net routed again on the global route's guides within the route
+# stage's 24 passes, and threshold swaps on the new extraction. The mode that
+# routes only the changed nets (FLOW_ECO 1) serves the ECO revision, where the
+# clock wires must stay as they are.
+wcb_slice_ECO ?= 2
+wcb_slice_ECO_PASSES ?= 24
 wcb_top_ECO ?= 0
 wcb_top_ECO_PASSES ?= 0
 wcb_slice_PAD_CELLS :=

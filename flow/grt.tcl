@@ -49,7 +49,12 @@ report_worst_slack -min -digits 1
 # Each round moves cells, so the design is routed again before the next
 # estimate. The routes are made afresh: with overflow left by the first route,
 # the incremental router stops repair_design with GRT-0232.
+# The scan enable is held low by case analysis in the func mode, where its
+# nets then have no slew; it is freed for the repair, since the cloned clock
+# gates' test enables had grown to 338 ps at sign-off (slice-final-11).
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -allow_congestion -congestion_iterations 3 -congestion_report_file $out_dir/grt_congestion_repair.rpt
 estimate_parasitics -global_routing

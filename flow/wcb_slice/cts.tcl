@@ -49,10 +49,13 @@ proc clock_buffer {master name x y feed} {
 # A clock gate's flops follow their data, so one gate's flops can spread over
 # most of the partition (182 um in slice-final-9). The flops of each gate, and
 # the free flops, are split by halves along the longer side until each group
-# fits in a 40 um square and has at most 32 flops. Each group gets a clock gate
+# fits in a 36 um square and has at most 32 flops. Each group gets a clock gate
 # of its own (a clone of the original, with the same enable and test enable) or,
 # for free flops, a buffer that stands in for the gate's delay, then one leaf
 # buffer that drives the group's flops.
+# A leaf of 20 flops over 27 x 30 um reached 61.1 ps of slew at TT on its
+# routed wires, against 60 (slice-final-11), hence 36 um rather than 40.
+set leaf_span 36.0
 proc sink_xy {iterm} {
   lassign [$iterm getAvgXY] found x y
   return [list $iterm [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
@@ -118,7 +121,7 @@ foreach gate $gates {
     }
   }
   set first 1
-  foreach group [clusters $sinks 32 40.0] {
+  foreach group [clusters $sinks 32 $leaf_span] {
     lassign [centroid $group] x y
     if {$first} {
       set clone $gate
@@ -140,7 +143,7 @@ foreach gate $gates {
 }
 
 set free_count 0
-foreach group [clusters [lmap iterm $flops {sink_xy $iterm}] 32 40.0] {
+foreach group [clusters [lmap iterm $flops {sink_xy $iterm}] 32 $leaf_span] {
   lassign [centroid $group] x y
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] clk_free[incr free_count]]
   $buffer setLocation [expr {round(($x - 1.0) * $dbu)}] [expr {round($y * $dbu)}]
@@ -186,10 +189,14 @@ dict for {macro iterms} $macro_groups {
 # roots of a quarter are halved along the longer side three times, so the
 # quarters load their buffers alike however densely they are filled (a
 # quarter with twice the taps reached them 30 ps later in a trial), and each
-# tap stands at its group's centre. Every flop is thus five buffers from the pin
-# (centre, quarter, tap, gate or free buffer, leaf).
+# tap stands at its group's centre. A root buffer beside the pin drives the
+# spine, so that the port's driver (the specification's BUFx2) sees one input
+# and no long wire: without it the port drove 125 um of spine and the sinks
+# came 71 ps later (slice-final-12). Every flop is thus six buffers from the
+# pin (root, centre, quarter, tap, gate or free buffer, leaf).
 set quarter_height [expr {$height / 4}]
-set center [clock_buffer $clock_buffer clk_spine_center $middle [expr {0.5 * $height}] $clock_net]
+set spine_root [clock_buffer $clock_buffer clk_spine_root $middle [expr {$height - 2.0}] $clock_net]
+set center [clock_buffer $clock_buffer clk_spine_center $middle [expr {0.5 * $height}] $spine_root]
 set quarter_roots {}
 foreach root $roots {
   set quarter [expr {min(max(int([lindex $root 2] / $quarter_height), 0), 3)}]
