@@ -132,7 +132,8 @@ set added [expr {[llength [$block getInsts]] - $instances_before}]
 set nets [cell_nets $changed]
 global_route -end_incremental -allow_congestion
 puts "eco: $added buffers added, [llength $changed] cells changed, [dict size $nets] nets to route"
-set markers [route_changed_nets $block $nets $out_dir]
+set changed_nets [dict size $nets]
+lassign [route_changed_nets $block $nets $out_dir] markers nets released
 
 # Nets with new wires, and clock nets among them
 set rerouted [changed_wires $wires_before [block_wire_shapes $block]]
@@ -147,7 +148,7 @@ foreach name $rerouted {
     lappend clock_rerouted $name
   }
 }
-puts "eco: [llength $rerouted] nets with new wires, [llength $unexpected] of them outside the change\
+puts "eco: [llength $rerouted] nets with new wires, [llength $unexpected] of them neither changed nor released\
   ([lrange $unexpected 0 9]), [llength $clock_rerouted] clock nets ([lrange $clock_rerouted 0 9])"
 
 # Disturbed count against the 4% of the top's cells that the revision allows
@@ -155,7 +156,8 @@ read_extraction $out_dir/eco_after.spef
 set figures [dict create pins_moved [llength $names] cells_added $added cells_removed 0 cells_resized 0 \
   cells_moved $moved cells_before $cells_before \
   disturbed_pct [format %.2f [expr {100.0 * ($added + $moved) / $cells_before}]] \
-  nets_changed [dict size $nets] nets_rerouted [llength $rerouted] unchanged_rerouted [llength $unexpected] \
+  nets_changed $changed_nets nets_released [llength $released] nets_rerouted [llength $rerouted] \
+  unchanged_rerouted [llength $unexpected] \
   clock_rerouted [llength $clock_rerouted] router_markers $markers seconds [expr {[clock seconds] - $started}]]
 dict for {key value} $before {
   dict set figures before_$key $value

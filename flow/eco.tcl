@@ -150,7 +150,8 @@ dict for {name shapes} [block_wire_shapes $block] {
 }
 puts "eco: [llength $changed] cells changed, [dict size $nets] nets to route ([llength $damaged] without a\
   changed cell), at [elapsed] s"
-set markers [route_changed_nets $block $nets $out_dir]
+set changed_nets [dict size $nets]
+lassign [route_changed_nets $block $nets $out_dir] markers nets released
 
 # Nets whose wires differ from the routed database, and clock nets among them
 set rerouted [changed_wires $wires_before [block_wire_shapes $block]]
@@ -165,13 +166,14 @@ foreach name $rerouted {
     lappend clock_rerouted $name
   }
 }
-puts "eco: [llength $rerouted] nets with new wires, [llength $unexpected] of them not changed by the repair\
+puts "eco: [llength $rerouted] nets with new wires, [llength $unexpected] of them neither changed nor released\
   ([lrange $unexpected 0 9]), [llength $clock_rerouted] clock nets ([lrange $clock_rerouted 0 9])"
 
 # The figures after the repair are read on the extracted new wires
 read_extraction $out_dir/eco_after.spef
 set figures [dict create router_markers $markers swapped_cells $swapped eco_cells [llength $changed] \
-  eco_nets [dict size $nets] damaged_nets [llength $damaged] rerouted_nets [llength $rerouted] \
+  eco_nets $changed_nets damaged_nets [llength $damaged] released_nets [llength $released] \
+  rerouted_nets [llength $rerouted] \
   unchanged_rerouted [llength $unexpected] clock_rerouted [llength $clock_rerouted] seconds [elapsed]]
 dict for {key value} $before {
   dict set figures before_$key $value

@@ -143,34 +143,56 @@ proc changed_wires {before after} {
 # million violations in the wiring that it was meant to keep and left nets
 # broken (slice-eco-1). So the block goes to a scratch session as DEF, in which
 # every other net is special wiring that the router can neither move nor
-# check against itself (flow/eco_route.tcl). The changed nets' new wiring is
-# then read back from the scratch session's DEF. Returns the router's marker
-# count, all of which lie on the changed nets.
+# check against itself (flow/eco_route.tcl). Where markers remain, the held
+# nets named in them, other than clock and supply nets, lose their wires too
+# and the route runs once more, as the sign-off help advises for nets that
+# block a new pin. The new wiring is then read back from the scratch session's
+# DEF. Returns the router's marker count, all on routed nets, the routed nets
+# by name and the names of the held nets released.
 proc route_changed_nets {block nets out_dir} {
-  foreach net [dict values $nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  set released {}
+  for {set round 1} {$round <= 2} {incr round} {
+    foreach net [dict values $nets] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    write_def $out_dir/eco_patched.def
+    set channel [open $out_dir/eco_nets.txt w]
+    puts $channel [join [dict keys $nets] \n]
+    close $channel
+    file delete $out_dir/eco_routed.def $out_dir/eco_drc.rpt
+    exec env ECO_ROUTE_DEF=$out_dir/eco_patched.def ECO_ROUTE_NETS=$out_dir/eco_nets.txt \
+      ECO_ROUTE_OUT=$out_dir/eco_routed.def ECO_ROUTE_DRC=$out_dir/eco_drc.rpt \
+      openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit flow/eco_route.tcl \
+      > $out_dir/eco_route_$round.log 2>@1
+
+    set channel [open $out_dir/eco_drc.rpt]
+    set report [read $channel]
+    close $channel
+    set markers [regexp -all -line {^\s*violation type:} $report]
+    puts "eco route, round $round: [dict size $nets] nets, $markers markers"
+    if {$round == 2 || !$markers} {
+      break
+    }
+    set more 0
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $report] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [dict exists $nets $name] || [$net getWire] eq "NULL"
+          || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      dict set nets $name $net
+      lappend released $name
+      incr more
+    }
+    if {!$more} {
+      break
     }
   }
-  write_def $out_dir/eco_patched.def
-  set channel [open $out_dir/eco_nets.txt w]
-  puts $channel [join [dict keys $nets] \n]
-  close $channel
-  file delete $out_dir/eco_routed.def $out_dir/eco_drc.rpt
-  exec env ECO_ROUTE_DEF=$out_dir/eco_patched.def ECO_ROUTE_NETS=$out_dir/eco_nets.txt \
-    ECO_ROUTE_OUT=$out_dir/eco_routed.def ECO_ROUTE_DRC=$out_dir/eco_drc.rpt \
-    openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit flow/eco_route.tcl \
-    > $out_dir/eco_route.log 2>@1
-
   read_routed_wires $block $nets $out_dir/eco_routed.def
-  set markers 0
-  if {[file exists $out_dir/eco_drc.rpt]} {
-    set channel [open $out_dir/eco_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-  }
-  return $markers
+  return [list $markers $nets $released]
 }
 
 # Wiring of the given nets from the NETS section of a DEF file, encoded as
