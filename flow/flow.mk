@@ -38,12 +38,14 @@ wcb_slice_ROUTE_PASSES ?= 2
 # the detailed placer keeps two free sites on each side of its cells.
 # Timing repair on the routed database (flow/eco.tcl), with the changed nets
 # routed among the held wiring of every other net. On slice-route-9
-# (slice-eco-3): 205 threshold swaps and 256 hold buffers took setup from
-# -42.5 to +15.2 ps (slow) and hold from -25.5 to +0.7 ps (fast); the 505 nets
-# on changed cells were routed again and no other, 37 router markers on their
-# new wires after six passes, 20 minutes on four threads. A trial with eight
-# passes stayed at 53 markers from its fifth pass on and grew to 25 GB in a
-# later one. The top's stage has not been tried this way and stays off.
+# (slice-eco-4): 205 threshold swaps and 256 hold buffers took setup from
+# -42.5 to +15.2 ps (slow) and hold from -25.5 to +0.8 ps (fast); the 505 nets
+# on changed cells and 25 held nets released from the first round's markers
+# were routed again (529 came out with new wires), no other net and no clock
+# net, with 19 router markers on the new wires after two rounds of six
+# passes, 26 minutes on four threads. A
+# trial with eight passes stayed at 53 markers from its fifth pass on and grew
+# to 25 GB in a later one. The top's stage has not been tried and stays off.
 wcb_slice_ECO ?= 1
 wcb_slice_ECO_PASSES ?= 6
 wcb_top_ECO ?= 0

@@ -104,6 +104,27 @@ the stage keeps six passes. The 37 markers (``eco_drc.rpt``) are 26 shorts
 and 11 spacing violations, 25 of them at x = 30 to 60 um, y = 160 to 220 um,
 the crowded patch beside the valid bank.
 
+slice-eco-4
+-----------
+
+Most of the 37 markers of slice-eco-3 pair a new wire with a held one that
+the router could not move. The help on closing meets the same case (a new
+pin that a routed net blocks, DRT-1231) by taking that net's wire off too.
+So the route now runs a second round when markers remain: the held nets
+named in them, other than clock and supply nets, lose their wires and are
+routed with the changed nets from the start. Everything else was as in
+slice-eco-3::
+
+   eco route, round 1: 505 nets, 37 markers
+   eco route, round 2: 530 nets, 19 markers
+   eco: 529 nets with new wires, 0 of them neither changed nor released (), 0 clock nets ()
+
+Of the 25 released nets, 24 came out with new wires. Timing on the
+extracted wires was as before (setup +15.2 ps slow, hold +0.8 ps fast, +10.6
+ps slow), and the run took 26 minutes. Of the 19 markers left, 9 are spacing
+between ``_04232_`` and the supply rails and 3 pair a new wire with a clock
+net, which is never released.
+
 Not checked
 -----------
 
