@@ -218,6 +218,21 @@ revision's input budget is not met by either port. The move itself costs
 legs (about 155 um) in this bit order. The data bits' input paths are not among
 the ten worst of the clock group after the move.
 
+top-eco-3 is top-eco-2 with the route's second round of slice-eco-4. The
+first round left the same 8 markers; the 5 held nets named in them (no
+clock or supply net) were released, and the second round left none::
+
+   eco route, round 1: 777 nets, 8 markers
+   eco route, round 2: 782 nets, 0 markers
+   eco: 782 nets with new wires, 0 of them neither changed nor released (), 0 clock nets ()
+
+So the revision adds 444 cells (0.97% of the top's cells), moves, resizes
+and removes none, and routes 782 nets again, the 777 on the new cells and 5
+neighbours, with no clock net among them and no router marker on their new
+wires. It took 16.5 minutes. The slacks moved by at most 0.2 ps from
+top-eco-2 (mesh1 inputs -217.7 ps, ``mesh1_ready`` -46.4 ps, mesh1 input
+hold +18.4 ps).
+
 How make runs the revision
 --------------------------
 
@@ -245,7 +260,9 @@ Not checked
 -----------
 
 The revision's final stage, GDS, sign-off configuration (variant ``eco`` with
-its ``[frozen]`` table) and sign-off run were not made. The 8 markers are on
-the new wires only; the held wiring is identical shape for shape. The flat
+its ``[frozen]`` table) and sign-off run were not made. The router's count
+covers the rerouted nets only; the rest of the wiring is identical shape for
+shape, so its 36,484 markers stand as they were, and a new cell's pins
+against a held wire are not in any count before the sign-off DRC. The flat
 insertion-delay figures of the revision were not read, though no clock wire
 or clock cell changed.
