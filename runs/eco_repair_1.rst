@@ -1,4 +1,4 @@
-Repair stage on the routed partition, runs slice-eco-1 to slice-eco-3
+Repair stage on the routed partition, runs slice-eco-1 to slice-eco-4
 =====================================================================
 
 The repair stage (``flow/eco.tcl``) works on a copy of ``route.odb`` of
