@@ -125,6 +125,12 @@ ps slow), and the run took 26 minutes. Of the 19 markers left, 9 are spacing
 between ``_04232_`` and the supply rails and 3 pair a new wire with a clock
 net, which is never released.
 
+The final stage (``flow/final.tcl``: fill, DEF, netlist, extraction) ran on
+the database of slice-eco-4 in 77 seconds and placed 260,226 fillers around
+the new cells. Its report gives setup +15.2 ps, hold +0.8 ps, and clock
+arrivals of 343.4 to 475.7 ps (mean 394.4 ps, skew 132.3 ps) against 342.9 to
+475.6 ps (mean 394.2 ps, skew 132.7 ps) in ``slice-final-9``.
+
 Not checked
 -----------
 
@@ -132,8 +138,8 @@ The held wiring is identical shape for shape, so its 11,729 markers stand as
 they were, but no router or sign-off DRC was run over the whole result. A new
 cell's pins against a held wire are fixed against fixed for the scratch
 router and are not in its count; only the sign-off DRC on the final GDS
-would show such a case. The final stage, GDS and sign-off were not run on
-``slice-eco-3``. The stage's inputs in ``flow/flow.mk`` do not list
+would show such a case. GDS and sign-off were not run on the repaired
+partition. The stage's inputs in ``flow/flow.mk`` do not list
 ``flow/routed.tcl`` and ``flow/eco_route.tcl``, so a change to either does
 not rerun it.
 
@@ -233,6 +239,12 @@ wires. It took 16.5 minutes. The slacks moved by at most 0.2 ps from
 top-eco-2 (mesh1 inputs -217.7 ps, ``mesh1_ready`` -46.4 ps, mesh1 input
 hold +18.4 ps).
 
+The final stage ran on the database of top-eco-3 with the revision's
+constraints in 2 minutes. Its clock arrivals at the top's own registers are
+420.2 to 903.4 ps (mean 829.0 ps, skew 483.2 ps) against 420.5 to 903.4 ps
+(mean 828.5 ps, skew 482.9 ps) in ``top-final-7``, the small shifts coming
+from the extraction around the new wires.
+
 How make runs the revision
 --------------------------
 
@@ -259,8 +271,8 @@ there, not the folder's name. No make target was added here.
 Not checked
 -----------
 
-The revision's final stage, GDS, sign-off configuration (variant ``eco`` with
-its ``[frozen]`` table) and sign-off run were not made. The router's count
+The revision's GDS, sign-off configuration (variant ``eco`` with its
+``[frozen]`` table) and sign-off run were not made. The router's count
 covers the rerouted nets only; the rest of the wiring is identical shape for
 shape, so its 36,484 markers stand as they were, and a new cell's pins
 against a held wire are not in any count before the sign-off DRC. The flat

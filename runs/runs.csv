@@ -55,3 +55,5 @@ top-eco-1,2026-12-21,eco,-376.4,,,,2129,,"mesh port move on a copy of top-route-
 top-eco-2,2026-12-21,eco,-217.6,,18.4,,8,,"mesh port move: mesh1 pins over the band's height (259.1-306.9 um, M4/M6), 333 BUFx12f at the pins or output buffer and 111 repeaters (444 added, 0.97% of 45,808), 777 nets rerouted and no other, 0 of 2,921 clock nets, 8 markers on new wires, 9 min 45 s; WNS/hold columns are mesh1 input setup (slow) and hold (fast); mesh0 input -71.5, mesh1_ready -46.2; runs/eco_repair_1.rst"
 slice-eco-4,2026-12-21,eco,15.2,0.0,0.8,,19,8518,"as slice-eco-3 with a second route round: the 25 held nets named in the first round's 37 markers (no clock or supply net) released and routed with the 505 changed nets; 19 markers on new wires, 529 nets with new wires and no other, 0 clock nets; 26 min on 4 threads; runs/eco_repair_1.rst"
 top-eco-3,2026-12-21,eco,-217.7,,18.4,,0,,"as top-eco-2 with the route's second round: 5 held nets from the first round's 8 markers released; 444 cells added (0.97%), none moved, resized or removed, 782 nets rerouted (777 on new cells + 5) and no other, 0 of 2,921 clock nets, 0 markers on new wires, 16.5 min; WNS/hold columns are mesh1 input setup (slow) and hold (fast); runs/eco_repair_1.rst"
+slice-final-eco-4,2026-12-21,final,15.2,0.0,0.8,,,8518,"flow/final.tcl on slice-eco-4's eco.odb: 260,226 fillers, extraction; insertion 343.4-475.7 ps (mean 394.4, skew 132.3) against 342.9-475.6 in slice-final-9; no GDS or sign-off run"
+top-final-eco-3,2026-12-21,final,-217.7,-26452.9,-73.7,,,,"flow/final.tcl on top-eco-3's eco.odb with the revision's SDC; insertion 420.2-903.4 ps (mean 829.0, skew 483.2) against 420.5-903.4 in top-final-7; no GDS or sign-off run"
