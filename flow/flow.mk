@@ -39,7 +39,9 @@ wcb_slice_ROUTE_PASSES ?= 24
 # routed among the held wiring of every other net. On slice-route-9
 # (slice-eco-3) 205 threshold swaps and 256 hold buffers took setup from
 # -42.5 to +15.2 ps (slow) and hold from -25.5 to +0.7 ps (fast), and only the
-# 505 nets on changed cells were routed again. On the clean route of
+# 505 nets on changed cells were routed again; a second round that released
+# the 25 held nets named in the first round's 37 markers (no clock or supply
+# net) left 19 (slice-eco-3b). On the clean route of
 # slice-route-11 (slice-eco-4) it met setup (+18.4 ps) and hold (+2.0 ps) in
 # 9 minutes, but left 30 markers on the new wires, 21 of them M2 and M3 shorts,
 # where the route it started from had none. The partition therefore takes the

@@ -1,5 +1,5 @@
-Repair stage on the routed partition, runs slice-eco-1 to slice-eco-3
-=====================================================================
+Repair stage on the routed partition, runs slice-eco-1 to slice-eco-3b
+======================================================================
 
 The repair stage (``flow/eco.tcl``) works on a copy of ``route.odb`` of
 ``slice-route-9``, which has 11,729 router markers, -42.5 ps of setup at the
@@ -104,6 +104,33 @@ the stage keeps six passes. The 37 markers (``eco_drc.rpt``) are 26 shorts
 and 11 spacing violations, 25 of them at x = 30 to 60 um, y = 160 to 220 um,
 the crowded patch beside the valid bank.
 
+slice-eco-3b
+------------
+
+Most of the 37 markers of slice-eco-3 pair a new wire with a held one that
+the router could not move. The help on closing meets the same case (a new
+pin that a routed net blocks, DRT-1231) by taking that net's wire off too.
+So the route now runs a second round when markers remain: the held nets
+named in them, other than clock and supply nets, lose their wires and are
+routed with the changed nets from the start. Everything else was as in
+slice-eco-3::
+
+   eco route, round 1: 505 nets, 37 markers
+   eco route, round 2: 530 nets, 19 markers
+   eco: 529 nets with new wires, 0 of them neither changed nor released (), 0 clock nets ()
+
+Of the 25 released nets, 24 came out with new wires. Timing on the
+extracted wires was as before (setup +15.2 ps slow, hold +0.8 ps fast, +10.6
+ps slow), and the run took 26 minutes. Of the 19 markers left, 9 are spacing
+between ``_04232_`` and the supply rails and 3 pair a new wire with a clock
+net, which is never released.
+
+The final stage (``flow/final.tcl``: fill, DEF, netlist, extraction) ran on
+the database of slice-eco-3b (run slice-final-eco-3b) in 77 seconds and placed 260,226 fillers around
+the new cells. Its report gives setup +15.2 ps, hold +0.8 ps, and clock
+arrivals of 343.4 to 475.7 ps (mean 394.4 ps, skew 132.3 ps) against 342.9 to
+475.6 ps (mean 394.2 ps, skew 132.7 ps) in ``slice-final-9``.
+
 Not checked
 -----------
 
@@ -111,8 +138,8 @@ The held wiring is identical shape for shape, so its 11,729 markers stand as
 they were, but no router or sign-off DRC was run over the whole result. A new
 cell's pins against a held wire are fixed against fixed for the scratch
 router and are not in its count; only the sign-off DRC on the final GDS
-would show such a case. The final stage, GDS and sign-off were not run on
-``slice-eco-3``. The stage's inputs in ``flow/flow.mk`` do not list
+would show such a case. GDS and sign-off were not run on the repaired
+partition. The stage's inputs in ``flow/flow.mk`` do not list
 ``flow/routed.tcl`` and ``flow/eco_route.tcl``, so a change to either does
 not rerun it.
 
@@ -197,6 +224,27 @@ revision's input budget is not met by either port. The move itself costs
 legs (about 155 um) in this bit order. The data bits' input paths are not among
 the ten worst of the clock group after the move.
 
+top-eco-3 is top-eco-2 with the route's second round of slice-eco-3b. The
+first round left the same 8 markers; the 5 held nets named in them (no
+clock or supply net) were released, and the second round left none::
+
+   eco route, round 1: 777 nets, 8 markers
+   eco route, round 2: 782 nets, 0 markers
+   eco: 782 nets with new wires, 0 of them neither changed nor released (), 0 clock nets ()
+
+So the revision adds 444 cells (0.97% of the top's cells), moves, resizes
+and removes none, and routes 782 nets again, the 777 on the new cells and 5
+neighbours, with no clock net among them and no router marker on their new
+wires. It took 16.5 minutes. The slacks moved by at most 0.2 ps from
+top-eco-2 (mesh1 inputs -217.7 ps, ``mesh1_ready`` -46.4 ps, mesh1 input
+hold +18.4 ps).
+
+The final stage ran on the database of top-eco-3 with the revision's
+constraints in 2 minutes. Its clock arrivals at the top's own registers are
+420.2 to 903.4 ps (mean 829.0 ps, skew 483.2 ps) against 420.5 to 903.4 ps
+(mean 828.5 ps, skew 482.9 ps) in ``top-final-7``, the small shifts coming
+from the extraction around the new wires.
+
 How make runs the revision
 --------------------------
 
@@ -223,8 +271,10 @@ there, not the folder's name. No make target was added here.
 Not checked
 -----------
 
-The revision's final stage, GDS, sign-off configuration (variant ``eco`` with
-its ``[frozen]`` table) and sign-off run were not made. The 8 markers are on
-the new wires only; the held wiring is identical shape for shape. The flat
+The revision's GDS, sign-off configuration (variant ``eco`` with its
+``[frozen]`` table) and sign-off run were not made. The router's count
+covers the rerouted nets only; the rest of the wiring is identical shape for
+shape, so its 36,484 markers stand as they were, and a new cell's pins
+against a held wire are not in any count before the sign-off DRC. The flat
 insertion-delay figures of the revision were not read, though no clock wire
 or clock cell changed.

@@ -82,3 +82,7 @@ top-eco-2,2026-12-21,eco,-217.6,,18.4,,8,,"mesh port move: mesh1 pins over the b
 top-route-9,2026-12-21,route,,,,,35624,7671,"detailed route of top-grt-9 by hand on 6 threads against the routed partition's accessible abstract (slice-final-11 views), one pass (38 minutes): 35,624 violations against 36,484 in top-route-7; 33,174 in the band (y from 250 um), spread from x 0 to 600 um with no patch, 6,858 of them on clock nets, 5,526 against the supply rails; south edge 680 against 5,375 with the pins at their layer's width; a spread placement (density 0.35) did not change the band's count after one pass"
 slice-route-12,2026-12-21,route,,,,,3,8568,"trial in a scratch folder: the tree of slice-cts-11 with the spine's rule at widths 0.12 um (M4, M5) and 0.16 um (M6) and double spacing, global and detailed route on 6 threads: 18,530 and 3,512 after two passes, 3 Rect Only markers on M4 of clk_spine_quarter0_net from pass 18 to 24 (49 minutes)"
 slice-final-12,2026-12-21,final,-34.4,-501.6,-21.3,,3,8568,"fill and extraction of slice-route-12 with the reverted SDC (clock pin driven by the specification's BUFx2 through 125 um of wire to the centre buffer): insertion 297.9-357.0 ps at SS, skew 59.1 ps, against 226.8-283.6 in slice-final-11 with a BUFx12f driver and single-width spine; the wide rule and the driver both changed, so the run does not separate them; not signed off"
+slice-eco-3b,2026-12-21,eco,15.2,0.0,0.8,,19,8518,"as slice-eco-3 with a second route round: the 25 held nets named in the first round's 37 markers (no clock or supply net) released and routed with the 505 changed nets; 19 markers on new wires, 529 nets with new wires and no other, 0 clock nets; 26 min on 4 threads; runs/eco_repair_1.rst"
+top-eco-3,2026-12-21,eco,-217.7,,18.4,,0,,"as top-eco-2 with the route's second round: 5 held nets from the first round's 8 markers released; 444 cells added (0.97%), none moved, resized or removed, 782 nets rerouted (777 on new cells + 5) and no other, 0 of 2,921 clock nets, 0 markers on new wires, 16.5 min; WNS/hold columns are mesh1 input setup (slow) and hold (fast); runs/eco_repair_1.rst"
+slice-final-eco-3b,2026-12-21,final,15.2,0.0,0.8,,,8518,"flow/final.tcl on slice-eco-3b's eco.odb: 260,226 fillers, extraction; insertion 343.4-475.7 ps (mean 394.4, skew 132.3) against 342.9-475.6 in slice-final-9; no GDS or sign-off run"
+top-final-eco-3,2026-12-21,final,-217.7,-26452.9,-73.7,,,,"flow/final.tcl on top-eco-3's eco.odb with the revision's SDC; insertion 420.2-903.4 ps (mean 829.0, skew 483.2) against 420.5-903.4 in top-final-7; no GDS or sign-off run"
