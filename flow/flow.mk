@@ -69,7 +69,7 @@ wcb_top_BLACKBOX := wcb_slice
 # they spread over the band's height.
 wcb_top_PLACE_DENSITY ?= 0.35
 wcb_top_TOP_LAYER := M7
-wcb_top_ROUTE_PASSES ?= 1
+wcb_top_ROUTE_PASSES ?= 24
 wcb_top_PAD_CELLS :=
 wcb_top_PAD_SITES := 0
 wcb_top_KEY_ENDPOINTS :=
@@ -105,8 +105,9 @@ $(FLOW_BUILD)/wcb_top/route.inputs: $(SLICE_FINAL_VIEWS)/wcb_slice_slow.lib $(SL
 # The router's passes are bounded by level. On the revised floorplan the
 # partition's route fell from 18,683 violations after its first pass to 3,946
 # after its second (slice-route-10a, 13 and 20 minutes on eight threads), so it
-# runs on until none are left, within 24 passes. The top's first pass takes
-# about an hour on twelve threads, and it stops after one. What that leaves
+# runs on until none are left, within 24 passes. The top's first pass took
+# 38 minutes on six threads and left 35,624 violations (top-route-9), a count
+# like the partition's first, so it runs on the same way. What a route leaves
 # stands in the router's violation report and in the sign-off DRC.
 $(FLOW_BUILD)/wcb_top/%: export FLOW_ROUTE_PASSES = $(wcb_top_ROUTE_PASSES)
 $(FLOW_BUILD)/wcb_slice/%: export FLOW_ROUTE_PASSES = $(wcb_slice_ROUTE_PASSES)
