@@ -7,6 +7,7 @@ export TMPDIR := /tmp
 all: ci
 
 -include flow/flow.mk
+-include eco/eco.mk
 -include tests/codec/codec.mk
 -include tests/xcheck/xcheck.mk
 -include tests/scan/scan.mk

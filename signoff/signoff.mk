@@ -21,9 +21,10 @@ ci-early: ci-flow
 # own checks. Each step runs even when an earlier one fails, and the status at
 # the end says whether any failed. The partition is run whole before the top,
 # whose levels check reads the partition's report.
-SIGNOFF_STEPS := final-slice views-slice final-top signoff-slice signoff-top test-scan flat-timing check-targets
+SIGNOFF_STEPS := final-slice views-slice final-top final-top-eco signoff-slice signoff-top signoff-top-eco \
+  test-scan flat-timing check-targets
 
-.PHONY: signoff signoff-slice signoff-top
+.PHONY: signoff signoff-slice signoff-top signoff-top-eco
 signoff:
 	@failed=; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -38,3 +39,6 @@ signoff-slice:
 
 signoff-top:
 	signoff run signoff/wcb_top.toml
+
+signoff-top-eco:
+	signoff run signoff/wcb_top_eco.toml
