@@ -5,6 +5,12 @@ set ::clock_tree_built 1
 source flow/load.tcl
 source flow/report.tcl
 set source $::env(FLOW_VIEWS_SOURCE)
+
+# The model must not count the ports' driving cells into its arcs, which the
+# top adds again for its own drivers. OpenSTA keeps a driving cell under a
+# later set_drive 0 (2.4 ps of delay and 11.1 ps of slew stayed at a top
+# input), so set_driving_cell does nothing while the constraints are read.
+proc ::sta::set_driving_cell {args} {}
 load_stage $out_dir/$source.odb
 set_propagated_clock [all_clocks]
 if {$source eq "final"} {
@@ -12,10 +18,6 @@ if {$source eq "final"} {
 } else {
   estimate_parasitics -placement
 }
-
-# The model must not count the ports' driving cells into its arcs, which the top
-# adds again for its own drivers.
-set_drive 0 [all_inputs]
 
 set views $::env(FLOW_VIEWS)
 file mkdir $views

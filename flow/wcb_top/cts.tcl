@@ -775,8 +775,13 @@ set latency [clock_latency_figures clk slow]
 report_clock_latency -clocks clk -scenes slow > $out_dir/cts_latency.rpt
 
 # Repair, counting the hold buffers
+# Most hold endpoints are port paths: the return data into the partitions
+# (2,560, about -25 ps at FF) and the mesh inputs into their port registers
+# (about -64 ps), since both take their minimum input delay at the clock's
+# mean arrival. With the resizer's default cap of 20% of the cells it stopped
+# at 8,318 buffers (RSZ-0060), so the cap is 40%.
 set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin 5 -setup_margin 10
+repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 40
 dict set figures hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 repair_timing -setup -setup_margin 10 -repair_tns 100
 detailed_placement
