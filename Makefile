@@ -8,6 +8,7 @@ all: ci
 
 -include flow/flow.mk
 -include eco/eco.mk
+-include flow/handoff.mk
 -include tests/codec/codec.mk
 -include tests/xcheck/xcheck.mk
 -include tests/scan/scan.mk
