@@ -156,6 +156,7 @@ ASAP7 platform at `$FLOW_HOME/platforms/asap7` (default `/opt/orfs/flow`).
 | `make final-LEVEL` | fill, final database, DEF, netlists, SPEF and GDS |
 | `make image-slice`, `make image-top`, `make image-routed` | layout pictures in `doc/images/` |
 | `make views-slice` | the partition's abstract and its Liberty at each corner, one session a corner |
+| `make handoff` | hand-off views of the base and the ECO revision of the top in `build/handoff/`: GDS, netlist, DEF, abstract, Liberty and SPEF at SS, TT and FF, and the SDC of each mode |
 | `make test-scan` | scan shift through every chain of both levels on the final netlists |
 | `make flat-timing` | both levels timed flat in `sta`, with the core clock's insertion delay and skew |
 | `make check-targets` | utilization, outline, channels, SLVT share and the IR split |
