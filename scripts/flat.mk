@@ -60,3 +60,54 @@ flat-timing: flat-estimates
 	@-$(MAKE) --no-print-directory -k -j2 $(addprefix flat-session-,$(FLAT_SESSIONS))
 	@tclsh scripts/flat_summary.tcl $(addprefix $(FLAT_DIR)/,$(FLAT_SESSIONS)) | tee $(FLAT_DIR)/summary.txt; \
 	  exit $${PIPESTATUS[0]}
+
+# Clock insertion delay for the clock owner
+# Both clocks from their ports to every flop and register file clock pin, flat
+# on each revision's routed top with the same partition, one sta session a
+# corner and two at a time. The base is build/flow/wcb_top and the ECO
+# revision build/flow/wcb_top_eco (eco/eco.mk), with its own SDC.
+INSERTION_DIR ?= build/insertion
+INSERTION_CORNERS := slow typical fast
+INSERTION_SLICE_NETLIST ?= $(FLAT_FLOW)/wcb_slice/final.v
+INSERTION_SLICE_SPEF ?= $(FLAT_FLOW)/wcb_slice/final.spef
+INSERTION_TOP_NETLIST ?= $(FLAT_FLOW)/wcb_top/final.v
+INSERTION_TOP_SPEF ?= $(FLAT_FLOW)/wcb_top/final.spef
+INSERTION_ECO_NETLIST ?= $(FLAT_FLOW)/wcb_top_eco/final.v
+INSERTION_ECO_SPEF ?= $(FLAT_FLOW)/wcb_top_eco/final.spef
+insertion_netlist_base = $(INSERTION_TOP_NETLIST)
+insertion_spef_base = $(INSERTION_TOP_SPEF)
+insertion_sdc_base = constraints/wcb_top.sdc
+insertion_netlist_eco = $(INSERTION_ECO_NETLIST)
+insertion_spef_eco = $(INSERTION_ECO_SPEF)
+insertion_sdc_eco = $(ECO_BUILD)/wcb_top.sdc
+
+.PHONY: insertion-figures insertion-figures-eco
+
+# One session: insertion-session-REVISION-CORNER
+insertion-session-%: revision = $(word 1,$(subst -, ,$*))
+insertion-session-%: corner = $(word 2,$(subst -, ,$*))
+insertion-session-%: session = $(INSERTION_DIR)/$(revision)/$(corner)
+insertion-session-%:
+	@echo "insertion delay session $(revision) $(corner) in $(session)"
+	@rm -rf $(session)
+	@mkdir -p $(session)
+	@INSERTION_REVISION=$(revision) INSERTION_CORNER=$(corner) INSERTION_OUT=$(session) \
+	  INSERTION_TOP_NETLIST=$(insertion_netlist_$(revision)) INSERTION_TOP_SPEF=$(insertion_spef_$(revision)) \
+	  INSERTION_SDC=$(insertion_sdc_$(revision)) \
+	  INSERTION_SLICE_NETLIST=$(INSERTION_SLICE_NETLIST) INSERTION_SLICE_SPEF=$(INSERTION_SLICE_SPEF) \
+	  INSERTION_PARTITIONS=$(FLAT_PARTITIONS) \
+	  sta -threads 1 -no_init -no_splash -exit scripts/insertion_delay.tcl > $(session)/sta.log 2>&1 \
+	  || { tail -3 $(session)/sta.log; exit 1; }
+
+# Every corner of one revision, then its table. A session that stops leaves no
+# arrivals, which fails the table.
+insertion_figures = $(MAKE) --no-print-directory -k -j2 \
+  $(foreach corner,$(INSERTION_CORNERS),insertion-session-$(1)-$(corner)); \
+  tclsh scripts/insertion_table.tcl $(INSERTION_DIR)/$(1)/insertion \
+  $(foreach corner,$(INSERTION_CORNERS),$(INSERTION_DIR)/$(1)/$(corner))
+
+insertion-figures:
+	@$(call insertion_figures,base)
+
+insertion-figures-eco: $(ECO_BUILD)/wcb_top.sdc
+	@$(call insertion_figures,eco)
