@@ -179,5 +179,5 @@ above, and a stage is redone when the content of its inputs changes.
 | `scripts/` | floorplan, scan and target checks, flat timing, layout picture |
 | `model/` | Murphi models |
 | `signoff/` | sign-off configurations and the specification's locked limits |
-| `doc/` | specification, interfaces, design review, models |
+| `doc/` | specification, interfaces, integration notes (`doc/integration.rst`), design review, models |
 | `runs/` | table of runs and a record of each deciding run |
