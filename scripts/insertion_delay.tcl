@@ -136,8 +136,9 @@ if {[llength $clock_unannotated]} {
 }
 
 # Sinks
-# Every flop clock pin and every register file clock pin count. Clock gates are no sinks, the flops behind them are. The scan lockup latches
-# are no flops and are left out.
+# Every flop clock pin and every register file clock pin count. Clock gates
+# are not sinks, but the flops behind them are. The scan lockup latches are not
+# flops and are left out.
 set sinks [dict create]
 set gates 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -219,8 +220,18 @@ foreach clock $clocks {
     error "$clock reaches no flop or register file clock pin"
   }
 
+  # The table takes all sinks, and the top, the partitions and the register
+  # files where they are only part of them. The report takes every group.
   puts $report [format "%-8s %-10s %7s %9s %9s %9s %9s" clock sinks count earliest mean latest spread]
-  foreach group [lsort -dictionary [dict keys $groups]] {
+  set count [llength [dict get $groups all]]
+  set table_groups {all top partitions macros}
+  set order {}
+  foreach group [concat $table_groups [lsort -dictionary [dict keys $groups]]] {
+    if {[dict exists $groups $group] && $group ni $order} {
+      lappend order $group
+    }
+  }
+  foreach group $order {
     set times [lsort -real [dict get $groups $group]]
     set earliest [lindex $times 0]
     set latest [lindex $times end]
@@ -228,7 +239,7 @@ foreach clock $clocks {
     set line [list $clock $group [llength $times] [format %.1f $earliest] [format %.1f $mean] \
       [format %.1f $latest] [format %.1f [expr {$latest - $earliest}]]]
     puts $report [format "%-8s %-10s %7d %9s %9s %9s %9s" {*}$line]
-    if {$group in {all top partitions macros}} {
+    if {$group eq "all" || ($group in $table_groups && [llength $times] < $count)} {
       lappend rows [list $revision $corner {*}$line]
     }
   }
