@@ -134,6 +134,8 @@ $(FLOW_BUILD)/wcb_slice/%: export FLOW_BLOCK_LEFS =
 $(FLOW_BUILD)/wcb_slice/%: export FLOW_BLOCK_LIBS_SLOW =
 $(FLOW_BUILD)/wcb_slice/%: export FLOW_BLOCK_LIBS_FAST =
 $(FLOW_BUILD)/wcb_top/%: export FLOW_BLOCK_FIGURES = $(FLOW_BUILD)/wcb_slice/$(SLICE_VIEWS_SOURCE).figures
+# The partition's stage writes its figures beside its database.
+$(FLOW_BUILD)/wcb_slice/%.figures: $(FLOW_BUILD)/wcb_slice/%.odb ;
 $(FLOW_BUILD)/wcb_top/cts.inputs: $(FLOW_BUILD)/wcb_slice/$(SLICE_VIEWS_SOURCE).figures \
   $(SLICE_VIEWS)/wcb_slice_slow.lib $(SLICE_VIEWS)/wcb_slice_fast.lib
 $(FLOW_BUILD)/wcb_top/floorplan.inputs: $(SLICE_EARLY_VIEWS)/wcb_slice.lef $(SLICE_EARLY_VIEWS)/wcb_slice_slow.lib \
