@@ -235,10 +235,11 @@ wcb_top_GDS = $(FLOW_BUILD)/wcb_slice/final.gds
 wcb_slice_LEFS :=
 wcb_top_LEFS = $(SLICE_FINAL_VIEWS)/wcb_slice.lef
 $(FLOW_BUILD)/wcb_top/final.gds: $(FLOW_BUILD)/wcb_slice/final.gds $(SLICE_FINAL_VIEWS)/wcb_slice.lef
-$(FLOW_BUILD)/%/final.gds: $(FLOW_BUILD)/%/final.odb
+$(FLOW_BUILD)/%/final.gds: $(FLOW_BUILD)/%/final.odb flow/def_for_stream.py
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  --output $(@D)/klayout.lyt --lef-files $(KIT_LEFS) $($*_LEFS) --reference-dir $(@D) > /dev/null
-	GDS_ALLOW_EMPTY='fakeregfile_64x64' klayout -zz -rd design_name=$* -rd in_def=$(@D)/final.def \
+	python3 flow/def_for_stream.py $(@D)/final.def $(@D)/final_stream.def
+	GDS_ALLOW_EMPTY='fakeregfile_64x64' klayout -zz -rd design_name=$* -rd in_def=$(@D)/final_stream.def \
 	  -rd in_files="$(KIT_GDS) $($*_GDS)" -rd seal_file= -rd out_file=$(@D)/final_new.gds -rd tech_file=$(@D)/klayout.lyt \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || { tail -5 $(@D)/gds.log; exit 1; }
 	mv $(@D)/final_new.gds $@
