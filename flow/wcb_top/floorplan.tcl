@@ -85,6 +85,11 @@ source $platform/openRoad/tapcell.tcl
 # east end of the band is kept clear in global placement. A partial blockage of
 # half density here made the legalizer fail on 414 cells of the crowded corner.
 create_blockage -region [list [expr {$width - 12.0}] $band_bottom $width $height] -soft
+# The east end's rows above the east pins stay clear in global placement as
+# well: the placer had put band registers and their repeaters there, whose
+# wires can leave the 5 um strip only along it (1,302 gcells of overflow at
+# x 550 to 608 um, y 200 to 275 um in top-grt-10).
+create_blockage -region [list [expr {$width - $end}] [expr {$height / 2}] $width $band_bottom] -soft
 
 # Register block at the band's east end
 # Every axi_clk register and every clk register on a path to or from one stand
