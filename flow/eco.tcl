@@ -136,8 +136,11 @@ foreach corner $corners {
 set full [expr {$::env(FLOW_ECO) == 2}]
 set states [cell_states $block]
 if {$full} {
+  # The scan enable's nets are long and fan out to 50 to 80 clock gates each.
+  # Repaired to a 10% margin, 16 of their pins came out of the new route at up
+  # to 333 ps against 320 (slice-final-13), so the margin is 25%.
   unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 25 -cap_margin 10
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -hold -hold_margin 10 -repair_tns 100
   repair_timing -setup -setup_margin 10 -repair_tns 100

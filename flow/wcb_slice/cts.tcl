@@ -52,7 +52,7 @@ proc clock_buffer {master name x y feed} {
 # fits in a 36 um square and has at most 32 flops. Each group gets a clock gate
 # of its own (a clone of the original, with the same enable and test enable) or,
 # for free flops, a buffer that stands in for the gate's delay, then one leaf
-# buffer that drives the group's flops.
+# buffer, or two for more than 16 flops, that drive the group's flops.
 # A leaf of 20 flops over 27 x 30 um reached 61.1 ps of slew at TT on its
 # routed wires, against 60 (slice-final-11), hence 36 um rather than 40.
 set leaf_span 36.0
@@ -102,11 +102,16 @@ proc centroid {sinks} {
 # register-file feed, with its place
 set roots {}
 set leaf_count 0
+# A group of more than 16 flops is halved between two leaf buffers on the same
+# feed: a leaf of 21 flops over 25 x 24 um reached 61.2 ps at TT on its routed
+# wire (slice-final-13), where the wire, not the buffer, set the slew.
 proc leaf_buffer {sinks feed} {
-  lassign [centroid $sinks] x y
-  set net [clock_buffer $::clock_buffer "clk_leaf_[incr ::leaf_count]" $x $y $feed]
-  foreach sink $sinks {
-    [lindex $sink 0] connect $net
+  foreach half [split_into $sinks [expr {[llength $sinks] > 16 ? 2 : 1}]] {
+    lassign [centroid $half] x y
+    set net [clock_buffer $::clock_buffer "clk_leaf_[incr ::leaf_count]" $x $y $feed]
+    foreach sink $half {
+      [lindex $sink 0] connect $net
+    }
   }
 }
 
