@@ -115,8 +115,14 @@ proc leaf_buffer {sinks feed} {
   }
 }
 
+# Every gate, the synthesized ones too, takes a stronger and faster cell
+# (ICGx2 in SLVT for the synthesized ICGx1 in RVT) with a faster stand-in for
+# free leaves: a gate that drives two leaf buffers apart left the latest tenth
+# of the flops 28 ps later with ICGx1 (a trial of this tree).
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
 set clones 0
 foreach gate $gates {
+  $gate swapMaster $gate_master
   set gated [[$gate findITerm GCLK] getNet]
   set sinks {}
   foreach iterm [$gated getITerms] {
@@ -150,7 +156,7 @@ foreach gate $gates {
 set free_count 0
 foreach group [clusters [lmap iterm $flops {sink_xy $iterm}] 32 $leaf_span] {
   lassign [centroid $group] x y
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] clk_free[incr free_count]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] clk_free[incr free_count]]
   $buffer setLocation [expr {round(($x - 1.0) * $dbu)}] [expr {round($y * $dbu)}]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block clk_free${free_count}_net]
