@@ -33,7 +33,7 @@ proc mesh_slacks {} {
 }
 
 estimate_parasitics -placement
-read_extraction $out_dir/eco_before.spef
+read_extraction $out_dir/eco_before.spef $::env(ECO_BASE_ODB)
 set before [mesh_slacks]
 puts "eco: before the move, with the revision's budgets: $before"
 set wires_before [block_wire_shapes $block]

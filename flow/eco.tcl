@@ -38,7 +38,7 @@ proc pin_shapes {master} {
 # The nets that the repair changes are estimated from placement, every other
 # net keeps its extracted parasitics.
 estimate_parasitics -placement
-read_extraction $out_dir/eco_before.spef
+read_extraction $out_dir/eco_before.spef $out_dir/route.odb
 set before [corner_slacks]
 puts "eco: before repair $before"
 set wires_before [block_wire_shapes $block]

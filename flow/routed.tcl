@@ -14,9 +14,25 @@ proc corner_slacks {} {
 }
 
 # Extracted parasitics of the routed wires, one rule set for every corner
-proc read_extraction {spef} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $spef
+# Extraction drops the detailed router's patches from the database, which then
+# left thousands of corner-spacing, end-of-line and via enclosure breaks in a
+# database written after it (slice-final-13). So the extraction runs in a
+# session of its own on a copy of the database (the one given, or the
+# session's database written beside the SPEF), and this session reads the SPEF.
+proc read_extraction {spef {odb ""}} {
+  if {$odb eq ""} {
+    set odb [file rootname $spef].odb
+    write_db $odb
+  }
+  set script [file rootname $spef]_extract.tcl
+  set channel [open $script w]
+  puts $channel "source flow/settings.tcl"
+  puts $channel "read_db $odb"
+  puts $channel "extract_parasitics -ext_model_file \$platform/rcx_patterns.rules"
+  puts $channel "write_spef $spef"
+  close $channel
+  exec openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit $script \
+    > [file rootname $spef]_extract.log 2>@1
   foreach corner $::corners {
     read_spef -corner $corner $spef
   }
