@@ -86,3 +86,10 @@ slice-eco-3b,2026-12-21,eco,15.2,0.0,0.8,,19,8518,"as slice-eco-3 with a second 
 top-eco-3,2026-12-21,eco,-217.7,,18.4,,0,,"as top-eco-2 with the route's second round: 5 held nets from the first round's 8 markers released; 444 cells added (0.97%), none moved, resized or removed, 782 nets rerouted (777 on new cells + 5) and no other, 0 of 2,921 clock nets, 0 markers on new wires, 16.5 min; WNS/hold columns are mesh1 input setup (slow) and hold (fast); runs/eco_repair_1.rst"
 slice-final-eco-3b,2026-12-21,final,15.2,0.0,0.8,,,8518,"flow/final.tcl on slice-eco-3b's eco.odb: 260,226 fillers, extraction; insertion 343.4-475.7 ps (mean 394.4, skew 132.3) against 342.9-475.6 in slice-final-9; no GDS or sign-off run"
 top-final-eco-3,2026-12-21,final,-217.7,-26452.9,-73.7,,,,"flow/final.tcl on top-eco-3's eco.odb with the revision's SDC; insertion 420.2-903.4 ps (mean 829.0, skew 483.2) against 420.5-903.4 in top-final-7; no GDS or sign-off run"
+slice-cts-13,2026-12-22,cts,12.4,0.0,5.0,,,6465,"tree with a root buffer at the clock pin (the SDC's BUFx2 driver), leaves within 36 um, 616 leaf buffers, 851 delay buffers, 3,061 hold buffers; sinks 258.5-295.7 ps at SS on the placement estimate, skew 37.2; 37,114 cells; runs/slice_build_13.rst"
+slice-grt-13,2026-12-22,grt,-1.0,-1.0,-3.7,0,,6540,"global route of slice-cts-13 with the scan enable freed for the slew repair: no overflow, 989 hold buffers, 38,120 cells"
+slice-route-13,2026-12-22,route,,,,,0,6540,"detailed route on 8 threads: 17,652, 3,694, 2,744, 136, 10, 6, 6, 0 violations in 8 passes, 31 minutes"
+slice-eco-5,2026-12-22,eco,11.6,0.0,6.7,,0,6602,"full repair round on slice-route-13: 228 threshold swaps (-28.6 to +9.0 ps setup), 72 slew buffers, 699 hold buffers, every signal net routed again (8 passes, 0 violations), 37 minutes; database written after an extraction in the same session; runs/slice_build_13.rst"
+slice-final-13,2026-12-22,final,11.6,0.0,6.7,,0,6602,"sign-off SIGNOFF FAIL: setup +11.6 ps, hold +6.7 ps, SDC driver met; routing and DRC fail by the thousand (corner spacing, via enclosure) from the repair stage's extraction, LVS on six 6 nm M2 ends lost in stream-out, clock slew 61.2 ps at 2 pins, 16 scan enable pins at up to 333 ps; sinks 254.0-300.9 ps; runs/slice_build_13.rst"
+slice-cts-14a,2026-12-22,cts,,,,,,,"trial: leaves of more than 16 flops split between two leaf buffers on the synthesized ICGx1 gates: 929 leaf buffers, 1,516 delay buffers, sinks 287.9-324.9 ps; stopped at global route"
+slice-cts-14,2026-12-22,cts,15.3,0.0,4.8,,,6526,"as slice-cts-14a with every gate on ICGx2 in SLVT and free-leaf stand-ins on BUFx2 in SLVT: 929 leaf buffers, 833 delay buffers, sinks 239.9-281.2 ps at SS on the placement estimate, skew 41.3; 37,036 cells"

@@ -1,0 +1,83 @@
+Partition with a root buffer and the full repair round (slice-cts-13 to slice-final-14)
+======================================================================================
+
+The partition was rebuilt on the specification's ``BUFx2`` clock driver, so
+the tree needed a buffer at the pin again (``runs/slice_final_11.rst``).
+Three further changes went into the same build: leaves within 36 um instead
+of 40, the scan enable freed for the global route's slew repair, and the
+repair stage's full round (``FLOW_ECO 2`` in ``flow/eco.tcl``): threshold
+swaps and repair on the extracted wires, then every signal net routed again
+on the global route's guides, and threshold swaps on the new extraction. The
+mode that routes only the changed nets among held wiring stays for the ECO
+revision, whose clock wires must not move. Every stage ran in make on eight
+threads.
+
+First build (slice-cts-13 to slice-final-13)
+--------------------------------------------
+
+::
+
+   leaf clusters: 547 clock gates (432 clones), 69 free, 616 leaf buffers
+   balance round 1: target 289.0 ps, 851 delay buffers so far
+   eco: before repair setup_slow_ps -28.6 hold_slow_ps 11.0 setup_fast_ps 308.5 hold_fast_ps -6.0
+   eco: 228 cells swapped at 52 s, setup_slow_ps 9.0 ...
+   eco: 780 cells changed, 1554 nets on them, 38612 nets to route again, at 105 s
+   eco: after the route setup_slow_ps 11.6 hold_slow_ps 21.9 setup_fast_ps 306.8 hold_fast_ps 6.7
+
+The root buffer cost about 27 ps at the tree stage (258.5 to 295.7 ps against
+231.5 to 269.6 in ``slice-cts-11``). The detailed route converged in 8
+passes (17,652, 3,694, 2,744, 136, 10, 6, 6, 0; 31 minutes), and the repair
+stage's own route in 8 passes as well (19,952 to 0; 37 minutes for the
+stage). The final database met setup (+11.6 ps) and hold (+6.7 ps), with its
+sinks at 254.0 to 300.9 ps.
+
+Its sign-off run ended in SIGNOFF FAIL, with setup, hold and the SDC's driver
+met (their pending rows no longer matched)::
+
+   FAIL  routing      5 of 20 items passed
+   FAIL  drc          2 of 7 items passed
+   FAIL  lvs          6 of 7 items passed
+   OPEN  clocks       8 of 10 items passed
+   OPEN  electrical   7 of 13 items passed
+
+* Routing and DRC: thousands of corner-spacing, end-of-line and via
+  enclosure breaks (``Corner_Spacing/M3`` 3,039, ``V1.M2.EN.2`` 8,561), where
+  the stage's own router had counted none. The repair stage had extracted
+  the new wires in its session and written the database after that.
+  ``extract_parasitics`` rewrites the routed wires in the database (on the
+  route stage's database, 896,784 path shapes before and 914,715 after), and
+  ``flow/final.tcl`` already writes its database before extracting for that
+  reason. The repair and port-move stages now extract in a session of their
+  own on a copy of the database (``read_extraction`` in
+  ``flow/routed.tcl``).
+* LVS (``gds/wires``): six M2 ends of 6 nm missing from the GDS. The router
+  ends some wires with a stub of 3 nm and an extension of 0, such as
+  ``( 50730 * ) ( 50733 * 0 )``; KLayout's DEF reader joins it to the
+  segment before and cuts that segment's extension. Such a stub lies inside
+  the extension, so ``flow/def_for_stream.py`` leaves it out of the copy of
+  the DEF that is streamed (10 stubs); a trial GDS then held the M2 shape to
+  50.739 um where the database has it.
+* Clock slew: 61.2 ps at TT against 60 at two pins of one leaf of 21 flops
+  over 25 x 24 um, so the 36 um span was not the cause; the leaf's wire was.
+* Slew: 16 test-enable pins of cloned gates at up to 333 ps against 320.
+  The scan enable's nets fan out to 50 to 80 gates each.
+
+Second build (slice-cts-14 onwards)
+-----------------------------------
+
+Leaves of more than 16 flops are split between two leaf buffers on the same
+gate, and the full repair round repairs slew to a 25% margin. With the
+synthesized ``ICGx1`` in RVT driving two leaf buffers apart, the latest tenth
+of the flops came 28 ps later (``slice-cts-14a``: 287.9 to 324.9 ps, 1,516
+delay buffers), so every gate now takes ``ICGx2`` in SLVT and the free
+leaves' stand-in ``BUFx2`` in SLVT (``slice-cts-14``: 239.9 to 281.2 ps,
+929 leaf buffers, 833 delay buffers).
+
+=============================  ==============  ==============  ==============
+Figure (tree stage, SS)        slice-cts-13    slice-cts-14a   slice-cts-14
+=============================  ==============  ==============  ==============
+leaf buffers                   616             929             929
+delay buffers                  851             1,516           833
+sinks, earliest to latest      258.5 to 295.7  287.9 to 324.9  239.9 to 281.2
+skew                           37.2            37.0            41.3
+=============================  ==============  ==============  ==============
