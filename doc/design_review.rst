@@ -322,3 +322,148 @@ the runs made so far, and a finding stays open until its run meets the fix.
      - Open: the top's tree reports ``axi_clk`` 24.8 to 37.3 ps ahead of
        ``clk`` at FF and 52.6 to 74.9 ps at SS (``top-cts-9``), over both
        limits; the crossing paths' hold has not been signed off.
+
+Findings on the clock trees as built
+------------------------------------
+
+The partition's tree gained a root buffer at its pin, gates of ``ICGx2`` in
+SLVT and two leaf buffers for a group of more than 16 flops, and its routed
+database a full repair round; the top's tree is balanced again on global-route
+parasitics inside its tree stage. That changed plan was checked in the same
+way, with timing read on the tree-stage databases of ``slice-cts-14`` and the
+top built on ``slice-cts-13``'s views (placement estimate, SS plain unless
+named).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - Ref.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, status
+   * - W1
+     - The split of the flat budget fails at both levels. The partition's
+       sinks lie at 228.4 to 267.8 ps, and 204.7 to 265.6 ps with every delay
+       buffer removed, so half its flops are past 240 ps before balancing;
+       174 ps are spent before the taps, mostly in wire. The trunk reaches the
+       partition pins at 339.0 to 341.1 ps. Partition flops then sit at 567.4
+       to 608.9 ps flat, over 565 ps even with the trunk at 320 ps.
+     - serious
+     - Lower the resistance of the spine, centre, quarter and trunk wires with
+       the layers' legal widths (0.12 um on M5, 0.16 um on M6 and M7, keeping
+       off M4, where ``slice-route-12`` left 3 markers), estimate those nets
+       with that wire, prove it on an extracted trial and split the budget
+       again from measured figures.
+     - Open: ``make flat-timing`` on the routed databases.
+   * - W2
+     - The register block's ``clk`` registers arrive at 520.6 to 532.7 ps
+       and its ``axi_clk`` registers at 519.4 to 528.7 ps, while the band's
+       branches arrive at 577.5 to 629.5 ps and the earliest partition flop at
+       567.4 ps, so flat skew reads 108.9 ps. The global-route rounds leave
+       the register block out.
+     - serious
+     - Bring both register-block roots into the global-route rounds with the
+       same stage, the ``axi_clk`` stage following the ``clk`` one, and
+       report the block's offset from the flat window.
+     - Open: top tree stage and flat timing.
+   * - W3
+     - The head gate has 21 clones over 190 um on one enable net, reached
+       through three ``BUFx16f`` in 192 ps, while each clone's clock pin is at
+       186.7 ps against 287.6 ps at the launching flop:
+       ``u_match.u_head_gate.u_icg_clone143/ENA`` at -14.1 ps
+       (``slice-grt-14``), -43.8 ps on 39 clone enables in
+       ``slice-final-11``.
+     - serious
+     - Build each cloned gate's enable fan-out as a balanced SLVT tree, or
+       give each region its own enable buffer, and report every enable's
+       gating-check slack at the tree stage.
+     - Partly met: the full repair round's threshold swaps met these paths
+       (+11.6 ps, ``slice-eco-5``); the tree does not yet.
+   * - W4
+     - With the ECO revision's 500 ps budgets on the base tree, ``mesh0_valid``
+       misses by 64.6 ps and ``mesh1_valid`` by 79.6 ps at the beat gates'
+       enables (400 ps: +35.4 and +20.4 ps), before any pin moves. The gate's
+       clock pin is 200 ps ahead of the reference, the ``ICGx1`` in RVT needs
+       92.7 ps of setup, and three hold buffers add 73.5 ps. The ECO may change
+       neither the tree nor the RTL, and port 0 does not move.
+     - serious
+     - Fix it in the base: the top's gates on ``ICGx2`` in SLVT, the beat
+       gates cloned by region one leaf above their registers, and the base
+       timed against the revision's SDC at every stage.
+     - Open: ``top-eco-3`` showed port 0 at -71.5 ps.
+   * - W5
+     - The ``axi_clk`` stage is chosen on a route that does not last: the chosen
+       stage read -34.0 ps at SS and -17.4 ps at FF, and -4.7 and +6.7 ps
+       after one more global route of the same placement (``top-cts-8`` to
+       ``top-grt-8``: -8.2 and +4.6 ps to -58.2 and -39.6 ps).
+     - moderate
+     - Trim the stage on the extracted route by a flavour swap of the same
+       cell, and route both register-block clock paths on the same layers
+       and rule.
+     - Open.
+   * - W6
+     - The band tracks the partitions at SS only: at equal SS arrival it is
+       about 23 ps early at FF, since 50 of its 102 stages are LVT or RVT
+       delay cells, and 2,220 of the 2,560 return data pins then fail hold at
+       FF before repair.
+     - moderate
+     - Take band stages from SLVT cells and balance at both corners.
+     - Open.
+   * - W7
+     - A top register clock pin reads 60.7 ps at TT on the estimate
+       (``u_reset_control.core_sync_n_reg``), with more at 59.6 to 60 ps; the
+       partition's routed misses started from estimates under 60 ps.
+     - moderate
+     - Build the top's leaf trees as the partition's: at most 16 sinks a leaf
+       buffer within 30 to 36 um.
+     - Open: top sign-off ``clocks``.
+   * - W8
+     - The top's routed database has no repair (``wcb_top_ECO`` 0), while the
+       partition's needed 28.6 ps of setup and 6.0 ps of hold repaired
+       (``slice-eco-5``) and the top carries about 9,200 hold buffers at a
+       3 to 5 ps margin.
+     - moderate
+     - Run a repair round on the top's routed database.
+     - Open.
+   * - W9
+     - The partition's balancer counts 14 ps a ``BUFx2`` SLVT delay buffer;
+       in place they take 15.6 to 29.3 ps (median 20.1), and 172 of the 183
+       sinks more than 5 ps past the target sit behind delay buffers.
+     - minor
+     - Measure the stage in place, as the top's balancer does, and let the
+       second round remove buffers.
+     - Open.
+   * - W10
+     - The partition's views take an ideal edge at ``clk``, while the top
+       drives the pin with 48 to 52 ps of slew at SS; the root buffer then
+       takes about 28.1 ps against 21.5, so the top misses about 7 ps of the
+       partition's latency and is optimistic on hold into it.
+     - minor
+     - Write the views with the top's pin slew on ``clk`` for each corner.
+     - Open.
+   * - W11
+     - Chains follow the tree builder's curve within a gate's group, but the
+       leaves come from bisection: 3,127 of 8,650 chain links cross leaves
+       (up to 19.8 ps at FF), and 128 of the 324 flop-to-flop hold misses
+       before repair are scan inputs.
+     - minor
+     - Order each group by the same bisection that builds the leaves.
+     - Open.
+   * - W12
+     - The register files are balanced 15 ps ahead at SS only; at FF one
+       bank's write clock arrives 22.8 ps after its writing flop, and its
+       input hold reads -16.0 ps before repair.
+     - minor
+     - Set the register files' offset at both corners.
+     - Open: repaired by hold buffers today.
+
+Points that were checked and hold: the widest partition leaf is 35.9 um with
+at most 32 flops and clock pins at 34.4 ps at TT on the estimate; the root
+buffer gives the specification's ``BUFx2`` one input (10.5 ps); the partition
+window is 41.3 ps wide; the trunk's pins lie within 2.2 ps of each other;
+registers on port paths lie within 50 ps of the mean at both levels;
+``axi_clk`` against ``clk`` at the tree stage is within both limits; the top
+chain's one lockup latch suffices; the ECO's disturbed count on ``top-eco-3``
+(444 cells, 0.97%) and its untouched clock nets meet the revision's rules.
