@@ -651,64 +651,6 @@ detailed_placement
 estimate_parasitics -placement
 puts "[clock format [clock seconds] -format %T] band balanced"
 
-# Balance again on global-route parasitics
-# The placement estimate takes every clock wire at M5's resistance. On the
-# global route of top-cts-10 the trunk's stage from the centre to a half
-# buffer took 149 ps against 76, and the delay cells at the band branches'
-# roots, which sit at the far end of those wires, slowed with their input
-# slew, so the band's registers spread from 713 to 889 ps there (546 to 661 ps
-# on the estimate). So the top is routed globally as the next stage will route
-# it, and the branch and tree stages are set once more from those parasitics,
-# against a target taken from the partition pins' arrivals on the same route.
-# The settings repeat those of flow/grt.tcl for the top.
-set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-$::env(FLOW_TOP_LAYER) 0.10
-set_global_routing_random -seed 7
-for {set round 0} {$round < 2} {incr round} {
-  global_route -allow_congestion -congestion_iterations 3
-  estimate_parasitics -global_routing
-  set target [expr {[mean [partition_arrivals slow]] + $window_middle}]
-  set branch_latest {}
-  dict for {root value} [tree_means slow] {
-    set branch [branch_of $root]
-    if {$branch in {clk_registers axi_clk_registers}} {
-      continue
-    }
-    if {![dict exists $branch_latest $branch] || $value > [dict get $branch_latest $branch]} {
-      dict set branch_latest $branch $value
-    }
-  }
-  dict for {branch latest} $branch_latest {
-    adjust_stage [$block findInst $branch] ${branch}_delay [expr {$target + 12.0 - $latest}]
-  }
-  puts [format "%s routed balance round %d: target %.1f ps, branch latest %s" \
-    [clock format [clock seconds] -format %T] $round $target \
-    [dict map {branch latest} $branch_latest {format %.1f $latest}]]
-  detailed_placement
-}
-global_route -allow_congestion -congestion_iterations 3
-estimate_parasitics -global_routing
-set target [expr {[mean [partition_arrivals slow]] + $window_middle}]
-dict for {root value} [tree_means slow] {
-  if {[branch_of $root] in {clk_registers axi_clk_registers}} {
-    continue
-  }
-  if {![dict exists $tree_stages $root]} {
-    if {$target - $value < 12.0} {
-      continue
-    }
-    dict set tree_stages $root clk_tree_delay_[dict size $tree_stages]
-  }
-  adjust_stage $root [dict get $tree_stages $root] [expr {$target - $value}]
-}
-detailed_placement
-global_route -allow_congestion -congestion_iterations 3
-estimate_parasitics -global_routing
-set band_routed [lmap {root value} [tree_means slow] {expr {$value}}]
-puts [format "%s band on the global route: %.1f to %.1f ps, target %.1f ps" \
-  [clock format [clock seconds] -format %T] [tcl::mathfunc::min {*}$band_routed] \
-  [tcl::mathfunc::max {*}$band_routed] $target]
-
 # The axi_clk side takes the stage that brings its mean nearest to the clk
 # side's at both corners, weighing a difference at the slow corner by 30 ps and
 # at the fast one by 20 ps.
@@ -725,8 +667,7 @@ foreach stage [concat [list ""] [dict keys $stage_delay]] {
     set_delay_stage $axi_root [[ord::get_db] findMaster $stage] axi_clk_registers_delay
     if {$new} {
       detailed_placement
-      global_route -allow_congestion -congestion_iterations 3
-      estimate_parasitics -global_routing
+      estimate_parasitics -placement
     }
   }
   lassign [side_means slow] clk_slow axi_slow
@@ -746,8 +687,7 @@ if {$best ne ""} {
 }
 detailed_placement
 global_connect
-global_route -allow_congestion -congestion_iterations 3
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 
 write_db $out_dir/cts_tree.odb
 
@@ -835,10 +775,6 @@ set latency [clock_latency_figures clk slow]
 report_clock_latency -clocks clk -scenes slow > $out_dir/cts_latency.rpt
 
 # Repair, counting the hold buffers
-# The figures above are read on the global route; the repair works on the
-# placement estimate, since the global route's estimate needs the router's
-# incremental mode for every change, and the next stage repairs on the route.
-estimate_parasitics -placement
 # Most hold endpoints are port paths: the return data into the partitions
 # (2,560, about -25 ps at FF) and the mesh inputs into their port registers
 # (about -64 ps), since both take their minimum input delay at the clock's
