@@ -93,3 +93,6 @@ slice-eco-5,2026-12-22,eco,11.6,0.0,6.7,,0,6602,"full repair round on slice-rout
 slice-final-13,2026-12-22,final,11.6,0.0,6.7,,0,6602,"sign-off SIGNOFF FAIL: setup +11.6 ps, hold +6.7 ps, SDC driver met; routing and DRC fail by the thousand (corner spacing, via enclosure) from the repair stage's extraction, LVS on six 6 nm M2 ends lost in stream-out, clock slew 61.2 ps at 2 pins, 16 scan enable pins at up to 333 ps; sinks 254.0-300.9 ps; runs/slice_build_13.rst"
 slice-cts-14a,2026-12-22,cts,,,,,,,"trial: leaves of more than 16 flops split between two leaf buffers on the synthesized ICGx1 gates: 929 leaf buffers, 1,516 delay buffers, sinks 287.9-324.9 ps; stopped at global route"
 slice-cts-14,2026-12-22,cts,15.3,0.0,4.8,,,6526,"as slice-cts-14a with every gate on ICGx2 in SLVT and free-leaf stand-ins on BUFx2 in SLVT: 929 leaf buffers, 833 delay buffers, sinks 239.9-281.2 ps at SS on the placement estimate, skew 41.3; 37,036 cells"
+top-cts-10,2026-12-22,cts,10.6,0.0,5.0,,,7186,"revised top tree on the views of slice-cts-13 (root buffer at the partition pin, views without the port's driving cell): partition pins 355.9-358.1 ps at SS (391.1-414.3 in top-cts-9), band 546.6-660.9 ps, axi_clk less clk -14.0 to +8.5 ps SS and +1.5 to +14.1 ps FF; hold repair first stopped with RSZ-0060 at 8,318 buffers (20% cap), then 9,199 at a 40% cap; 46,106 cells; runs/top_cts_10.rst"
+top-grt-10,2026-12-22,grt,-275.0,-19132.8,-41.3,1302,,7593,"global route of top-cts-10: 1,801 overflow (1,302 gcells) at the east end beside partition 7, band registers at 713-889 ps on global-route parasitics against 546-661 on the estimate (trunk on M4 and M5: centre to half 130 ps against 76); a trial with every clock net on M6 and M7 brought the partition pins from 437-463 to 370-384 ps; 50,373 cells; runs/top_cts_10.rst"
+top-cts-10b,2026-12-22,cts,,,,,,,"trial: band stages balanced again inside the tree stage on global routes with the next stage's settings; stopped with GRT-0183 in the third route, target 746.5 then 655.0 ps on two routes of one placement; taken out"
