@@ -242,10 +242,24 @@ channel on M7, about 58 ps at the trunk's 0.46 ps/um, and would shorten the
 spine inside by only about 92 um. The spine is already built of SLVT
 ``BUFx12f`` with a double-width rule. The spine therefore gets more taps, and
 the clock gates are cloned by region, so that no gated leaf spans more than
-about 40 um. Every clock gate is followed by a leaf buffer, as before. In the
-first build a leaf whose flops spanned more than 50 um got a buffer for each
-40 um run of them, because such a leaf, routed on the lower layers, reached
-586 ps of slew. Cloning the gates by region keeps such leaves from forming.
+about 40 um. In the first build a leaf whose flops spanned more than 50 um
+got a buffer for each 40 um run of them, because such a leaf, routed on the
+lower layers, reached 586 ps of slew. Cloning the gates by region keeps such
+leaves from forming.
+
+As built, the partition's tree runs from a root buffer beside the pin (the
+specification's ``BUFx2`` driver then sees one input) down the spine to a
+centre buffer, four quarter buffers and 32 taps. Below each tap stand the
+clock gates, every one an ``ICGx2`` in SLVT, cloned so that each drives at
+most 32 flops within a 36 um square, and a ``BUFx2`` in SLVT that stands in
+for the gate's delay above each group of free flops. Each gate or stand-in
+drives one leaf buffer, or two for more than 16 flops, since a leaf of 21
+flops over 25 x 24 um reached 61.2 ps of slew at TT on its routed wire
+(``slice-final-13``). Delay buffers in front of the early gates bring the
+flops to the 90th percentile of their arrivals, and the register files'
+feeds 15 ps ahead of it. At the tree stage the sinks lie at 239.9 to
+281.2 ps (``slice-cts-14``, ``runs/slice_build_13.rst``), a window of 41 ps
+that ends 41 ps after the budget's 240 ps.
 
 The top's own registers take their clock from branches of the trunk whose
 trunk and leaf latency falls inside the flat window, with one delay stage at a
