@@ -96,3 +96,9 @@ slice-cts-14,2026-12-22,cts,15.3,0.0,4.8,,,6526,"as slice-cts-14a with every gat
 top-cts-10,2026-12-22,cts,10.6,0.0,5.0,,,7186,"revised top tree on the views of slice-cts-13 (root buffer at the partition pin, views without the port's driving cell): partition pins 355.9-358.1 ps at SS (391.1-414.3 in top-cts-9), band 546.6-660.9 ps, axi_clk less clk -14.0 to +8.5 ps SS and +1.5 to +14.1 ps FF; hold repair first stopped with RSZ-0060 at 8,318 buffers (20% cap), then 9,199 at a 40% cap; 46,106 cells; runs/top_cts_10.rst"
 top-grt-10,2026-12-22,grt,-275.0,-19132.8,-41.3,1302,,7593,"global route of top-cts-10: 1,801 overflow (1,302 gcells) at the east end beside partition 7, band registers at 713-889 ps on global-route parasitics against 546-661 on the estimate (trunk on M4 and M5: centre to half 130 ps against 76); a trial with every clock net on M6 and M7 brought the partition pins from 437-463 to 370-384 ps; 50,373 cells; runs/top_cts_10.rst"
 top-cts-10b,2026-12-22,cts,,,,,,,"trial: band stages balanced again inside the tree stage on global routes with the next stage's settings; stopped with GRT-0183 in the third route, target 746.5 then 655.0 ps on two routes of one placement; taken out"
+slice-grt-14,2026-12-22,grt,-14.1,-35.0,-6.0,0,,6539,"global route of slice-cts-14: no overflow in the final route, 108 hold buffers, 37,170 cells"
+slice-route-14,2026-12-22,route,,,,,0,6539,"detailed route on 8 threads: 17,616, 3,671, 3,161, 236, 6, 3, 3, 0 violations in 8 passes, 32 minutes"
+slice-eco-6,2026-12-22,eco,18.1,0.0,4.9,,0,6625,"full repair round on slice-route-14 with extraction in a session of its own: before -80.9 ps setup (SS) and -7.0 ps hold (FF); 233 threshold swaps (+10.3 ps), 191 slew buffers (scan enable at a 25% margin), 812 hold buffers, every signal net routed again (9 passes, 0 violations), 42 minutes; 38,173 cells"
+slice-final-14,2026-12-22,final,18.1,0.0,4.9,,0,6625,"fill, extraction, GDS (end stubs left out of the streamed DEF) and views of slice-eco-6: sinks 237.0-292.5 ps at SS routed, skew 55.5 ps"
+top-cts-11,2026-12-22,cts,10.2,0.0,5.0,,,7286,"top tree on the views of slice-cts-14 and the east end kept clear above the east pins: partition pins 355.8-357.9 ps, band 548.2-647.4 ps, port registers -24.5 to +27.5 ps, axi_clk less clk -14.5 to +7.3 ps SS and +1.8 to +14.1 ps FF; 10,247 hold buffers; 47,264 cells"
+top-grt-11,2026-12-22,grt,-48.7,-905.4,-55.1,0,,7358,"global route of top-cts-11: 2 overflow on M6 (1,801 in top-grt-10), repair met hold on its route (+3.2 ps) but the final route read -55.1 ps; 47,648 cells"
