@@ -136,13 +136,19 @@ foreach corner $corners {
 set full [expr {$::env(FLOW_ECO) == 2}]
 set states [cell_states $block]
 if {$full} {
-  # The scan enable's nets are long and fan out to 50 to 80 clock gates each.
-  # Repaired to a 10% margin, 16 of their pins came out of the new route at up
-  # to 333 ps against 320 (slice-final-13), so the margin is 25%.
+  # The scan enable's nets reach clock gates spread over the partition. Their
+  # routed wires came out slower than the estimate by more than any margin
+  # (333 ps at a 10% margin in slice-final-13, 392 ps at 25% in
+  # slice-final-14, against 320), so the gates' test enables are held to
+  # 160 ps for the repair.
   unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin 25 -cap_margin 10
+  set_max_transition 160 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] \
+    -filter "name == SE"]
+  repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -hold -hold_margin 10 -repair_tns 100
+  # Sign-off read hold 5.3 ps lower than this stage's extraction at a port
+  # input (slice-final-14: +4.9 here, -0.4 ps there), hence 15 ps.
+  repair_timing -hold -hold_margin 15 -repair_tns 100
   repair_timing -setup -setup_margin 10 -repair_tns 100
 } else {
   repair_timing -hold -hold_margin 3 -repair_tns 100
