@@ -99,6 +99,6 @@ top-cts-10b,2026-12-22,cts,,,,,,,"trial: band stages balanced again inside the t
 slice-grt-14,2026-12-22,grt,-14.1,-35.0,-6.0,0,,6539,"global route of slice-cts-14: no overflow in the final route, 108 hold buffers, 37,170 cells"
 slice-route-14,2026-12-22,route,,,,,0,6539,"detailed route on 8 threads: 17,616, 3,671, 3,161, 236, 6, 3, 3, 0 violations in 8 passes, 32 minutes"
 slice-eco-6,2026-12-22,eco,18.1,0.0,4.9,,0,6625,"full repair round on slice-route-14 with extraction in a session of its own: before -80.9 ps setup (SS) and -7.0 ps hold (FF); 233 threshold swaps (+10.3 ps), 191 slew buffers (scan enable at a 25% margin), 812 hold buffers, every signal net routed again (9 passes, 0 violations), 42 minutes; 38,173 cells"
-slice-final-14,2026-12-22,final,18.1,0.0,4.9,,0,6625,"fill, extraction, GDS (end stubs left out of the streamed DEF) and views of slice-eco-6: sinks 237.0-292.5 ps at SS routed, skew 55.5 ps"
+slice-final-14,2026-12-22,final,18.1,0.0,4.9,,0,6625,"fill, extraction, GDS (end stubs left out of the streamed DEF) and views of slice-eco-6: sinks 237.0-292.5 ps at SS routed, skew 55.5 ps; sign-off SIGNOFF FAIL with 26 passed (routing, DRC, LVS, clocks at 52.3 ps, SDC pass), failed hold -0.4 ps at FF on 3 port inputs and slew at 15 gate test enables (392 ps); runs/slice_build_13.rst"
 top-cts-11,2026-12-22,cts,10.2,0.0,5.0,,,7286,"top tree on the views of slice-cts-14 and the east end kept clear above the east pins: partition pins 355.8-357.9 ps, band 548.2-647.4 ps, port registers -24.5 to +27.5 ps, axi_clk less clk -14.5 to +7.3 ps SS and +1.8 to +14.1 ps FF; 10,247 hold buffers; 47,264 cells"
 top-grt-11,2026-12-22,grt,-48.7,-905.4,-55.1,0,,7358,"global route of top-cts-11: 2 overflow on M6 (1,801 in top-grt-10), repair met hold on its route (+3.2 ps) but the final route read -55.1 ps; 47,648 cells"

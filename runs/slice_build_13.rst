@@ -81,3 +81,44 @@ delay buffers                  851             1,516           833
 sinks, earliest to latest      258.5 to 295.7  287.9 to 324.9  239.9 to 281.2
 skew                           37.2            37.0            41.3
 =============================  ==============  ==============  ==============
+
+The second build's global and detailed routes ran as the first's (17,616 to 0
+violations in 8 passes, 32 minutes). The repair stage, now extracting in a
+session of its own, started from -80.9 ps of setup at the cloned gates'
+enables and -7.0 ps of hold at FF, took 233 threshold swaps (+10.3 ps), 191
+slew buffers and 812 hold buffers, and routed every signal net again in 9
+passes (42 minutes): setup +18.1 ps and hold +4.9 ps on its extraction, sinks
+at 237.0 to 292.5 ps with 55.5 ps of skew (``slice-final-14``).
+
+Its sign-off run::
+
+   SIGNOFF FAIL wcb_slice (not signed off): 26 passed; failed: slack, electrical
+
+Routing, DRC and LVS pass again, so the extraction's rewrite of the wires and
+the stream-out's lost stubs were the causes. The clock slew check passes
+(52.3 ps at TT), and so does the SDC's driver. Two checks fail:
+
+* Hold: -0.4 ps at FF on 3 of 19,149 endpoints, the input ``feed_data[8]``
+  into ``u_queue.g_slot[5].data[8]``. The stage's own extraction read +4.9 ps.
+* Slew: 15 test-enable pins of cloned gates at up to 392 ps at SS, against
+  320 (``u_entries.g_write[20]`` clones, a net of 24 gates driven by a
+  ``BUFx16f`` that the stage's repair had placed). The 25% margin did not
+  reach them: the routed wire came out slower than any margin on the
+  estimate.
+
+The repair stage's full round now holds the gates' test enables to 160 ps
+for its slew repair and repairs hold to a 15 ps margin.
+
+=============================  ==============  ==============
+Figure (sign-off)              slice-final-13  slice-final-14
+=============================  ==============  ==============
+setup, SS                      +11.6 ps        +18.1 ps
+hold, FF                       +6.7 ps         -0.4 ps (3)
+routing, DRC, LVS              fail            pass
+clock slew at TT               61.2 ps (2)     52.3 ps
+slew over 320 ps               16 pins         15 pins
+port register skew, SS         21.0 ps         26.8 ps
+IR drop                        0.958%          0.958%
+power at TT, workload          82.9 mW         84.1 mW
+cells                          38,891          38,173
+=============================  ==============  ==============
