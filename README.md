@@ -23,17 +23,17 @@ changes followed, each on a failing test or a sign-off report (`15e4640`,
 `e786c92`, and `0ded8af`: plain two-flop reset synchronizers with every
 ready output gated by the registered reset of the logic behind it, and the
 nine reset retiming registers kept apart; `runs/rtl_freeze.rst`). The
-partition has been rebuilt on the revised floorplan and clock tree of
-`doc/spec.rst`, and its detailed route now converges: no violation after ten
-passes (`slice-route-11`). Its sign-off run on that build (`slice-final-11`,
-flow of `1cd2787` with the partition's SDC of `1e48288`, recorded in
-`runs/signoff.csv`) passes routing, DRC, LVS, IR, power, the function checks
-and the die-area goal, and misses setup by 43.8 ps, hold by 27.2 ps, the
-clock slew limit by 1.1 ps at three pins, 41 slew pins and the SDC's
-clock driver (the SDC has since gone back to the specification's driver).
-The top has been placed, given its revised tree and globally routed on the
-revised partition's tree-stage views (`top-grt-9`); it has not been routed
-in detail or signed off since the first full pass (`top-final-7`), whose
+partition has been rebuilt on the revised floorplan with a root buffer at its
+clock pin (the specification's `BUFx2` driver), gates of `ICGx2` in SLVT
+with one or two leaf buffers each, and a repair stage that repairs the routed
+database on its extraction and routes every net again (`runs/slice_build_13.rst`).
+Its sign-off run on `slice-final-14` (recorded in `runs/signoff.csv`) passes
+26 checks, among them routing, DRC, LVS, clocks, IR, power, the SDC and every
+function check, and misses hold by 0.4 ps on three port inputs and the slew
+limit at 15 test-enable pins of cloned clock gates. The top has been placed,
+given its revised tree and globally routed on that partition
+(`top-grt-11`, `runs/top_cts_10.rst`) and is in detailed routing; it has
+not been signed off since the first full pass (`top-final-7`), whose routed
 figures below still stand for the top. The figures come from the runs named
 in the table, each a row of `runs/runs.csv` with a record in `runs/`.
 
@@ -52,89 +52,93 @@ that rests on it is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained drain of one fed slice | 32.0 GB/s | 32.0 GB/s | sign-off `bench`, `slice-final-11`; top bench on `d0c674f` |
-| bench runs | all pass | 14 of 14 (partition), 16 of 16 (top) | sign-off `bench`, `slice-final-11`; `signoff run signoff/wcb_top.toml --only lock,design,bench` on `d0c674f` (`runs/reset_synchronizers.rst`) |
+| sustained drain of one fed slice | 32.0 GB/s | 32.0 GB/s | sign-off `bench`, `slice-final-14`; top bench in CI |
+| bench runs | all pass | 14 of 14 (partition), 16 of 16 (top) | sign-off `bench`, `slice-final-14`; CI's `signoff run signoff/wcb_top.toml --only lock,design,bench,mutants,coverage` |
 | RTL coverage, lines / branches | 90% / 90% | 100% / 98.9% (top: 718 of 718, 265 of 268), 100% / 100% (partition) | sign-off `coverage` |
 | mutants, all / control | 85% / 70% | 29 of 30 / 20 of 20 on both top draws; partition draw passes | sign-off `mutants`, `runs/coverage.rst` |
-| gate-level simulation | all pass | 22 of 22 (partition, `slice-final-11`), 24 of 24 (top, `top-final-7`) | sign-off `gatesim` |
-| partition setup at 1.0 GHz | 0 ps | -43.8 ps, 39 endpoints (enables of cloned clock gates) | sign-off `slack`, `slice-final-11` |
-| partition hold at FF | 0 ps | -27.2 ps, 160 endpoints (scan inputs) | sign-off `slack`, `slice-final-11` |
-| repair stage on the routed partition | | setup +18.4 ps, hold +2.0 ps, 555 nets rerouted, no clock net; 30 markers (21 shorts) on the new wires, so off | `slice-eco-4` |
-| partition clock, own tree | window of 75 ps ending by 240 ps | 226.8 to 283.6 ps routed, 56.8 ps of skew (first pass: 342.9 to 475.6) | `slice-final-11`, `runs/slice_cts_10.rst` |
-| top trunk to the partition pins | 300 to 320 ps | 391.1 to 414.3 ps at the tree stage (single-width trunk) | `top-cts-9` |
-| top setup / hold | 0 ps | -143.3 ps / -75.0 ps at FF (first pass); -34.0 / -13.9 ps at global route of the revised top | sign-off `slack`, `top-final-7`; `top-grt-9` |
+| gate-level simulation | all pass | 22 of 22 (partition, `slice-final-14`), 24 of 24 (top, `top-final-7`) | sign-off `gatesim` |
+| partition setup at 1.0 GHz | 0 ps | +18.1 ps | sign-off `slack`, `slice-final-14` |
+| partition hold at FF | 0 ps | -0.4 ps, 3 endpoints (`feed_data` inputs) | sign-off `slack`, `slice-final-14` |
+| repair stage on the routed partition | | -80.9 to +18.1 ps setup, -7.0 to +4.9 ps hold on its extraction; 233 swaps, 191 slew and 812 hold buffers, every net routed again without a violation, 42 minutes | `slice-eco-6` |
+| partition clock, own tree | window of 75 ps ending by 240 ps | 237.0 to 292.5 ps routed, 55.5 ps of skew (first pass: 342.9 to 475.6) | `slice-final-14`, `runs/slice_build_13.rst` |
+| top trunk to the partition pins | 300 to 320 ps | 355.8 to 357.9 ps at the tree stage; 437 to 463 ps on the global route's parasitics (trunk on M4 and M5) | `top-cts-11`, `top-grt-10` |
+| top setup / hold | 0 ps | -143.3 ps / -75.0 ps at FF (first pass); -48.7 / -55.1 ps at global route of the revised top | sign-off `slack`, `top-final-7`; `top-grt-11` |
 | insertion delay, flat | 595 ps | 903.4 ps at SS, derated (first pass); not measured on the revised build | `flat-5` |
 | clock skew, flat | 100 ps | 152.5 ps at SS (first pass); not measured on the revised build | `flat-5` |
-| partition clock slew at TT | 60 ps | 61.1 ps at 3 of 8,662 pins | sign-off `clocks`, `slice-final-11` |
-| partition die area | 17,000 um2 | 16,775 um2 | sign-off `goals`, `slice-final-11` |
+| partition clock slew at TT | 60 ps | 52.3 ps | sign-off `clocks`, `slice-final-14` |
+| partition slew | 320 ps | 392 ps at 15 test-enable pins of cloned gates | sign-off `electrical`, `slice-final-14` |
+| partition die area | 17,000 um2 | 16,775 um2 | sign-off `goals`, `slice-final-14` |
 | top die area | 192,000 um2 | 188,020 um2 (608.69 x 308.88 um) | `target-check-4` |
-| partition utilization | 52% | 52.0% after routing | `slice-final-11` |
-| SLVT share | 32% of cells | 7.1% partition (`slice-final-11`), 5.4% top (`top-grt-9`) | flow figures |
-| static IR drop | 1% partition, 2% top | 0.96% partition (`slice-final-11`); 1.87% top (`top-final-7`) | sign-off `ir` |
-| detailed route | no violation | partition: 0 after 10 passes; top: 35,624 after one pass of the revised top (first pass: 36,484), 33,174 of them in the band | `slice-route-11`, `top-route-9`, `top-route-7` |
-| DRC, LVS | clean | partition: clean; top: 11,873 markers and 1,185 shorts (first pass) | sign-off `drc`, `lvs`, `slice-final-11`, `top-final-7` |
+| partition utilization | 52% | 53.0% after routing | sign-off `placement`, `slice-final-14` |
+| SLVT share | 32% of cells | 9.8% partition (`slice-final-14`), 5.0% top (`top-grt-11`) | flow figures |
+| static IR drop | 1% partition, 2% top | 0.96% partition (`slice-final-14`); 1.87% top (`top-final-7`) | sign-off `ir` |
+| detailed route | no violation | partition: 0 after 8 passes, and 0 after the repair stage's 9; top: 35,624 after one pass of the revised top (first pass: 36,484), 33,174 of them in the band | `slice-route-14`, `slice-eco-6`, `top-route-9`, `top-route-7` |
+| DRC, LVS | clean | partition: clean; top: 11,873 markers and 1,185 shorts (first pass) | sign-off `drc`, `lvs`, `slice-final-14`, `top-final-7` |
 | scan chains | all shift | 4 of 4 and 36 of 36 on the first pass's final netlists; new stitch: 4 of 4 on the tree netlist, 36 of 36 on the placed top | `scan-shift-3`, `runs/scan_stitch_4.rst` |
-| power | | partition 82.5 mW on the workload at TT | sign-off `power`, `slice-final-11` |
-| partition cells | about 30,074 synthesized | 37,199 after routing | `slice-final-11`, `doc/spec.rst` (Size) |
-| top cells (own logic) | about 24,717 synthesized | 50,721 at global route (7,871 hold buffers) | `top-grt-9` |
+| power | | partition 84.1 mW on the workload at TT | sign-off `power`, `slice-final-14` |
+| partition cells | about 30,074 synthesized | 38,173 after routing | `slice-final-14`, `doc/spec.rst` (Size) |
+| top cells (own logic) | about 24,717 synthesized | 47,648 at global route (10,247 hold buffers) | `top-grt-11` |
 
 `signoff/pending` lists every miss of the sign-off runs and of the project's
 own checks, with its figure and cause.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/spec.rst`, `doc/interface.rst`), the design
-review with the revision's findings V1 to V7 (`doc/design_review.rst`), the
-Murphi models, the RTL of both levels, the self-checking bench with its
-reference model, the codec test and the four-state check, the constraints of
-both modes, and the flow of every stage to GDS. The partition's revised
-floorplan routes without a violation, and its sign-off passes routing, DRC,
-LVS, IR, power, grid, structure, crossings, equivalence, macros, gate-level
-simulation, bench, coverage, mutants and the die-area goal. Scan chains are
-stitched within each clock gate's group, with a lockup latch where a top
-chain changes clock (`runs/scan_stitch_4.rst`). The reset synchronizers are
-plain chains (`runs/reset_synchronizers.rst`). The repair stage on a routed
-database reroutes only the nets it changes and leaves every clock wire as it
-is (`runs/eco_repair_1.rst`). CI (`.ci/run` on a clean clone) passed in
-8.2 minutes on `e6638bc` and 7.1 minutes on `fc1125f`.
+Closed: the specification (`doc/spec.rst`, `doc/interface.rst`), the
+integration notes (`doc/integration.rst`), the design review with the
+revision's findings V1 to V7 and the findings W1 to W12 on the clock trees as
+built (`doc/design_review.rst`), the Murphi models, the RTL of both levels,
+the self-checking bench with its reference model, the codec test and the
+four-state check, the constraints of both modes, and the flow of every stage
+to GDS. The partition's revised floorplan routes without a violation, and its
+sign-off passes routing, DRC, LVS, clocks, IR, power, grid, structure,
+crossings, equivalence, macros, the SDC, gate-level simulation, bench,
+coverage, mutants and the die-area goal (`slice-final-14`). Its repair stage
+repairs the routed database on its extraction and routes every net again
+without a violation. Scan chains are stitched within each clock gate's group,
+with a lockup latch where a top chain changes clock
+(`runs/scan_stitch_4.rst`). The reset synchronizers are plain chains
+(`runs/reset_synchronizers.rst`). Make builds the ECO revision
+(`eco/eco.mk`, `make final-top-eco`) with its own sign-off configuration
+(`signoff/wcb_top_eco.toml`: a frozen table on the base's routed database,
+the 500 ps mesh budgets, a goal of at most 4% of the top's cells disturbed,
+and a fault that keeps a 450 ps budget), the hand-off views of both
+revisions (`make handoff`) and the insertion-delay figures for the clock
+owner (`make insertion-figures`); none of these has run on a routed top of
+the revised build. CI (`.ci/run` on a clean clone) passed in 10.1 minutes on
+`6afd195` beside two routes.
 
 Open:
 
-- Partition timing: setup -43.8 ps at the enables of cloned clock gates and
-  hold -27.2 ps at FF on scan inputs. The repair stage meets both
-  (`slice-eco-4`), but its route of the changed nets leaves 21 shorts, so it
-  is off until that route lands clean.
-- Partition clock: the tree's window is 56.8 ps wide but ends at 283.6 ps
-  against 240 ps. The spine's double-width rule was not a legal width on M4
-  to M6 (72 `Rect Only` markers, `slice-route-10b`); with double spacing
-  alone the spine is slower. The partition was built with its clock pin
-  driven by a `BUFx12f` in its SDC; the SDC is back on the specification's
-  `BUFx2`, which then drives 125 um of spine, since the tree has no buffer at
-  the pin. A trial with the layers' next legal widths (0.12 um on M4 and M5,
-  0.16 um on M6) on that SDC reached its sinks at 297.9 to 357.0 ps and kept
-  3 `Rect Only` markers (`slice-final-12`, `runs/slice_final_11.rst`).
-- Slew: 41 pins over 320 ps in the partition, most at the test-enable pins of
-  cloned clock gates; three clock pins at 61.1 ps at TT.
-- The top: its single-width trunk reaches the partition pins at 391 to
-  414 ps (`top-cts-9`), so its band and the `axi_clk` path moved with it;
-  7,871 hold buffers. One pass of the router on it left 35,624 violations,
-  33,174 in the band with no patch (`top-route-9`, by hand); spreading the
-  band's cells (density 0.35) did not change that count after one pass, and
-  the route is next run toward convergence, as the partition's was. No
-  sign-off of the revised top yet (`runs/top_cts_9.rst`).
-- Flat timing, scan shift on final netlists and the target checks have not
-  been run on the revised build.
+- Partition: hold -0.4 ps at FF on three `feed_data` inputs and slew 392 ps
+  at 15 test-enable pins of cloned gates (`slice-final-14`). The repair
+  stage's full round now holds those test enables to 160 ps and repairs hold
+  to a 15 ps margin; that build had not finished its sign-off at this
+  commit.
+- Clock budget (W1, W2 in `doc/design_review.rst`): the partition's sinks
+  lie at 237.0 to 292.5 ps routed, against a window ending by 240 ps, and the
+  top's trunk reaches the partition pins at 356 to 358 ps on the placement
+  estimate but 437 to 463 ps on the global route's parasitics, where it runs
+  on M4 and M5 (on M6 and M7 in a trial: 370 to 384 ps). Flat insertion and
+  skew will miss 595 ps and 100 ps; the register block sits outside the flat
+  window.
+- The top: its band registers spread over 713 to 889 ps on global-route
+  parasitics against 546 to 661 ps on the estimate that balanced them
+  (`top-grt-10`); a balance on the global route inside the tree stage
+  stopped with `GRT-0183` (`runs/top_cts_10.rst`). Setup -48.7 ps and hold
+  -55.1 ps at global route (`top-grt-11`), 10,247 hold buffers. Its detailed
+  route toward convergence, repair, sign-off, flat timing, scan shift on the
+  final netlists and the target checks have not completed on this build.
+- The ECO revision (W4): on the base tree the 500 ps budgets fail at the mesh
+  beat gates' enables (-64.6 ps for port 0, -79.6 ps for port 1, before the
+  move), since the gates' clocks arrive 200 ps ahead of the reference; this
+  needs a change to the base, which the ECO rules do not allow afterwards.
+  Its last run on a routed top was `top-eco-3` (444 cells, 0.97%, no clock
+  net rerouted, port 1 inputs -217.7 ps) on the first pass's database.
 - Mutants: the default draw's survivor 4 (a bank's write enable held high)
   rewrites only bytes that the word already holds, and no test catches it
   (`runs/coverage.rst`).
-- The ECO revision: `eco/mesh_port_move.tcl` moves `mesh1_*` to the east
-  edge over the band in bit order on a copy of a routed top, with the
-  revision's SDC as a patch (`eco/mesh_port_move.sdc.patch`). On the first
-  pass's routed top (`top-eco-2`) it added 444 cells (0.97%), rerouted 777
-  nets and no clock net, and left 8 markers on the new wires, but port 1's
-  inputs miss the 500 ps budget by 217.6 ps (`runs/eco_repair_1.rst`). Make
-  does not build the revision yet, and the hand-off views and release 1.0
-  have not been started.
+- Release 1.0 has not been made.
 
 ## Using the repository
 
@@ -147,14 +151,17 @@ ASAP7 platform at `$FLOW_HOME/platforms/asap7` (default `/opt/orfs/flow`).
 | command | what it does |
 |---|---|
 | `make ci` | the test command: bench with coverage and mutants, codec unit test, slice flow through placement with the floorplan check, and early sign-off runs of both levels, side by side |
-| `make signoff` | every level to GDS, both sign-off runs, scan shift, flat timing and the target checks; takes hours |
+| `make signoff` | every level to GDS with the ECO revision, the three sign-off runs, scan shift, flat timing and the target checks; takes hours |
 | `make test-codec` | RS(10,8) codec units against a Python reference |
 | `make test-xcheck` | four-state Icarus run: no control output of `wcb_top` unknown after reset |
 | `make place-slice`, `make place-top` | flow to a placed database (`build/flow/LEVEL/placed.odb`) |
-| `make cts-LEVEL`, `make grt-LEVEL`, `make route-LEVEL`, `make eco-LEVEL` | clock tree, global route, detailed route, timing repair on the routed database (off at both levels: `wcb_LEVEL_ECO`) |
+| `make cts-LEVEL`, `make grt-LEVEL`, `make route-LEVEL`, `make eco-LEVEL` | clock tree, global route, detailed route, timing repair on the routed database (`wcb_LEVEL_ECO`: the partition's full round, off at the top) |
 | `make cell-kinds` | placed cells of both levels by kind |
 | `make final-LEVEL` | fill, final database, DEF, netlists, SPEF and GDS |
 | `make image-slice`, `make image-top`, `make image-routed` | layout pictures in `doc/images/` |
+| `make final-top-eco` | the ECO revision: the mesh port move on the top's routed database, with the revision's SDC from `eco/mesh_port_move.sdc.patch`, then fill, extraction and GDS in `build/flow/wcb_top_eco/` |
+| `make signoff-slice`, `make signoff-top`, `make signoff-top-eco` | one sign-off run (`signoff/wcb_slice.toml`, `signoff/wcb_top.toml`, `signoff/wcb_top_eco.toml`) |
+| `make insertion-figures`, `make insertion-figures-eco` | earliest, mean and latest arrival of `clk` and `axi_clk` at every sink, flat, at SS, TT and FF, for the clock owner (`build/insertion/`) |
 | `make views-slice` | the partition's abstract and its Liberty at each corner, one session a corner |
 | `make handoff` | hand-off views of the base and the ECO revision of the top in `build/handoff/`: GDS, netlist, DEF, abstract, Liberty and SPEF at SS, TT and FF, and the SDC of each mode |
 | `make test-scan` | scan shift through every chain of both levels on the final netlists |
