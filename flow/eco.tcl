@@ -127,6 +127,24 @@ foreach corner $corners {
   read_spef -corner $corner $out_dir/eco_before.spef
 }
 
+# Sinks split by halves along the longer side until each group has at most
+# count sinks within a span of um; a sink is {object x y}
+proc sink_groups {sinks count span} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $count && max($x_span, $y_span) <= $span} {
+    return [list $sinks]
+  }
+  set axis [expr {$y_span > $x_span ? 2 : 1}]
+  set sorted [lsort -real -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $count $span] \
+    [sink_groups [lrange $sorted $half end] $count $span]]
+}
+set dbu [$block getDbUnitsPerMicron]
+
 # Incremental round
 # Hold buffers, and setup sizing where the swaps were not enough, with the
 # router's incremental mode tracking the nets that they change. A full round
@@ -139,11 +157,32 @@ if {$full} {
   # The scan enable's nets reach clock gates spread over the partition. Their
   # routed wires came out slower than the estimate by more than any margin
   # (333 ps at a 10% margin in slice-final-13, 392 ps at 25% in
-  # slice-final-14, against 320), so the gates' test enables are held to
-  # 160 ps for the repair.
+  # slice-final-14, against 320), so each net's gates are first split by
+  # halves into groups of at most 8 within 30 um, and each group gets a
+  # buffer of its own at its middle.
+  set se_groups 0
+  set se_pins [dict create]
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == SE"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    dict lappend se_pins [[$iterm getNet] getName] [list $pin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  dict for {name sinks} $se_pins {
+    set groups [sink_groups $sinks 8 30.0]
+    if {[llength $groups] < 2} {
+      continue
+    }
+    foreach group $groups {
+      set count [llength $group]
+      set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / $count}]
+      set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / $count}]
+      incr se_groups
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins [lmap sink $group {lindex $sink 0}] \
+        -location [list $x $y] -buffer_name eco_scan_enable_$se_groups -net_name eco_scan_enable_$se_groups
+    }
+  }
+  puts "eco: $se_groups scan enable buffers at the clock gates"
   unset_case_analysis [get_ports scan_en]
-  set_max_transition 160 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] \
-    -filter "name == SE"]
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports scan_en]
   # Sign-off read hold 5.3 ps lower than this stage's extraction at a port
