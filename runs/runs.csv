@@ -102,3 +102,5 @@ slice-eco-6,2026-12-22,eco,18.1,0.0,4.9,,0,6625,"full repair round on slice-rout
 slice-final-14,2026-12-22,final,18.1,0.0,4.9,,0,6625,"fill, extraction, GDS (end stubs left out of the streamed DEF) and views of slice-eco-6: sinks 237.0-292.5 ps at SS routed, skew 55.5 ps; sign-off SIGNOFF FAIL with 26 passed (routing, DRC, LVS, clocks at 52.3 ps, SDC pass), failed hold -0.4 ps at FF on 3 port inputs and slew at 15 gate test enables (392 ps); runs/slice_build_13.rst"
 top-cts-11,2026-12-22,cts,10.2,0.0,5.0,,,7286,"top tree on the views of slice-cts-14 and the east end kept clear above the east pins: partition pins 355.8-357.9 ps, band 548.2-647.4 ps, port registers -24.5 to +27.5 ps, axi_clk less clk -14.5 to +7.3 ps SS and +1.8 to +14.1 ps FF; 10,247 hold buffers; 47,264 cells"
 top-grt-11,2026-12-22,grt,-48.7,-905.4,-55.1,0,,7358,"global route of top-cts-11: 2 overflow on M6 (1,801 in top-grt-10), repair met hold on its route (+3.2 ps) but the final route read -55.1 ps; 47,648 cells"
+slice-eco-7,2026-12-22,eco,11.7,0.0,11.0,,0,6700,"full repair round on slice-route-14 with the clock gates' test enables split into groups of at most 8 within 30 um (129 BUFx4f), slew repair, 1,887 hold buffers at a 15 ps margin; every signal net routed again (19,618, 4,104, 3,611, 244, 16, 5, 5, 0), 48 minutes; setup +11.7 ps, hold +11.0 ps on its extraction; 39,248 cells"
+slice-final-15,2026-12-22,final,11.7,0.0,11.0,,0,6700,"fill, extraction, GDS and views of slice-eco-7: sinks 237.9-295.5 ps at SS routed, skew 57.6 ps; sign-off SIGNOFF PASS wcb_slice (28 passed): setup +11.7 ps, hold +1.8 ps, slew 313.1 ps worst, clock slew 49.7 ps at TT, IR 0.958%, 84.1 mW, routing, DRC and LVS clean; runs/slice_build_13.rst"

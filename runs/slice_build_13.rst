@@ -1,5 +1,5 @@
-Partition with a root buffer and the full repair round (slice-cts-13 to slice-final-14)
-======================================================================================
+Partition with a root buffer and the full repair round (slice-cts-13 to slice-final-15)
+=======================================================================================
 
 The partition was rebuilt on the specification's ``BUFx2`` clock driver, so
 the tree needed a buffer at the pin again (``runs/slice_final_11.rst``).
@@ -122,3 +122,41 @@ IR drop                        0.958%          0.958%
 power at TT, workload          82.9 mW         84.1 mW
 cells                          38,891          38,173
 =============================  ==============  ==============
+
+Third repair round and sign-off (slice-eco-7, slice-final-15)
+--------------------------------------------------------------
+
+The same routed database (``slice-route-14``) went through the repair stage
+again with two changes. ``set_max_transition`` takes no pins in this OpenSTA
+(``STA-0100``), so the clock gates' test enables are split by halves into
+groups of at most 8 gates within 30 um, each driven by a ``BUFx4f`` in SLVT
+at its middle (129 buffers), before the slew repair. Hold is repaired to a
+15 ps margin (1,887 hold buffers). The stage's route converged in 8 passes
+(19,618, 4,104, 3,611, 244, 16, 5, 5, 0; 48 minutes on six threads)::
+
+   eco: after the route setup_slow_ps 11.7 hold_slow_ps 17.4 setup_fast_ps 288.5 hold_fast_ps 11.0
+
+Its sign-off run on the flow of ``ff768d1`` (run with ``--record``)::
+
+   SIGNOFF PASS wcb_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=============================  ==============  ==============
+Figure (sign-off)              slice-final-14  slice-final-15
+=============================  ==============  ==============
+setup, SS                      +18.1 ps        +11.7 ps
+hold                           -0.4 ps (3)     +1.8 ps
+worst slew                     392 ps          313.1 ps
+clock slew at TT               52.3 ps         49.7 ps
+port register skew, SS         26.8 ps         26.8 ps
+mean clock arrival, SS         243.6 ps        244.5 ps
+IR drop                        0.958%          0.958%
+power at TT, workload          84.1 mW         84.1 mW
+cells                          38,173          39,248
+utilization                    53.0%           53.4%
+=============================  ==============  ==============
+
+The flow's own report gives the routed sinks at 237.9 to 295.5 ps (skew
+57.6 ps), still past the specification's window end of 240 ps (W1 in
+``doc/design_review.rst``), which sign-off does not judge at this level.
+Not run on this build: flat timing, scan shift on the final netlist, the
+target checks.

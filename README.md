@@ -13,29 +13,30 @@ the schedulers and the AXI4-Lite registers.
 
 ![Routed partition](doc/images/slice_routed.png)
 
-*Routed `wcb_slice` of run `slice-route-11` (66.10 x 253.80 um), signal
+*Routed `wcb_slice` of run `slice-final-15` (66.10 x 253.80 um), signal
 layers M2 to M6: the nine register files stand in two columns against the
 west and east edges around a central logic region of 42.5 um, the valid bank
 heading the west column and the east column one slot lower.*
 
-**Status: not signed off.** The RTL was frozen at commit `b9263ab`; three
-changes followed, each on a failing test or a sign-off report (`15e4640`,
-`e786c92`, and `0ded8af`: plain two-flop reset synchronizers with every
-ready output gated by the registered reset of the logic behind it, and the
-nine reset retiming registers kept apart; `runs/rtl_freeze.rst`). The
-partition has been rebuilt on the revised floorplan with a root buffer at its
-clock pin (the specification's `BUFx2` driver), gates of `ICGx2` in SLVT
-with one or two leaf buffers each, and a repair stage that repairs the routed
-database on its extraction and routes every net again (`runs/slice_build_13.rst`).
-Its sign-off run on `slice-final-14` (recorded in `runs/signoff.csv`) passes
-26 checks, among them routing, DRC, LVS, clocks, IR, power, the SDC and every
-function check, and misses hold by 0.4 ps on three port inputs and the slew
-limit at 15 test-enable pins of cloned clock gates. The top has been placed,
-given its revised tree and globally routed on that partition
-(`top-grt-11`, `runs/top_cts_10.rst`) and is in detailed routing; it has
-not been signed off since the first full pass (`top-final-7`), whose routed
-figures below still stand for the top. The figures come from the runs named
-in the table, each a row of `runs/runs.csv` with a record in `runs/`.
+**Status: the partition is signed off; the top is not.** The RTL was frozen
+at commit `b9263ab`; three changes followed, each on a failing test or a
+sign-off report (`15e4640`, `e786c92`, and `0ded8af`: plain two-flop reset
+synchronizers with every ready output gated by the registered reset of the
+logic behind it, and the nine reset retiming registers kept apart;
+`runs/rtl_freeze.rst`). The partition `wcb_slice` gives SIGNOFF PASS with 28
+checks passed (`slice-final-15`, flow of `ff768d1`, recorded in
+`runs/signoff.csv`), on the revised floorplan with a root buffer at its clock
+pin, gates of `ICGx2` in SLVT with one or two leaf buffers each, and a repair
+stage that repairs the routed database on its extraction and routes every net
+again (`runs/slice_build_13.rst`). Its routed clock still ends 55 ps past the
+specification's partition window, which sign-off does not judge there but the
+flat limit does. The top has been placed, given its revised tree and globally
+routed on that partition (`top-grt-11`, `runs/top_cts_10.rst`), and its
+detailed route was converging at this commit (`top-route-11`: 27,750, 5,138,
+3,153, 207 and 46 violations after passes 1 to 5); it has not been signed off
+since the first full pass (`top-final-7`), whose routed figures below still
+stand for the top. The figures come from the runs named in the table, each a
+row of `runs/runs.csv` with a record in `runs/`.
 
 ![Routed top](doc/images/top_routed.png)
 
@@ -52,31 +53,31 @@ that rests on it is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained drain of one fed slice | 32.0 GB/s | 32.0 GB/s | sign-off `bench`, `slice-final-14`; top bench in CI |
-| bench runs | all pass | 14 of 14 (partition), 16 of 16 (top) | sign-off `bench`, `slice-final-14`; CI's `signoff run signoff/wcb_top.toml --only lock,design,bench,mutants,coverage` |
+| sustained drain of one fed slice | 32.0 GB/s | 32.0 GB/s | sign-off `bench`, `slice-final-15`; top bench in CI |
+| bench runs | all pass | 14 of 14 (partition), 16 of 16 (top) | sign-off `bench`, `slice-final-15`; CI's `signoff run signoff/wcb_top.toml --only lock,design,bench,mutants,coverage` |
 | RTL coverage, lines / branches | 90% / 90% | 100% / 98.9% (top: 718 of 718, 265 of 268), 100% / 100% (partition) | sign-off `coverage` |
 | mutants, all / control | 85% / 70% | 29 of 30 / 20 of 20 on both top draws; partition draw passes | sign-off `mutants`, `runs/coverage.rst` |
-| gate-level simulation | all pass | 22 of 22 (partition, `slice-final-14`), 24 of 24 (top, `top-final-7`) | sign-off `gatesim` |
-| partition setup at 1.0 GHz | 0 ps | +18.1 ps | sign-off `slack`, `slice-final-14` |
-| partition hold at FF | 0 ps | -0.4 ps, 3 endpoints (`feed_data` inputs) | sign-off `slack`, `slice-final-14` |
-| repair stage on the routed partition | | -80.9 to +18.1 ps setup, -7.0 to +4.9 ps hold on its extraction; 233 swaps, 191 slew and 812 hold buffers, every net routed again without a violation, 42 minutes | `slice-eco-6` |
-| partition clock, own tree | window of 75 ps ending by 240 ps | 237.0 to 292.5 ps routed, 55.5 ps of skew (first pass: 342.9 to 475.6) | `slice-final-14`, `runs/slice_build_13.rst` |
+| gate-level simulation | all pass | 22 of 22 (partition, `slice-final-15`), 24 of 24 (top, `top-final-7`) | sign-off `gatesim` |
+| partition setup at 1.0 GHz | 0 ps | +11.7 ps | sign-off `slack`, `slice-final-15` |
+| partition hold | 0 ps | +1.8 ps | sign-off `slack`, `slice-final-15` |
+| repair stage on the routed partition | | -80.9 to +11.7 ps setup, -7.0 to +11.0 ps hold on its extraction; 233 swaps, 129 test-enable and 62 slew buffers, 1,887 hold buffers, every net routed again without a violation, 48 minutes | `slice-eco-7` |
+| partition clock, own tree | window of 75 ps ending by 240 ps | 237.9 to 295.5 ps routed, 57.6 ps of skew (first pass: 342.9 to 475.6) | `slice-final-15`, `runs/slice_build_13.rst` |
 | top trunk to the partition pins | 300 to 320 ps | 355.8 to 357.9 ps at the tree stage; 437 to 463 ps on the global route's parasitics (trunk on M4 and M5) | `top-cts-11`, `top-grt-10` |
 | top setup / hold | 0 ps | -143.3 ps / -75.0 ps at FF (first pass); -48.7 / -55.1 ps at global route of the revised top | sign-off `slack`, `top-final-7`; `top-grt-11` |
 | insertion delay, flat | 595 ps | 903.4 ps at SS, derated (first pass); not measured on the revised build | `flat-5` |
 | clock skew, flat | 100 ps | 152.5 ps at SS (first pass); not measured on the revised build | `flat-5` |
-| partition clock slew at TT | 60 ps | 52.3 ps | sign-off `clocks`, `slice-final-14` |
-| partition slew | 320 ps | 392 ps at 15 test-enable pins of cloned gates | sign-off `electrical`, `slice-final-14` |
-| partition die area | 17,000 um2 | 16,775 um2 | sign-off `goals`, `slice-final-14` |
+| partition clock slew at TT | 60 ps | 49.7 ps | sign-off `clocks`, `slice-final-15` |
+| partition slew | 320 ps | 313.1 ps worst | sign-off `electrical`, `slice-final-15` |
+| partition die area | 17,000 um2 | 16,775 um2 | sign-off `goals`, `slice-final-15` |
 | top die area | 192,000 um2 | 188,020 um2 (608.69 x 308.88 um) | `target-check-4` |
-| partition utilization | 52% | 53.0% after routing | sign-off `placement`, `slice-final-14` |
-| SLVT share | 32% of cells | 9.8% partition (`slice-final-14`), 5.0% top (`top-grt-11`) | flow figures |
-| static IR drop | 1% partition, 2% top | 0.96% partition (`slice-final-14`); 1.87% top (`top-final-7`) | sign-off `ir` |
-| detailed route | no violation | partition: 0 after 8 passes, and 0 after the repair stage's 9; top: 35,624 after one pass of the revised top (first pass: 36,484), 33,174 of them in the band | `slice-route-14`, `slice-eco-6`, `top-route-9`, `top-route-7` |
-| DRC, LVS | clean | partition: clean; top: 11,873 markers and 1,185 shorts (first pass) | sign-off `drc`, `lvs`, `slice-final-14`, `top-final-7` |
+| partition utilization | 52% | 53.4% after routing | sign-off `placement`, `slice-final-15` |
+| SLVT share | 32% of cells | 9.8% partition (`slice-final-15`), 5.0% top (`top-grt-11`) | flow figures |
+| static IR drop | 1% partition, 2% top | 0.96% partition (`slice-final-15`); 1.87% top (`top-final-7`) | sign-off `ir` |
+| detailed route | no violation | partition: 0 after 8 passes, and 0 after the repair stage's 8; top: 27,750, 5,138, 3,153, 207, 46 after passes 1 to 5, still running (first pass: 36,484 after one) | `slice-route-14`, `slice-eco-7`, `top-route-11`, `top-route-7` |
+| DRC, LVS | clean | partition: clean; top: 11,873 markers and 1,185 shorts (first pass) | sign-off `drc`, `lvs`, `slice-final-15`, `top-final-7` |
 | scan chains | all shift | 4 of 4 and 36 of 36 on the first pass's final netlists; new stitch: 4 of 4 on the tree netlist, 36 of 36 on the placed top | `scan-shift-3`, `runs/scan_stitch_4.rst` |
-| power | | partition 84.1 mW on the workload at TT | sign-off `power`, `slice-final-14` |
-| partition cells | about 30,074 synthesized | 38,173 after routing | `slice-final-14`, `doc/spec.rst` (Size) |
+| power | | partition 84.1 mW on the workload at TT | sign-off `power`, `slice-final-15` |
+| partition cells | about 30,074 synthesized | 39,248 after routing | `slice-final-15`, `doc/spec.rst` (Size) |
 | top cells (own logic) | about 24,717 synthesized | 47,648 at global route (10,247 hold buffers) | `top-grt-11` |
 
 `signoff/pending` lists every miss of the sign-off runs and of the project's
@@ -91,9 +92,7 @@ built (`doc/design_review.rst`), the Murphi models, the RTL of both levels,
 the self-checking bench with its reference model, the codec test and the
 four-state check, the constraints of both modes, and the flow of every stage
 to GDS. The partition's revised floorplan routes without a violation, and its
-sign-off passes routing, DRC, LVS, clocks, IR, power, grid, structure,
-crossings, equivalence, macros, the SDC, gate-level simulation, bench,
-coverage, mutants and the die-area goal (`slice-final-14`). Its repair stage
+sign-off run gives SIGNOFF PASS (`slice-final-15`). Its repair stage
 repairs the routed database on its extraction and routes every net again
 without a violation. Scan chains are stitched within each clock gate's group,
 with a lockup latch where a top chain changes clock
@@ -110,11 +109,6 @@ the revised build. CI (`.ci/run` on a clean clone) passed in 10.1 minutes on
 
 Open:
 
-- Partition: hold -0.4 ps at FF on three `feed_data` inputs and slew 392 ps
-  at 15 test-enable pins of cloned gates (`slice-final-14`). The repair
-  stage's full round now holds those test enables to 160 ps and repairs hold
-  to a 15 ps margin; that build had not finished its sign-off at this
-  commit.
 - Clock budget (W1, W2 in `doc/design_review.rst`): the partition's sinks
   lie at 237.0 to 292.5 ps routed, against a window ending by 240 ps, and the
   top's trunk reaches the partition pins at 356 to 358 ps on the placement
