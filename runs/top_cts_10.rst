@@ -66,3 +66,22 @@ rule off clock nets under congestion. It was taken out again.
 
 Not done: the top's detailed route, repair and sign-off on this build; flat
 timing.
+
+Detailed route (top-route-11)
+-----------------------------
+
+The top built again on ``slice-cts-14``'s views with the east end kept clear
+(``top-cts-11``, ``top-grt-11``: 2 overflow left, setup -48.7 ps and hold
+-55.1 ps on the global route) was routed in make on eight threads toward
+convergence. The band, which held 33,174 of the 35,624 violations after the
+first pass of ``top-route-9``, cleared with the later passes::
+
+   27,750  5,138  3,153  207  46  34  34  1  1 ... 1   (20 passes, 2 hours)
+
+The one violation left is an M6 spacing between ``net33150`` and the
+obstruction of partition 7 at x = 603.3 um, y = 129.8 um, in the east end
+beside the east pins; the router did not move it in its last 13 passes. The
+stage ran against the views of ``slice-final-14``; the partition was then
+repaired once more (``slice-final-15``), whose abstract is byte for byte the
+same, and the route was taken into make on the new views by its checksum, since
+the router reads only the abstract.
