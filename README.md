@@ -32,8 +32,8 @@ again (`runs/slice_build_13.rst`). Its routed clock still ends 55 ps past the
 specification's partition window, which sign-off does not judge there but the
 flat limit does. The top has been placed, given its revised tree and globally
 routed on that partition (`top-grt-11`, `runs/top_cts_10.rst`), and its
-detailed route was converging at this commit (`top-route-11`: 27,750, 5,138,
-3,153, 207 and 46 violations after passes 1 to 5); it has not been signed off
+detailed route converges to one violation in 20 passes (`top-route-11`:
+27,750 after the first); it has not been signed off
 since the first full pass (`top-final-7`), whose routed figures below still
 stand for the top. The figures come from the runs named in the table, each a
 row of `runs/runs.csv` with a record in `runs/`.
@@ -73,7 +73,7 @@ that rests on it is an estimate.
 | partition utilization | 52% | 53.4% after routing | sign-off `placement`, `slice-final-15` |
 | SLVT share | 32% of cells | 9.8% partition (`slice-final-15`), 5.0% top (`top-grt-11`) | flow figures |
 | static IR drop | 1% partition, 2% top | 0.96% partition (`slice-final-15`); 1.87% top (`top-final-7`) | sign-off `ir` |
-| detailed route | no violation | partition: 0 after 8 passes, and 0 after the repair stage's 8; top: 27,750, 5,138, 3,153, 207, 46 after passes 1 to 5, still running (first pass: 36,484 after one) | `slice-route-14`, `slice-eco-7`, `top-route-11`, `top-route-7` |
+| detailed route | no violation | partition: 0 after 8 passes, and 0 after the repair stage's 8; top: 1 after 20 passes (27,750 after the first; first full pass: 36,484 after one) | `slice-route-14`, `slice-eco-7`, `top-route-11`, `top-route-7` |
 | DRC, LVS | clean | partition: clean; top: 11,873 markers and 1,185 shorts (first pass) | sign-off `drc`, `lvs`, `slice-final-15`, `top-final-7` |
 | scan chains | all shift | 4 of 4 and 36 of 36 on the first pass's final netlists; new stitch: 4 of 4 on the tree netlist, 36 of 36 on the placed top | `scan-shift-3`, `runs/scan_stitch_4.rst` |
 | power | | partition 84.1 mW on the workload at TT | sign-off `power`, `slice-final-15` |
@@ -121,8 +121,10 @@ Open:
   (`top-grt-10`); a balance on the global route inside the tree stage
   stopped with `GRT-0183` (`runs/top_cts_10.rst`). Setup -48.7 ps and hold
   -55.1 ps at global route (`top-grt-11`), 10,247 hold buffers. Its detailed
-  route toward convergence, repair, sign-off, flat timing, scan shift on the
-  final netlists and the target checks have not completed on this build.
+  route leaves one M6 spacing violation at partition 7's east edge
+  (`top-route-11`); repair on its routed database, sign-off, flat timing,
+  scan shift on the final netlists and the target checks have not completed
+  on this build.
 - The ECO revision (W4): on the base tree the 500 ps budgets fail at the mesh
   beat gates' enables (-64.6 ps for port 0, -79.6 ps for port 1, before the
   move), since the gates' clocks arrive 200 ps ahead of the reference; this
