@@ -40,9 +40,9 @@ row of `runs/runs.csv` with a record in `runs/`.
 
 ![Routed top](doc/images/top_routed.png)
 
-*`wcb_top` of run `top-final-7` (608.69 x 308.88 um), the first full pass:
-eight partitions in a row under the band along the north edge that holds the
-top's logic, and the port strip along the south edge.*
+*`wcb_top` of run `top-final-11` (608.69 x 308.88 um), routed to one
+violation: eight partitions in a row under the band along the north edge
+that holds the top's logic, and the port strip along the south edge.*
 
 ## Targets and measured results
 
