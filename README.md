@@ -63,7 +63,7 @@ that rests on it is an estimate.
 | repair stage on the routed partition | | -80.9 to +11.7 ps setup, -7.0 to +11.0 ps hold on its extraction; 233 swaps, 129 test-enable and 62 slew buffers, 1,887 hold buffers, every net routed again without a violation, 48 minutes | `slice-eco-7` |
 | partition clock, own tree | window of 75 ps ending by 240 ps | 237.9 to 295.5 ps routed, 57.6 ps of skew (first pass: 342.9 to 475.6) | `slice-final-15`, `runs/slice_build_13.rst` |
 | top trunk to the partition pins | 300 to 320 ps | 355.8 to 357.9 ps at the tree stage; 437 to 463 ps on the global route's parasitics (trunk on M4 and M5) | `top-cts-11`, `top-grt-10` |
-| top setup / hold | 0 ps | -143.3 ps / -75.0 ps at FF (first pass); -48.7 / -55.1 ps at global route of the revised top | sign-off `slack`, `top-final-7`; `top-grt-11` |
+| top setup / hold | 0 ps | -143.3 ps / -75.0 ps at FF (first pass); -105.1 / -45.5 ps on the flow's extraction of the revised top | sign-off `slack`, `top-final-7`; flow figures, `top-final-11` |
 | insertion delay, flat | 595 ps | 903.4 ps at SS, derated (first pass); not measured on the revised build | `flat-5` |
 | clock skew, flat | 100 ps | 152.5 ps at SS (first pass); not measured on the revised build | `flat-5` |
 | partition clock slew at TT | 60 ps | 49.7 ps | sign-off `clocks`, `slice-final-15` |
