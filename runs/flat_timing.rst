@@ -281,3 +281,26 @@ through 320.4 ps of wire and buffer into the partition and four of the
 partition's hold buffers. Synthesis merged the eight per-partition retiming
 registers into this one (``runs/flat_timing.rst``, flat-4), so one register
 drives all eight partitions' reset inputs across the die.
+
+Revised build (flat-6)
+----------------------
+
+``make flat-timing`` on the final netlists and SPEF of ``slice-final-15``
+and ``top-final-11`` (eight partitions read flat)::
+
+   session      setup WNS  setup TNS   hold WNS   hold TNS  clk min  clk max  clk skew (ps)
+   func_slow      -105.8    -4119.2      -28.9     -327.9    574.0    759.7     185.7
+   func_fast       204.6        0.0      -45.5    -3707.8    407.9    553.1     145.2
+   shift_slow      339.3        0.0      -32.9     -331.9        -        -         -
+   shift_fast      392.1        0.0      -45.5    -4859.6        -        -         -
+   FLAT TIMING FAIL: 16 failures
+
+The latest sink came down from 903.4 to 759.7 ps at SS (limit 595 ps), while
+the skew rose from 152.5 to 185.7 ps (limit 100 ps): the partitions' sinks
+start at 574.0 ps, and the top's band registers reach 759.7 ps. Between the
+1st and 99th percentile the spread is 101.1 ps. Two sinks are reached by no
+clock (``sinks_unreached``): the setup repair of the top's tree stage cloned
+the free-leaf buffer ``clk_free_7`` into ``clone_1_clk_free_7`` and left the
+clone's input unconnected, in ``top-cts-11`` and every later database; the
+scan trace of the top stopped on the same cell (``scan-shift-5``). The tree's
+cells are to be kept out of the resizer's moves.

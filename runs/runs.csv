@@ -106,3 +106,5 @@ slice-eco-7,2026-12-22,eco,11.7,0.0,11.0,,0,6700,"full repair round on slice-rou
 slice-final-15,2026-12-22,final,11.7,0.0,11.0,,0,6700,"fill, extraction, GDS and views of slice-eco-7: sinks 237.9-295.5 ps at SS routed, skew 57.6 ps; sign-off SIGNOFF PASS wcb_slice (28 passed): setup +11.7 ps, hold +1.8 ps, slew 313.1 ps worst, clock slew 49.7 ps at TT, IR 0.958%, 84.1 mW, routing, DRC and LVS clean; runs/slice_build_13.rst"
 top-route-11,2026-12-22,route,-48.5,-916.0,-56.9,,1,7358,"detailed route of top-grt-11 in make on 8 threads against the routed partition's abstract: 27,750, 5,138, 3,153, 207, 46, 34, 34, then 1 violation from the 8th to the 20th pass (an M6 spacing between a net and partition 7's obstruction at x 603.3, y 129.8 um, beside the east pins), 2 hours; 1,004,211 um of wire; timing on global-route estimates; run on the views of slice-final-14 and taken over by make on those of slice-final-15, whose abstract is identical; runs/top_cts_10.rst"
 top-final-11,2026-12-22,final,-105.1,-3922.5,-45.5,,1,7358,"top-route-11 through the repair stage (off), fill, extraction and GDS with the routed partition of slice-final-15: setup -105.1 ps (SS), hold -45.5 ps (FF) on the flow's extraction, clock pins of the top from 388.9 to 759.8 ps (partition pins to band registers); no sign-off run"
+flat-6,2026-12-22,check,-105.8,-4119.2,-45.5,,,,"make flat-timing on slice-final-15 and top-final-11: clk insertion 574.0-759.7 ps at SS (limit 595), skew 185.7 ps (limit 100), 145.2 ps at FF; setup -105.8 ps, hold -45.5 ps at FF; 2 sinks unreached behind clone_1_clk_free_7, a clone of a top clock buffer with its input unconnected since top-cts-11; FLAT TIMING FAIL (16); runs/flat_timing.rst"
+scan-shift-5,2026-12-22,check,,,,,,,"make test-scan on the final netlists: partition 4 of 4 chains shift clean (8,662 flops, with the new ICGx2_ASAP7_75t_SL model in sim/); the top's trace stopped with a KeyError on clone_1_clk_free_7, a clock buffer clone without an input, so the top's chains were not shifted"

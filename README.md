@@ -64,8 +64,8 @@ that rests on it is an estimate.
 | partition clock, own tree | window of 75 ps ending by 240 ps | 237.9 to 295.5 ps routed, 57.6 ps of skew (first pass: 342.9 to 475.6) | `slice-final-15`, `runs/slice_build_13.rst` |
 | top trunk to the partition pins | 300 to 320 ps | 355.8 to 357.9 ps at the tree stage; 437 to 463 ps on the global route's parasitics (trunk on M4 and M5) | `top-cts-11`, `top-grt-10` |
 | top setup / hold | 0 ps | -143.3 ps / -75.0 ps at FF (first pass); -105.1 / -45.5 ps on the flow's extraction of the revised top | sign-off `slack`, `top-final-7`; flow figures, `top-final-11` |
-| insertion delay, flat | 595 ps | 903.4 ps at SS, derated (first pass); not measured on the revised build | `flat-5` |
-| clock skew, flat | 100 ps | 152.5 ps at SS (first pass); not measured on the revised build | `flat-5` |
+| insertion delay, flat | 595 ps | 759.7 ps at SS (first pass: 903.4) | `flat-6`, `flat-5` |
+| clock skew, flat | 100 ps | 185.7 ps at SS, 145.2 ps at FF (first pass: 152.5 at SS) | `flat-6`, `flat-5` |
 | partition clock slew at TT | 60 ps | 49.7 ps | sign-off `clocks`, `slice-final-15` |
 | partition slew | 320 ps | 313.1 ps worst | sign-off `electrical`, `slice-final-15` |
 | partition die area | 17,000 um2 | 16,775 um2 | sign-off `goals`, `slice-final-15` |
@@ -124,7 +124,13 @@ Open:
   route leaves one M6 spacing violation at partition 7's east edge
   (`top-route-11`); repair on its routed database, sign-off, flat timing,
   scan shift on the final netlists and the target checks have not completed
-  on this build.
+  on this build. Flat timing on the revised build (`flat-6`): insertion
+  574.0 to 759.7 ps at SS against 595 ps (903.4 ps in the first pass), skew
+  185.7 ps against 100 ps, setup -105.8 ps, hold -45.5 ps at FF; the flat
+  reset paths now pass. Two sinks get no clock: the top tree stage's setup
+  repair cloned the clock buffer `clk_free_7` and left the clone's input
+  unconnected, which also stopped the scan trace of the top
+  (`scan-shift-5`; the partition's 4 chains shift clean).
 - The ECO revision (W4): on the base tree the 500 ps budgets fail at the mesh
   beat gates' enables (-64.6 ps for port 0, -79.6 ps for port 1, before the
   move), since the gates' clocks arrive 200 ps ahead of the reference; this
