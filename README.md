@@ -75,7 +75,7 @@ that rests on it is an estimate.
 | static IR drop | 1% partition, 2% top | 0.96% partition (`slice-final-15`); 1.87% top (`top-final-7`) | sign-off `ir` |
 | detailed route | no violation | partition: 0 after 8 passes, and 0 after the repair stage's 8; top: 1 after 20 passes (27,750 after the first; first full pass: 36,484 after one) | `slice-route-14`, `slice-eco-7`, `top-route-11`, `top-route-7` |
 | DRC, LVS | clean | partition: clean; top: 11,873 markers and 1,185 shorts (first pass) | sign-off `drc`, `lvs`, `slice-final-15`, `top-final-7` |
-| scan chains | all shift | 4 of 4 and 36 of 36 on the first pass's final netlists; new stitch: 4 of 4 on the tree netlist, 36 of 36 on the placed top | `scan-shift-3`, `runs/scan_stitch_4.rst` |
+| scan chains | all shift | partition 4 of 4 on its final netlist; top not shifted on the revised build (trace stopped on a clock buffer clone without an input); 36 of 36 on the first pass | `scan-shift-5`, `scan-shift-3` |
 | power | | partition 84.1 mW on the workload at TT | sign-off `power`, `slice-final-15` |
 | partition cells | about 30,074 synthesized | 39,248 after routing | `slice-final-15`, `doc/spec.rst` (Size) |
 | top cells (own logic) | about 24,717 synthesized | 47,648 at global route (10,247 hold buffers) | `top-grt-11` |
