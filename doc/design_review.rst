@@ -367,7 +367,10 @@ named).
      - Bring both register-block roots into the global-route rounds with the
        same stage, the ``axi_clk`` stage following the ``clk`` one, and
        report the block's offset from the flat window.
-     - Open: top tree stage and flat timing.
+     - Partly met: the top's repair stage brings the register block's
+       ``clk`` side to the band's mean on the extracted route and its
+       ``axi_clk`` side to the ``clk`` side (W5); open in the tree stage and
+       the global-route rounds.
    * - W3
      - The head gate has 21 clones over 190 um on one enable net, reached
        through three ``BUFx16f`` in 192 ps, while each clone's clock pin is at
@@ -392,7 +395,13 @@ named).
      - Fix it in the base: the top's gates on ``ICGx2`` in SLVT, the beat
        gates cloned by region one leaf above their registers, and the base
        timed against the revision's SDC at every stage.
-     - Open: ``top-eco-3`` showed port 0 at -71.5 ps.
+     - Fixed in the base's tree stage (``flow/wcb_top/cts.tcl``): every top
+       gate takes ``ICGx2`` in SLVT, each band gate is cloned by region into
+       groups of at most 32 registers within 40 um (386 clones), and the
+       tree stage repairs against the revision's SDC. On ``top-cts-12``'s
+       estimate with 500 ps budgets: ``mesh0`` inputs +34.8 ps, ``mesh1``
+       inputs +15.9 ps (at a beat gate clone's enable), ready outputs +66.8
+       and +39.4 ps. Open: not yet read on a routed base or the revision.
    * - W5
      - The ``axi_clk`` stage is chosen on a route that does not last: the chosen
        stage read -34.0 ps at SS and -17.4 ps at FF, and -4.7 and +6.7 ps
@@ -402,7 +411,12 @@ named).
      - Trim the stage on the extracted route by a flavour swap of the same
        cell, and route both register-block clock paths on the same layers
        and rule.
-     - Open.
+     - Partly met: the repair stage trims both register-block roots on the
+       extracted route with chains of delay cells measured in place
+       (``flow/wcb_top/clock_trim.tcl``). On ``top-route-11`` the ``clk``
+       side went from 584.7 to 687.6 ps against the band's 678.4 ps (SS), and
+       ``axi_clk`` minus ``clk`` from -82.8 / -61.0 to +2.1 / -11.9 ps
+       (SS / FF). The layers and rule are not yet the same.
    * - W6
      - The band tracks the partitions at SS only: at equal SS arrival it is
        about 23 ps early at FF, since 50 of its 102 stages are LVT or RVT
@@ -426,7 +440,13 @@ named).
        3 to 5 ps margin.
      - moderate
      - Run a repair round on the top's routed database.
-     - Open.
+     - Partly met: the top's repair stage makes threshold swaps and the
+       clock trim (``FLOW_ECO`` 4); on ``top-route-11`` the swaps alone took
+       setup from -105.1 to +5.3 ps. The resizer's hold and slew repair
+       changed 4,730 nets there, which neither the scratch session (1,235
+       violations after six passes) nor an incremental route in the stage's
+       session (first pass over the whole block) routed in reasonable time:
+       open, for the full round (``FLOW_ECO`` 2, about two hours).
    * - W9
      - The partition's balancer counts 14 ps a ``BUFx2`` SLVT delay buffer;
        in place they take 15.6 to 29.3 ps (median 20.1), and 172 of the 183
@@ -458,6 +478,32 @@ named).
      - minor
      - Set the register files' offset at both corners.
      - Open: repaired by hold buffers today.
+   * - W13
+     - The top's database holds two masters named ``wcb_slice``: the
+       tree-stage abstract, read from the floorplan on, and the routed
+       abstract that the route stage moves the partitions to. A reader that
+       looks the master up by name gets the first, whose implant obstructions
+       end 0.43 um inside the edge against 0.04 um (sign-off ``macros``
+       on ``top-final-11``: 12 differences).
+     - moderate
+     - Write the tree stage's abstract with fillers in place, and take every
+       whole-block obstruction to the outline (``flow/abstract_lef.tcl``), so
+       that both abstracts are the same file.
+     - Fixed: the two abstracts of ``slice-final-15`` are identical; the top
+       is placed on it from ``top-place-12``.
+   * - W14
+     - The tree builder copies a clock buffer that is both a sink of one
+       listed net and the root of another (``clk_free_7`` into
+       ``clone_1_clk_free_7``) and leaves the copy's input open: two
+       registers unclocked, among them the core reset synchronizer's first
+       stage, so sign-off ``crossings``, ``structure`` and the workload
+       (power, IR) fail on ``top-final-11``, and the scan trace stops.
+     - serious
+     - Merge each such copy back into its original after the tree, keep the
+       resizer's gate cloning out of the tree stage's repair, and stop the
+       stage on any buffer or gate with an open input.
+     - Fixed in ``flow/wcb_top/cts.tcl``: the check stopped the first run
+       of ``top-cts-12``; the second merged one copy back.
 
 Points that were checked and hold: the widest partition leaf is 35.9 um with
 at most 32 flops and clock pins at 34.4 ps at TT on the estimate; the root

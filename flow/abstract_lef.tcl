@@ -137,6 +137,30 @@ foreach line $lines {
   lappend output $line
 }
 
+# Obstructions over the whole block reach its outline
+# The bloated obstruction of each layer covers the bounding box of everything
+# drawn in the block, which ends at the rows (0.432 um inside the west and east
+# edges) after the tree and at the routed wires (0.229 um inside) after the
+# route. Taken to the outline, the abstract of the tree stage, written with
+# fillers in place, and that of the routed block are the same.
+if {![regexp {\n\s*SIZE ([\d.]+) BY ([\d.]+) ;} [join $output \n] -> size_x size_y]} {
+  error "$abstract_file has no SIZE"
+}
+set whole 0
+set in_obs 0
+for {set i 0} {$i < [llength $output]} {incr i} {
+  set line [lindex $output $i]
+  if {[regexp {^\s*OBS\s*$} $line]} {
+    set in_obs 1
+  } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+    set in_obs 0
+  } elseif {$in_obs && [regexp {^\s*RECT\s+([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+) ;} $line -> x0 y0 x1 y1]
+      && $x1 - $x0 >= 0.9 * $size_x && $y1 - $y0 >= 0.9 * $size_y} {
+    lset output $i [format_rect [list 0 0 $size_x $size_y]]
+    incr whole
+  }
+}
+
 # Obstructions cut back around the pins on their layer
 set result {}
 set in_obs 0
@@ -172,4 +196,4 @@ foreach line $output {
 set channel [open $abstract_file w]
 puts -nonewline $channel [join $result \n]
 close $channel
-puts "$abstract_file: $narrowed pin shapes narrowed, obstructions cut around $cut pins"
+puts "$abstract_file: $narrowed pin shapes narrowed, $whole obstructions taken to the outline, obstructions cut around $cut pins"

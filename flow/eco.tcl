@@ -152,8 +152,33 @@ set dbu [$block getDbUnitsPerMicron]
 # route's repair, and holds a wider hold margin, since every net is routed
 # again after it.
 set full [expr {$::env(FLOW_ECO) == 2}]
+# FLOW_ECO 4 makes the swaps and the level's own changes only, with no
+# resizer repair, so that few nets change.
+set repair [expr {$::env(FLOW_ECO) != 4}]
 set states [cell_states $block]
-if {$full} {
+
+# A level's own changes on the extracted wires, ahead of the repair
+# (FLOW_ECO_HOOK: a script that may set hook_figures for the stage's report)
+set hook_figures [dict create]
+if {[info exists ::env(FLOW_ECO_HOOK)] && $::env(FLOW_ECO_HOOK) ne ""} {
+  source $::env(FLOW_ECO_HOOK)
+}
+
+# Constraints of the repair
+# FLOW_REPAIR_SDC, where set, is read for the repair alone, and the stage's
+# figures come from the level's own constraints again.
+proc read_repair_constraints {file} {
+  read_constraints $file
+  set_propagated_clock [all_clocks]
+}
+set repair_sdc [expr {[info exists ::env(FLOW_REPAIR_SDC)] ? $::env(FLOW_REPAIR_SDC) : ""}]
+if {$repair_sdc ne ""} {
+  read_repair_constraints $repair_sdc
+}
+
+if {!$repair} {
+  puts "eco: no resizer repair (FLOW_ECO 4)"
+} elseif {$full} {
   # The scan enable's nets reach clock gates spread over the partition. Their
   # routed wires came out slower than the estimate by more than any margin
   # (333 ps at a 10% margin in slice-final-13, 392 ps at 25% in
@@ -190,8 +215,19 @@ if {$full} {
   repair_timing -hold -hold_margin 15 -repair_tns 100
   repair_timing -setup -setup_margin 10 -repair_tns 100
 } else {
-  repair_timing -hold -hold_margin 3 -repair_tns 100
+  # Slew first: on top-final-11, 321 pins were over 320 ps at the slow corner
+  # on their extracted wires (worst 506 ps), which only the wires show. Sign-off
+  # read hold a few ps lower than this stage's extraction (5.3 ps at a
+  # partition input, slice-final-14), hence a hold margin of 10 ps.
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -hold -hold_margin 10 -repair_tns 100
   repair_timing -setup -sequence sizeup,vt_swap -skip_last_gasp -setup_margin 5 -repair_tns 100
+}
+
+if {$repair_sdc ne ""} {
+  read_repair_constraints $::env(FLOW_SDC)
 }
 
 # Only new and resized cells are legalized.
@@ -240,9 +276,9 @@ if {$full} {
   puts "eco: after the route $after_route"
   set late_swaps [threshold_swaps]
   read_extraction $out_dir/eco_after.spef
-  set figures [dict create router_markers $markers swapped_cells [expr {$swapped + $late_swaps}] \
+  set figures [dict merge $hook_figures [dict create router_markers $markers swapped_cells [expr {$swapped + $late_swaps}] \
     late_swaps $late_swaps eco_cells [llength $changed] eco_nets [dict size $nets] rerouted_nets $destroyed \
-    clock_rerouted $clock_rerouted seconds [elapsed]]
+    clock_rerouted $clock_rerouted seconds [elapsed]]]
   dict for {key value} $before {
     dict set figures before_$key $value
   }
@@ -293,10 +329,10 @@ puts "eco: [llength $rerouted] nets with new wires, [llength $unexpected] of the
 
 # The figures after the repair are read on the extracted new wires
 read_extraction $out_dir/eco_after.spef
-set figures [dict create router_markers $markers swapped_cells $swapped eco_cells [llength $changed] \
+set figures [dict merge $hook_figures [dict create router_markers $markers swapped_cells $swapped eco_cells [llength $changed] \
   eco_nets $changed_nets damaged_nets [llength $damaged] released_nets [llength $released] \
   rerouted_nets [llength $rerouted] \
-  unchanged_rerouted [llength $unexpected] clock_rerouted [llength $clock_rerouted] seconds [elapsed]]
+  unchanged_rerouted [llength $unexpected] clock_rerouted [llength $clock_rerouted] seconds [elapsed]]]
 dict for {key value} $before {
   dict set figures before_$key $value
 }

@@ -52,8 +52,19 @@ wcb_slice_ROUTE_PASSES ?= 24
 # clock wires must stay as they are.
 wcb_slice_ECO ?= 2
 wcb_slice_ECO_PASSES ?= 24
-wcb_top_ECO ?= 0
-wcb_top_ECO_PASSES ?= 0
+# The top's repair stage routes only the changed nets, since a full route of
+# the top takes about two hours. Ahead of any repair it trims the register
+# block's clock on the extracted wires (flow/wcb_top/clock_trim.tcl), and it
+# repairs against the ECO revision's constraints, as the tree stage does. With
+# the resizer's repair, 4,730 nets changed on top-route-11, and neither route
+# converged: the scratch session of FLOW_ECO 1 left 1,235 violations after six
+# passes (about ten minutes a pass), and an incremental route in the stage's own
+# session went over the whole block, at 4,948 violations 40% into its first
+# pass after 16 minutes. So the top makes threshold swaps and the trim alone
+# (FLOW_ECO 4), whose few changed nets the scratch session routes; its hold and
+# slew repair needs the full round (FLOW_ECO 2) and is open.
+wcb_top_ECO ?= 4
+wcb_top_ECO_PASSES ?= 8
 wcb_slice_PAD_CELLS :=
 wcb_slice_PAD_SITES := 0
 wcb_slice_KEY_ENDPOINTS := u_match.hit_vector*_reg/D
@@ -138,6 +149,16 @@ $(FLOW_BUILD)/wcb_top/%: export FLOW_BLOCK_FIGURES = $(FLOW_BUILD)/wcb_slice/$(S
 $(FLOW_BUILD)/wcb_slice/%.figures: $(FLOW_BUILD)/wcb_slice/%.odb ;
 $(FLOW_BUILD)/wcb_top/cts.inputs: $(FLOW_BUILD)/wcb_slice/$(SLICE_VIEWS_SOURCE).figures \
   $(SLICE_VIEWS)/wcb_slice_slow.lib $(SLICE_VIEWS)/wcb_slice_fast.lib
+# The top's tree stage repairs timing against the ECO revision's constraints
+# (eco/eco.mk), which tighten only the mesh ports' budgets, so that the base
+# keeps the margin that the revision needs on those paths.
+$(FLOW_BUILD)/wcb_top/cts.inputs: $(FLOW_BUILD)/wcb_top_eco/wcb_top.sdc
+$(FLOW_BUILD)/wcb_top/cts.odb: export FLOW_REPAIR_SDC = $(FLOW_BUILD)/wcb_top_eco/wcb_top.sdc
+$(FLOW_BUILD)/wcb_top/eco.inputs: $(FLOW_BUILD)/wcb_top_eco/wcb_top.sdc flow/wcb_top/clock_trim.tcl
+$(FLOW_BUILD)/wcb_top/eco.odb: export FLOW_REPAIR_SDC = $(FLOW_BUILD)/wcb_top_eco/wcb_top.sdc
+$(FLOW_BUILD)/wcb_top/eco.odb: export FLOW_ECO_HOOK = flow/wcb_top/clock_trim.tcl
+$(FLOW_BUILD)/wcb_slice/%: export FLOW_REPAIR_SDC =
+$(FLOW_BUILD)/wcb_slice/%: export FLOW_ECO_HOOK =
 $(FLOW_BUILD)/wcb_top/floorplan.inputs: $(SLICE_EARLY_VIEWS)/wcb_slice.lef $(SLICE_EARLY_VIEWS)/wcb_slice_slow.lib \
   $(SLICE_EARLY_VIEWS)/wcb_slice_fast.lib
 
@@ -245,8 +266,10 @@ $(FLOW_BUILD)/%/final.gds: $(FLOW_BUILD)/%/final.odb flow/def_for_stream.py
 	mv $(@D)/final_new.gds $@
 
 # Partition views for the top: abstract and timing models of the slice, one
-# session for each corner. The routed partition's abstract is then made
-# accessible to the top's router by flow/abstract_lef.tcl.
+# session for each corner. Each abstract is then made accessible to the top's
+# router by flow/abstract_lef.tcl, which also takes the tree stage's abstract
+# to the routed block's, so that the top is placed on the same obstructions
+# and pins as it is routed and signed off on.
 # $(1) folder, $(2) stage of the partition's database, $(3) more inputs, $(4) last step
 define slice_views
 $(1)/views.inputs: $(FLOW_BUILD)/wcb_slice/$(2).odb $(LOAD_SCRIPTS) constraints/wcb_slice.sdc \
@@ -262,7 +285,8 @@ $(1)/wcb_slice.lef $(1)/wcb_slice_slow.lib $(1)/wcb_slice_fast.lib $(1)/wcb_slic
 	$(4)
 endef
 TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
-$(eval $(call slice_views,$(SLICE_EARLY_VIEWS),cts,,))
+$(eval $(call slice_views,$(SLICE_EARLY_VIEWS),cts,flow/abstract_lef.tcl,\
+  tclsh flow/abstract_lef.tcl $(TECH_LEF) $(SLICE_EARLY_VIEWS)/wcb_slice.lef))
 $(eval $(call slice_views,$(SLICE_FINAL_VIEWS),final,flow/abstract_lef.tcl,\
   tclsh flow/abstract_lef.tcl $(TECH_LEF) $(SLICE_FINAL_VIEWS)/wcb_slice.lef))
 

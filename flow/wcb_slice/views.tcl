@@ -23,6 +23,16 @@ set views $::env(FLOW_VIEWS)
 file mkdir $views
 set corner [lindex $corners 0]
 write_timing_model -library_name wcb_slice_$corner -cell_name wcb_slice $views/wcb_slice_$corner.lib
+# The abstract of an unrouted stage is written with fillers in every free
+# site, as the routed block has them, so that its implant obstructions reach as
+# far; flow/abstract_lef.tcl then makes it the same as the routed block's.
 if {$corner eq "slow"} {
+  if {$source ne "final"} {
+    set fillers {}
+    foreach flavour $vt_flavors {
+      lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+    }
+    filler_placement $fillers
+  }
   write_abstract_lef -bloat_occupied_layers $views/wcb_slice.lef
 }

@@ -128,38 +128,99 @@ proc middle_of {iterms} {
     [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $::dbu}]]
 }
 
-# Clock gates at the middle of their registers
-# The placer puts a clock gate beside its enable logic, up to 190 um from the
-# middle of its registers (mesh port 1's beat gates), and the tree below it then
-# spans that far. Each gate moves to the middle of its registers, so that its
-# tree reaches them all in about the same time as a compact one.
-set gates_moved 0
+# Clock gates cloned by region
+# A gate's registers follow their data, so one gate's registers spread over up
+# to 181 um of the band (mesh port 1's beat gates, 331 registers). The gate then
+# has to stand far ahead of them in the tree, and its enable meets a clock that
+# arrives about 200 ps before the reference: with the ECO revision's 500 ps
+# mesh budgets the beat gates' enables missed by 64.6 and 79.6 ps. Every gate
+# takes ICGx2 in SLVT (the synthesized ICGx1 in RVT needs 92.7 ps of setup at
+# the slow corner), and the registers of each band gate are split by halves
+# along the longer side until each group has at most 32 registers within 40 um.
+# Each group gets a gate of its own beside it, a clone of the original on the
+# same enable and test enable, so that the gate's clock arrives within one
+# leaf of its registers' clock. Gates on axi_clk or in the register block keep
+# their registers and only take the new cell.
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+set clone_span 40.0
+proc sink_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list $iterm [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+}
+proc clusters {sinks count span} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $count && max($x_span, $y_span) <= $span} {
+    return [list $sinks]
+  }
+  set axis [expr {$y_span > $x_span ? 2 : 1}]
+  set sorted [lsort -real -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $count $span] \
+    [clusters [lrange $sorted $half end] $count $span]]
+}
+proc centroid {sinks} {
+  set count [llength $sinks]
+  set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / $count}]
+  set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / $count}]
+  return [list $x $y]
+}
+set band_gate_pins {}
+foreach iterm $band_sinks {
+  dict set band_gate_pins [[$iterm getInst] getName] 1
+}
+set gates {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set clones 0
+set largest_group 0
+foreach gate $gates {
+  $gate swapMaster $gate_master
+  set gated [[$gate findITerm GCLK] getNet]
+  if {$gated eq "NULL" || ![dict exists $band_gate_pins [$gate getName]]} {
     continue
   }
-  set gated [[$inst findITerm GCLK] getNet]
-  if {$gated eq "NULL"} {
-    continue
-  }
-  set loads {}
+  set sinks {}
   foreach iterm [$gated getITerms] {
     if {[$iterm getIoType] eq "INPUT"} {
-      lappend loads $iterm
+      lappend sinks [sink_xy $iterm]
     }
   }
-  if {![llength $loads]} {
+  if {![llength $sinks]} {
     continue
   }
-  lassign [middle_of $loads] x y
-  lassign [location $inst] gate_x gate_y
-  if {abs($x - $gate_x) + abs($y - $gate_y) > 20.0} {
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    incr gates_moved
+  set first 1
+  foreach group [clusters $sinks 32 $clone_span] {
+    set largest_group [expr {max($largest_group, [llength $group])}]
+    lassign [centroid $group] x y
+    if {$first} {
+      set clone $gate
+      set first 0
+    } else {
+      set clone [odb::dbInst_create $block $gate_master "[$gate getName]_clone[incr clones]"]
+      foreach pin {ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set clone_net [odb::dbNet_create $block "[$clone getName]_gclk"]
+      $clone_net setSigType CLOCK
+      [$clone findITerm GCLK] connect $clone_net
+      foreach sink $group {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $clone_net
+      }
+      lappend band_sinks [$clone findITerm CLK]
+    }
+    $clone setLocation [expr {round(($x - 1.0) * $dbu)}] [expr {round($y * $dbu)}]
+    $clone setPlacementStatus PLACED
   }
 }
 detailed_placement
-puts "clock gates moved to the middle of their registers: $gates_moved"
+puts "clock gates: [llength $gates] on ICGx2_ASAP7_75t_SL, $clones clones, at most $largest_group registers a gate"
 
 # Band branches
 # Each band sink belongs to the section above the nearest partition. A section's
@@ -342,6 +403,38 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx12f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40
+# The tree builder copies a clock buffer that is both a sink of one tree and
+# the root of another, and leaves the copy's input open: clk_free_7 became
+# clone_1_clk_free_7, with two of its loads and no clock (top-cts-11, and this
+# stage again with the cloned gates). Each such copy's loads go back to the
+# buffer that it was copied from, and the copy is removed.
+set merged 0
+foreach inst [$block getInsts] {
+  if {![regexp {^clone_\d+_(.+)$} [$inst getName] -> original_name]} {
+    continue
+  }
+  set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+  if {$input eq "NULL" || [$input getNet] ne "NULL"} {
+    continue
+  }
+  set original [$block findInst $original_name]
+  if {$original eq "NULL"} {
+    error "clock cell [$inst getName] has an open input and no original $original_name"
+  }
+  set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+  set copy_net [[$inst findITerm $output] getNet]
+  set target [[$original findITerm $output] getNet]
+  foreach iterm [$copy_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      $iterm disconnect
+      $iterm connect $target
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $copy_net
+  incr merged
+}
+puts "copies of clock cells with an open input merged back: $merged"
 detailed_placement
 global_connect
 puts "[clock format [clock seconds] -format %T] leaf trees built"
@@ -349,6 +442,16 @@ puts "[clock format [clock seconds] -format %T] leaf trees built"
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Enables of the cloned gates
+# Each band gate's enable and test enable now reach its clones over up to
+# 181 um, so their nets are buffered here, with the scan enable freed from its
+# case analysis as in the later repairs.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
 estimate_parasitics -placement
 
 # axi_clk stage lengths
@@ -780,13 +883,42 @@ report_clock_latency -clocks clk -scenes slow > $out_dir/cts_latency.rpt
 # (about -64 ps), since both take their minimum input delay at the clock's
 # mean arrival. With the resizer's default cap of 20% of the cells it stopped
 # at 8,318 buffers (RSZ-0060), so the cap is 40%.
+# The repair reads the ECO revision's constraints (FLOW_REPAIR_SDC), which
+# differ from the base's only in the mesh ports' 500 ps budgets, so that the
+# base leaves the revision its margin on those paths.
+# The resizer's gate cloning copied the free buffer clk_free_7 and left the
+# copy's input unconnected (top-cts-11: two registers unclocked), so the setup
+# repair clones no gate, and every clock cell's input is checked afterwards.
+if {[info exists ::env(FLOW_REPAIR_SDC)] && $::env(FLOW_REPAIR_SDC) ne ""} {
+  read_constraints $::env(FLOW_REPAIR_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
 set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 40
 dict set figures hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_gate_cloning
 detailed_placement
 check_placement -verbose
+if {[info exists ::env(FLOW_REPAIR_SDC)] && $::env(FLOW_REPAIR_SDC) ne ""} {
+  read_constraints $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
+set open_inputs {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(BUF|HB|INV|ICG)} $master]} {
+    continue
+  }
+  set input [$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+  if {$input ne "NULL" && [$input getNet] eq "NULL"} {
+    lappend open_inputs [$inst getName]
+  }
+}
+if {[llength $open_inputs]} {
+  error "buffers and clock gates with an open input: [lrange $open_inputs 0 9]"
+}
 
 report_stage cts [dict merge $latency $figures]
 write_db $out_dir/cts.odb
