@@ -277,8 +277,13 @@ foreach {key value} [concat [dict map {k v} $trim_after {format %.1f $v}]] {
 # block's launch and capture by up to 190 ps, which left setup at -50.9 ps on
 # top-route-11 (+5.3 ps before the trim). The swaps keep every cell's outline
 # and pins, so the swapped cells are recorded as they now stand and only the
-# trim's cells count as changed, whose nets alone are routed again.
+# trim's cells count as changed, whose nets alone are routed again. The global
+# router's incremental mode takes the wires off every net of a cell swapped
+# while it is on (a clock leaf net lost its wire in a trial of this stage), so
+# it is closed for the swaps and opened again after them.
+global_route -end_incremental -allow_congestion
 set trim_swaps [threshold_swaps]
+global_route -start_incremental -allow_congestion
 foreach inst [$trim_block getInsts] {
   set name [$inst getName]
   if {[dict exists $states $name]} {
