@@ -88,19 +88,21 @@ wcb_top_ASYNC_INPUTS := rst_n axi_rst_n
 
 # The top places the partition by its abstract and times it by its models
 # The top is placed against the partition's views from after the partition's
-# tree, so its placement, tree and global route can run while the partition is
-# routed. Its tree and global route time the partition by the views of the stage
-# that SLICE_VIEWS_SOURCE names. Its detailed route, repair and final stages move
-# every partition to the routed partition's abstract (SLICE_FINAL_VIEWS, made
-# accessible by flow/abstract_lef.tcl) and time it by the routed partition's
-# models, so the top's final database holds the same partition that sign-off
-# reads. Both abstracts have the same outline, pins and metal blockages.
+# tree, so its placement, tree, global and detailed route can run while the
+# partition is routed. Those stages time the partition by the views of the
+# stage that SLICE_VIEWS_SOURCE names. The detailed route moves every partition
+# to the tree stage's abstract as made accessible by flow/abstract_lef.tcl,
+# which gives it the routed partition's outline, pins and obstructions; the
+# router reads no timing. The repair and final stages time the partition by
+# the routed partition's models (SLICE_FINAL_VIEWS) and stop unless the two
+# abstracts are the same file byte for byte, so the top's final database holds
+# the same partition that sign-off reads.
 SLICE_EARLY_VIEWS := $(FLOW_BUILD)/wcb_slice/views_cts
 SLICE_FINAL_VIEWS := $(FLOW_BUILD)/wcb_slice/views
 SLICE_VIEWS_SOURCE ?= cts
 SLICE_VIEWS := $(if $(filter final,$(SLICE_VIEWS_SOURCE)),$(SLICE_FINAL_VIEWS),$(FLOW_BUILD)/wcb_slice/views_$(SLICE_VIEWS_SOURCE))
-TOP_TREE_STAGES := cts grt
-TOP_ROUTED_STAGES := route eco final
+TOP_TREE_STAGES := cts grt route
+TOP_ROUTED_STAGES := eco final
 $(FLOW_BUILD)/wcb_top/%: export FLOW_BLOCK_LEFS = $(SLICE_EARLY_VIEWS)/wcb_slice.lef
 $(FLOW_BUILD)/wcb_top/%: export FLOW_BLOCK_LIBS_SLOW = $(SLICE_EARLY_VIEWS)/wcb_slice_slow.lib
 $(FLOW_BUILD)/wcb_top/%: export FLOW_BLOCK_LIBS_FAST = $(SLICE_EARLY_VIEWS)/wcb_slice_fast.lib
@@ -112,7 +114,13 @@ $(foreach stage,$(TOP_ROUTED_STAGES),$(eval \
   $(FLOW_BUILD)/wcb_top/$(stage).odb: export FLOW_BLOCK_LIBS_SLOW = $(SLICE_FINAL_VIEWS)/wcb_slice_slow.lib))
 $(foreach stage,$(TOP_ROUTED_STAGES),$(eval \
   $(FLOW_BUILD)/wcb_top/$(stage).odb: export FLOW_BLOCK_LIBS_FAST = $(SLICE_FINAL_VIEWS)/wcb_slice_fast.lib))
-$(FLOW_BUILD)/wcb_top/route.inputs: $(SLICE_FINAL_VIEWS)/wcb_slice_slow.lib $(SLICE_FINAL_VIEWS)/wcb_slice_fast.lib
+$(FLOW_BUILD)/wcb_top/route.inputs: $(SLICE_VIEWS)/wcb_slice_slow.lib $(SLICE_VIEWS)/wcb_slice_fast.lib
+$(FLOW_BUILD)/wcb_top/eco.inputs: $(SLICE_FINAL_VIEWS)/wcb_slice_slow.lib $(SLICE_FINAL_VIEWS)/wcb_slice_fast.lib \
+  $(FLOW_BUILD)/wcb_top/abstract.same
+# The top is routed on the tree stage's abstract and repaired on the routed one
+$(FLOW_BUILD)/wcb_top/abstract.same: $(SLICE_EARLY_VIEWS)/wcb_slice.lef $(SLICE_FINAL_VIEWS)/wcb_slice.lef
+	@cmp $^ || { echo "the partition's tree-stage and routed abstracts differ"; exit 1; }
+	md5sum $^ > $@
 # The router's passes are bounded by level. On the revised floorplan the
 # partition's route fell from 18,683 violations after its first pass to 3,946
 # after its second (slice-route-10a, 13 and 20 minutes on eight threads), so it
@@ -122,11 +130,13 @@ $(FLOW_BUILD)/wcb_top/route.inputs: $(SLICE_FINAL_VIEWS)/wcb_slice_slow.lib $(SL
 # stands in the router's violation report and in the sign-off DRC.
 $(FLOW_BUILD)/wcb_top/%: export FLOW_ROUTE_PASSES = $(wcb_top_ROUTE_PASSES)
 $(FLOW_BUILD)/wcb_slice/%: export FLOW_ROUTE_PASSES = $(wcb_slice_ROUTE_PASSES)
-# The top routes against the routed partition's accessible abstract
+# The top routes against the partition's accessible abstract: the tree stage's
+# in the detailed route, the routed partition's, the same file, from the repair on
 SLICE_ROUTE_LEF := $(SLICE_FINAL_VIEWS)/wcb_slice.lef
 $(FLOW_BUILD)/wcb_top/%: export FLOW_BLOCK_ROUTE_LEFS = $(SLICE_ROUTE_LEF)
+$(FLOW_BUILD)/wcb_top/route.odb: export FLOW_BLOCK_ROUTE_LEFS = $(SLICE_EARLY_VIEWS)/wcb_slice.lef
 $(FLOW_BUILD)/wcb_slice/%: export FLOW_BLOCK_ROUTE_LEFS =
-$(FLOW_BUILD)/wcb_top/route.inputs: $(SLICE_ROUTE_LEF)
+$(FLOW_BUILD)/wcb_top/route.inputs: $(SLICE_EARLY_VIEWS)/wcb_slice.lef
 $(FLOW_BUILD)/wcb_top/%: export FLOW_ECO = $(wcb_top_ECO)
 $(FLOW_BUILD)/wcb_top/%: export FLOW_ECO_PASSES = $(wcb_top_ECO_PASSES)
 $(FLOW_BUILD)/wcb_slice/%: export FLOW_ECO_PASSES = $(wcb_slice_ECO_PASSES)
