@@ -18,16 +18,21 @@ ci-early: ci-flow
 	signoff run signoff/wcb_top.toml --early $(SIGNOFF_EARLY_TOP)
 
 # Every level from the checkout to GDS, both sign-off runs and the project's
-# own checks. Each step runs even when an earlier one fails, and the status at
-# the end says whether any failed. The partition is run whole before the top,
-# whose levels check reads the partition's report.
-SIGNOFF_STEPS := final-slice views-slice final-top final-top-eco signoff-slice signoff-top signoff-top-eco \
-  test-scan flat-timing check-targets
+# own checks. The builds run two at a time (-j2, each OpenROAD stage at
+# FLOW_THREADS), so that the top is placed, given its tree and routed while the
+# partition is routed and repaired; -k carries on past a failed build. Then
+# each step runs even when an earlier one fails, and the status at the end says
+# whether any failed. The partition's sign-off runs before the top's, whose
+# levels check reads the partition's report.
+SIGNOFF_BUILDS := final-slice views-slice final-top final-top-eco
+SIGNOFF_STEPS := signoff-slice signoff-top signoff-top-eco test-scan flat-timing check-targets
 
 .PHONY: signoff signoff-slice signoff-top signoff-top-eco
 signoff:
 	@failed=; \
-	for step in $(SIGNOFF_STEPS); do \
+	echo "== $(SIGNOFF_BUILDS)"; \
+	$(MAKE) --no-print-directory -j2 -k --output-sync=target $(SIGNOFF_BUILDS) || failed=" builds"; \
+	for step in $(SIGNOFF_BUILDS) $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
