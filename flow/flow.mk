@@ -7,9 +7,13 @@
 
 export FLOW_HOME ?= /opt/orfs/flow
 export FLOW_THREADS ?= 6
+# Threads by level, so that the top's stages (8) and the partition's (6) run
+# side by side on 14 cores; FLOW_THREADS on make's command line sets both.
+wcb_slice_THREADS ?= 6
+wcb_top_THREADS ?= 8
 export FLOW_CORNERS ?= slow fast
 FLOW_BUILD ?= build/flow
-OPENROAD := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
 .PHONY: FORCE
 FORCE:
@@ -128,6 +132,8 @@ $(FLOW_BUILD)/wcb_top/abstract.same: $(SLICE_EARLY_VIEWS)/wcb_slice.lef $(SLICE_
 # 38 minutes on six threads and left 35,624 violations (top-route-9), a count
 # like the partition's first, so it runs on the same way. What a route leaves
 # stands in the router's violation report and in the sign-off DRC.
+$(FLOW_BUILD)/wcb_top/%: FLOW_THREADS = $(wcb_top_THREADS)
+$(FLOW_BUILD)/wcb_slice/%: FLOW_THREADS = $(wcb_slice_THREADS)
 $(FLOW_BUILD)/wcb_top/%: export FLOW_ROUTE_PASSES = $(wcb_top_ROUTE_PASSES)
 $(FLOW_BUILD)/wcb_slice/%: export FLOW_ROUTE_PASSES = $(wcb_slice_ROUTE_PASSES)
 # The top routes against the partition's accessible abstract: the tree stage's

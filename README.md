@@ -171,8 +171,9 @@ ASAP7 platform at `$FLOW_HOME/platforms/asap7` (default `/opt/orfs/flow`).
 | `make check-targets` | utilization, outline, channels, SLVT share and the IR split |
 | `make model` | Murphi models of the protocol and the slice pipeline (outside CI) |
 
-`FLOW_THREADS` sets the threads of every OpenROAD stage (default 6); runs
-repeat exactly only at a fixed count. `build/` may be a link to a cache
+OpenROAD stages run on 6 threads for the partition and 8 for the top
+(`wcb_slice_THREADS`, `wcb_top_THREADS`; `FLOW_THREADS` on make's command line
+sets both); runs repeat exactly only at a fixed count. `build/` may be a link to a cache
 folder; every result is rebuilt from the committed files by the make targets
 above, and a stage is redone when the content of its inputs changes.
 
