@@ -108,3 +108,13 @@ top-route-11,2026-12-22,route,-48.5,-916.0,-56.9,,1,7358,"detailed route of top-
 top-final-11,2026-12-22,final,-105.1,-3922.5,-45.5,,1,7358,"top-route-11 through the repair stage (off), fill, extraction and GDS with the routed partition of slice-final-15: setup -105.1 ps (SS), hold -45.5 ps (FF) on the flow's extraction, clock pins of the top from 388.9 to 759.8 ps (partition pins to band registers); no sign-off run"
 flat-6,2026-12-22,check,-105.8,-4119.2,-45.5,,,,"make flat-timing on slice-final-15 and top-final-11: clk insertion 574.0-759.7 ps at SS (limit 595), skew 185.7 ps (limit 100), 145.2 ps at FF; setup -105.8 ps, hold -45.5 ps at FF; 2 sinks unreached behind clone_1_clk_free_7, a clone of a top clock buffer with its input unconnected since top-cts-11; FLAT TIMING FAIL (16); runs/flat_timing.rst"
 scan-shift-5,2026-12-22,check,,,,,,,"make test-scan on the final netlists: partition 4 of 4 chains shift clean (8,662 flops, with the new ICGx2_ASAP7_75t_SL model in sim/); the top's trace stopped with a KeyError on clone_1_clk_free_7, a clock buffer clone without an input, so the top's chains were not shifted"
+top-place-12,2026-12-22,placed,23.9,,,,,,"flow of 69a168b on the tree-stage views of the partition; 35,642 cells; database lost with its machine; runs/top_build_12.rst"
+top-cts-12,2026-12-22,cts,10.4,,4.8,,,,"every top gate on ICGx2_ASAP7_75t_SL, band gates cloned by region (386 clones), repair against the ECO revision's SDC, one open-input clock buffer copy merged back (the first start stopped at the new check); 48,099 cells, 9,673 hold buffers, 9,941 sinks clocked; partition pins 355.7-360.1 ps, band 552.5-660.6 ps, axi_clk less clk -6.3 ps SS, +5.6 ps FF; 500 ps mesh budgets on the estimate: inputs +34.8 / +15.9 ps, ready +66.8 / +39.4 ps; runs/top_build_12.rst"
+top-grt-12,2026-12-22,grt,-172.7,,-38.7,0,,,"global route of top-cts-12: no overflow (M4 31%, M2 27%), 52,403 cells; worst setup axi_clk request register through hold buffers to response_data; runs/top_build_12.rst"
+top-route-12,2026-12-22,route,,,,,96,,"detailed route of top-grt-12 in make on 8 threads: 27,958, 5,711, ..., 315, 127, 96 violations about three hours in, when its machine was replaced; no database kept; runs/top_build_12.rst"
+top-repair-12t1,2026-12-22,eco,5.3,,,,1235,,"trial on top-route-11, FLOW_ECO 1: swaps -105.1 -> +5.3 ps, register-block clock trim, 283 repair and 320 hold buffers, 36 resized, 2,369 cells and 4,730 nets changed; scratch route 14,235 -> 1,235 violations in six passes, stopped; runs/top_build_12.rst"
+top-repair-12t2,2026-12-22,eco,,,,,4948,,"trial on top-route-11: the changed nets routed incrementally in the stage's own session; the first pass covered the whole block, 4,948 violations at 40% after 16 minutes, stopped; mode taken out; runs/top_build_12.rst"
+top-repair-12t3,2026-12-22,eco,-50.9,,-31.0,,0,,"trial on top-route-11, FLOW_ECO 4 (swaps and clock trim only): 5 cells changed, 7 clock nets routed again, no violation, 842 s; setup -50.9 ps, hold -31.0 ps at FF after the trim; runs/top_build_12.rst"
+top-repair-12t4,2026-12-22,eco,,,,,,,"trial on top-route-11: 71 threshold swaps after the trim inside the global router's incremental mode; stopped, clk_registers_leaf_10_net lost its wire; runs/top_build_12.rst"
+top-repair-12t5,2026-12-22,eco,,,,,,,"trial on top-route-11 with the late swaps outside the incremental mode (7526fa9); cut off with its machine, no result; runs/top_build_12.rst"
+slice-grt-16,2026-12-22,grt,-14.1,-35.0,-6.0,0,,6539,"partition rebuilt from the checkout on a new machine, every stage on 6 threads: 31,900 cells placed (+22.9 ps), tree 37,036 cells, sinks 239.9-281.2 ps on the estimate, skew 41.3 ps; global route 37,170 cells, the same figures as slice-grt-14; detailed route running when the work was landed"

@@ -37,6 +37,18 @@ detailed route converges to one violation in 20 passes (`top-route-11`:
 since the first full pass (`top-final-7`), whose routed figures below still
 stand for the top. The figures come from the runs named in the table, each a
 row of `runs/runs.csv` with a record in `runs/`.
+A later top build (`top-cts-12` to `top-route-12`,
+`runs/top_build_12.rst`) put every top clock gate on `ICGx2` in SLVT,
+cloned the band gates by region and clocks every one of its 9,941 sinks; its
+detailed route stood at 96 violations when its machine was replaced, and no
+database of it remains. The top's repair stage makes threshold swaps and a
+register-block clock trim on the routed database (`FLOW_ECO` 4, trials
+`top-repair-12t1` to `t5` on `top-route-11`); its hold and slew repair is
+open. The top's detailed route now runs on the partition's tree-stage
+abstract, which is the routed partition's file byte for byte, so that
+`make signoff` routes the top beside the partition's route and repair; this
+order has not yet completed a run. Figures in this README come from commits
+up to `69a168b` and the runs that they name.
 
 ![Routed top](doc/images/top_routed.png)
 
