@@ -45,24 +45,58 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Total overflow in the last congestion table of a route's report
+proc route_overflow {file} {
+  set channel [open $file]
+  set usage [read $channel]
+  close $channel
+  set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $usage]
+  if {![llength $totals]} {
+    error "no total overflow in the router's last congestion table of $file"
+  }
+  return [lindex $totals end]
+}
+
 # Repair with global-route parasitics
-# Each round moves cells, so the design is routed again before the next
-# estimate. The routes are made afresh: with overflow left by the first route,
-# the incremental router stops repair_design with GRT-0232.
 # The scan enable is held low by case analysis in the func mode, where its
 # nets then have no slew; it is freed for the repair, since the cloned clock
 # gates' test enables had grown to 338 ps at sign-off (slice-final-11).
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
-global_route -allow_congestion -congestion_iterations 3 -congestion_report_file $out_dir/grt_congestion_repair.rpt
-estimate_parasitics -global_routing
-repair_timing -setup -hold -setup_margin 5 -hold_margin 3 -repair_tns 100
-detailed_placement
-file delete $out_dir/grt_congestion.rpt
-tee -file $out_dir/grt_final_usage.rpt [list global_route -allow_congestion -congestion_iterations 3 -verbose \
-  -congestion_report_file $out_dir/grt_congestion.rpt]
+# At the top, with no overflow left by the first route, the repair runs in the
+# router's incremental mode and only the nets it changes are routed again.
+# Routed afresh after the repair, the clock nets took other paths, and hold
+# that the repair had met (+3.2 ps in top-grt-11) read -55.1 ps at FF.
+set incremental [expr {$::env(FLOW_DESIGN) eq "wcb_top" && [route_overflow $out_dir/grt_usage.rpt] == 0}]
+puts "grt: repair with the router in incremental mode: $incremental"
+if {$incremental} {
+  global_route -start_incremental -allow_congestion
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports scan_en]
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/grt_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  global_route -start_incremental -allow_congestion
+  repair_timing -setup -hold -setup_margin 5 -hold_margin 3 -repair_tns 100
+  detailed_placement
+  file delete $out_dir/grt_congestion.rpt
+  tee -file $out_dir/grt_final_usage.rpt [list global_route -end_incremental -allow_congestion \
+    -congestion_iterations 3 -verbose -congestion_report_file $out_dir/grt_congestion.rpt]
+} else {
+  # Each round moves cells, so the design is routed again before the next
+  # estimate. The routes are made afresh: with overflow left by the first
+  # route, the incremental router stops repair_design with GRT-0232.
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports scan_en]
+  detailed_placement
+  global_route -allow_congestion -congestion_iterations 3 -congestion_report_file $out_dir/grt_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  repair_timing -setup -hold -setup_margin 5 -hold_margin 3 -repair_tns 100
+  detailed_placement
+  file delete $out_dir/grt_congestion.rpt
+  tee -file $out_dir/grt_final_usage.rpt [list global_route -allow_congestion -congestion_iterations 3 -verbose \
+    -congestion_report_file $out_dir/grt_congestion.rpt]
+}
 estimate_parasitics -global_routing
 check_placement -verbose
 global_connect
@@ -83,14 +117,7 @@ set overflow {}
 set region_overflow {}
 # The router writes no congestion report when nothing overflows, which its own
 # last table must then show as a total overflow of 0
-set channel [open $out_dir/grt_final_usage.rpt]
-set usage [read $channel]
-close $channel
-set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $usage]
-if {![llength $totals]} {
-  error "no total overflow in the router's last congestion table"
-}
-set total_overflow [lindex $totals end]
+set total_overflow [route_overflow $out_dir/grt_final_usage.rpt]
 if {![file exists $out_dir/grt_congestion.rpt]} {
   if {$total_overflow != 0} {
     error "total overflow $total_overflow but no congestion report"
