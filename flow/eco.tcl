@@ -177,7 +177,19 @@ if {$repair_sdc ne ""} {
 }
 
 if {!$repair} {
-  puts "eco: no resizer repair (FLOW_ECO 4)"
+  # Hold buffers where few endpoints fail
+  # The scratch session routes a few changed nets cleanly but did not converge
+  # on the 4,730 of a full resizer repair (top-repair-12t1), so this mode
+  # takes hold buffers only where at most 150 endpoints are under the margin.
+  set hold_endpoints [llength [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max 10]]
+  dict set hook_figures hold_endpoints $hold_endpoints
+  if {$hold_endpoints > 0 && $hold_endpoints <= 150} {
+    puts "eco: hold buffers for $hold_endpoints endpoints (FLOW_ECO 4)"
+    repair_timing -hold -hold_margin 10 -repair_tns 100
+  } else {
+    puts "eco: no resizer repair, $hold_endpoints endpoints under the hold margin (FLOW_ECO 4)"
+  }
 } elseif {$full} {
   # The scan enable's nets reach clock gates spread over the partition. Their
   # routed wires came out slower than the estimate by more than any margin

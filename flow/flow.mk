@@ -64,9 +64,10 @@ wcb_slice_ECO_PASSES ?= 24
 # converged: the scratch session of FLOW_ECO 1 left 1,235 violations after six
 # passes (about ten minutes a pass), and an incremental route in the stage's own
 # session went over the whole block, at 4,948 violations 40% into its first
-# pass after 16 minutes. So the top makes threshold swaps and the trim alone
-# (FLOW_ECO 4), whose few changed nets the scratch session routes; its hold and
-# slew repair needs the full round (FLOW_ECO 2) and is open.
+# pass after 16 minutes. So the top makes threshold swaps and the trim (FLOW_ECO
+# 4), with hold buffers only where at most 150 endpoints are under the hold
+# margin, and the scratch session routes the few changed nets; a larger hold and
+# slew repair needs the full round (FLOW_ECO 2).
 wcb_top_ECO ?= 4
 wcb_top_ECO_PASSES ?= 8
 wcb_slice_PAD_CELLS :=
