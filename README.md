@@ -165,7 +165,7 @@ ASAP7 platform at `$FLOW_HOME/platforms/asap7` (default `/opt/orfs/flow`).
 | command | what it does |
 |---|---|
 | `make ci` | the test command: bench with coverage and mutants, codec unit test, slice flow through placement with the floorplan check, and early sign-off runs of both levels, side by side |
-| `make signoff` | every level to GDS with the ECO revision, the three sign-off runs, scan shift, flat timing and the target checks, in three phases (builds two at a time with the partition's sign-off beside the top's route; the top's two sign-off runs side by side with scan shift and flat timing; the target checks), each phase's log in `build/signoff.phaseN.log`; takes hours |
+| `make signoff` | every level to GDS with the ECO revision, the three sign-off runs, scan shift, flat timing, the target checks, the insertion figures and the hand-off views, in three phases (builds two at a time with the partition's sign-off beside the top's route; the top's two sign-off runs side by side with scan shift and flat timing; the target checks, insertion figures and hand-off views), each phase's log in `build/signoff.phaseN.log`; takes hours |
 | `make test-codec` | RS(10,8) codec units against a Python reference |
 | `make test-xcheck` | four-state Icarus run: no control output of `wcb_top` unknown after reset |
 | `make place-slice`, `make place-top` | flow to a placed database (`build/flow/LEVEL/placed.odb`) |
