@@ -73,6 +73,10 @@ happen, because a locked entry takes no writes and a line is read only after
 its last accepted write has landed. An assertion in the RTL checks both this
 and the bound of 8 cycles from the last return beat to the unlock.
 
+Each data bank is written once for every beat that the slice takes and once
+for every return beat that it merges, the valid bank once for every beat, and
+no bank in any other cycle.
+
 A return beat on the pins in cycle p is taken at p+1, its corrected half is
 written and the line's event formed at p+3, and the entry is unlocked with the
 bank write at p+4. That is 5 cycles of the 8 that the merge may take. A merged

@@ -371,13 +371,75 @@ Our own build from a random start also stopped at the RTL assertion of
 ``wcb_slice.sv`` line 396 at 3 ns, before the reset had acted. We ran the check
 above with the assertions removed from a copy of the RTL.
 
+Survivor 4 and the bank writes
+------------------------------
+
+Survivor 4 of the first draw holds the write enable of data bank 3 of slice 1
+at 1 at the macro pin. We went through the cases that might show it at the
+ports once more. The staging registers of ``wcb_bank_write`` have no reset and
+load only in a cycle whose next cycle writes, so the held enable repeats the
+newest write of the bank, whose bytes the word already holds. A core reset in
+mid-traffic leaves them as they were, but every entry is then free, and the
+first write after the reset reloads them before any entry holds a beat. A
+read of the word in the same cycle gets the old word, which holds the same
+bytes, and the merge of a decode-failed line writes through the same
+registers. Only ``scan_en`` opens the staging clock gate
+without a write, and the interface specification holds it low in functional
+mode. On a copy of the RTL whose wrapper holds that one enable at 1, all twelve
+runs of the bench pass, from a zero start and from a random one.
+
+The mutant can therefore only be seen by counting the writes at the macros.
+The sign-off bench rules do not let the bench reach inside ``dut``, and the
+design check lists every such reference (item ``bench/inside``), so the top
+bench cannot count them by hierarchical reference. The memory model can, and
+``signoff`` compiles a package of the bench ahead of a model that uses it. We
+tried this on the working tree of ef8db6c. The model in ``sim/`` adds each
+write to a count in ``wcb_ref_pkg`` under its instance name, and
+``final_check`` holds every bank to the writes due since the core logic last
+left reset, which the specification now states (one for every beat and every
+merged return beat, the valid bank for beats only). With the copy of the RTL
+above, every run fails, the ``basic`` run at::
+
+    [1935] MISMATCH slice 1 data 3 bank wrote 1923 times since the last core reset, expected 0 (wcb_top_tb.dut.u_slice1.g_bank[3].u_bank.u_macro)
+
+On the unmodified RTL all twelve runs pass from both starts, and the
+``workload`` run counts 97,172 bank writes in 72 memories. Both runs of
+``signoff`` below used four cores (``taskset -c 0-3``, ``-j 4``).
+
+======================  ==========  ===================  ===================
+Check                   Bar         ef8db6c              ef8db6c with the
+                                                         count in the model
+======================  ==========  ===================  ===================
+design                  every item  14 of 14             14 of 14
+bench                   every run   not run              12 of 12, 32 GB/s
+coverage, lines         90%         not run              718 of 718
+coverage, branches      90%         not run              265 of 268
+mutants, all modules    26 of 30    29 of 30             30 of 30
+mutants, control        14 of 20    20 of 20             20 of 20
+survivors                           4                    none
+mutants check                       785 s                618 s
+bench and coverage                                       383 s and 419 s
+======================  ==========  ===================  ===================
+
+The draw with the count catches mutant 4 in the ``basic`` run with the line
+above, and control mutant 95 is proved equivalent in both. The branches not
+reached are still the three counter arms described above.
+
+The count is not in the repository. The same model is built by the four-state
+check, the scan simulation and both smoke benches, and none of them compiles
+the bench's package. Icarus cannot read ``wcb_ref_pkg`` (it stops at line 33),
+and without it the changed model does not compile. Taking the count in needs a
+small package of its own that Icarus can read, added to those builds. Until
+then survivor 4 stays, within the bar.
+
 Open items
 ----------
 
 * The bench step alone takes 16 to 21 minutes on four cores, against an aim of
   20 minutes for the whole of ``make ci``, which was not timed.
 * Survivor 23 of the second draw changes only an order that the interface
-  leaves free. Survivor 4 of the first draw changes no function.
+  leaves free. Survivor 4 of the first draw changes no function, and the count
+  of bank writes that catches it is not in the repository yet.
 * The interface states no bound on how long one port can wait behind the
   other at one slice, so the round robin of the slice arbiters is not tested.
 * The counters' saturation is not reached by any run.
