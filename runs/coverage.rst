@@ -383,32 +383,44 @@ mid-traffic leaves them as they were, but every entry is then free, and the
 first write after the reset reloads them before any entry holds a beat. A
 read of the word in the same cycle gets the old word, which holds the same
 bytes, and the merge of a decode-failed line writes through the same
-registers. Only ``scan_en`` opens the staging clock gate
-without a write, and the interface specification holds it low in functional
-mode. On a copy of the RTL whose wrapper holds that one enable at 1, all twelve
-runs of the bench pass, from a zero start and from a random one.
+registers. Only ``scan_en`` opens the staging clock gate without a write, and
+the interface specification holds it low in functional mode. On a copy of the
+RTL whose wrapper holds that one enable at 1, all twelve runs of the bench
+passed, from a zero start and from a random one.
 
 The mutant can therefore only be seen by counting the writes at the macros.
-The sign-off bench rules do not let the bench reach inside ``dut``, and the
-design check lists every such reference (item ``bench/inside``), so the top
-bench cannot count them by hierarchical reference. The memory model can, and
-``signoff`` compiles a package of the bench ahead of a model that uses it. We
-tried this on the working tree of ef8db6c. The model in ``sim/`` adds each
-write to a count in ``wcb_ref_pkg`` under its instance name, and
-``final_check`` holds every bank to the writes due since the core logic last
-left reset, which the specification now states (one for every beat and every
-merged return beat, the valid bank for beats only). With the copy of the RTL
-above, every run fails, the ``basic`` run at::
+The bench may not reach inside ``dut`` (design item ``bench/inside``), but a
+memory model may use a package that the bench also reads. The count sits in a
+package of its own, ``sim/wcb_macro_writes_pkg.sv``. Each instance of the
+memory model takes a number there under its instance name when it starts, and
+adds every write to it. At each final check the top bench holds every bank to
+the writes due since the core logic last left reset, as the specification
+states them (one for every beat and every merged return beat, the valid bank
+for beats only). A memory whose name is no bank of a slice fails the check.
+
+The package is listed with the model in both sign-off configurations and in
+every other build of the model: the four-state check, the scan simulation and
+both smoke benches. Those builds do not read the count, so the model behaves
+there as before. Icarus reads the package but takes no call through
+``wcb_macro_writes_pkg::`` as a statement, so the model imports it.
+``signoff`` compiles the bench's own packages ahead of the models, so
+``wcb_ref_pkg`` cannot name the new package. The bench module passes the count
+to the check in ``wcb_ref_pkg`` instead.
+
+On a copy of the RTL outside the repository whose wrapper holds that one
+enable at 1, the ``basic`` run fails at::
 
     [1935] MISMATCH slice 1 data 3 bank wrote 1923 times since the last core reset, expected 0 (wcb_top_tb.dut.u_slice1.g_bank[3].u_bank.u_macro)
 
-On the unmodified RTL all twelve runs pass from both starts, and the
-``workload`` run counts 97,172 bank writes in 72 memories. Both runs of
-``signoff`` below used four cores (``taskset -c 0-3``, ``-j 4``).
+That bench was our own Verilator build of the copy, in the file order that
+``signoff`` uses, at ``-O0`` (2 min 53 s to build, 1.9 s to run). On the
+unmodified RTL every run of the sign-off bench passes and prints its count, and
+the ``workload`` run counts 97,172 bank writes in 72 memories. The ``signoff``
+runs below used four cores (``taskset -c 0-3``, ``-j 4``).
 
 ======================  ==========  ===================  ===================
-Check                   Bar         ef8db6c              ef8db6c with the
-                                                         count in the model
+Check                   Bar         ef8db6c              ed45b4a with the
+                                                         count
 ======================  ==========  ===================  ===================
 design                  every item  14 of 14             14 of 14
 bench                   every run   not run              12 of 12, 32 GB/s
@@ -417,20 +429,61 @@ coverage, branches      90%         not run              265 of 268
 mutants, all modules    26 of 30    29 of 30             30 of 30
 mutants, control        14 of 20    20 of 20             20 of 20
 survivors                           4                    none
-mutants check                       785 s                618 s
-bench and coverage                                       383 s and 419 s
+bench check                                              406 s
+coverage check                                           442 s
+mutants check                       785 s                980 s
+whole run                                                16 min 23 s
 ======================  ==========  ===================  ===================
 
-The draw with the count catches mutant 4 in the ``basic`` run with the line
-above, and control mutant 95 is proved equivalent in both. The branches not
-reached are still the three counter arms described above.
+Mutant 4 is now caught by the ``basic`` run, and control mutant 95 is proved
+equivalent, as before. The branches not reached are still the three counter
+arms described above. The partition's configuration builds the same bench with
+the changed model, and ``signoff run signoff/wcb_slice.toml --only
+lock,design,bench`` passes with 14 of 14 bench items (eleven runs) in 2 min
+55 s.
 
-The count is not in the repository. The same model is built by the four-state
-check, the scan simulation and both smoke benches, and none of them compiles
-the bench's package. Icarus cannot read ``wcb_ref_pkg`` (it stops at line 33),
-and without it the changed model does not compile. Taking the count in needs a
-small package of its own that Icarus can read, added to those builds. Until
-then survivor 4 stays, within the bar.
+The second draw (``--only design,mutants --seed 2``, 12 min 13 s) catches 28
+of 30 and 20 of 20 control mutants, one fewer than on d0c674f, whose RTL is
+the same. Survivor 23 is the arbiter order described above. Mutant 24 holds
+``write_last`` at 1 in ``merge_write && write_last`` (``wcb_slice.sv`` line
+306). The bench of ed45b4a, which we built around the same mutated RTL, fails
+it in the ``random`` run with seed 11, and this bench passes it::
+
+    [3282] MISMATCH slice 0 merged line 00100003c started to drain 17 cycles after its last return, bound 16
+
+The two ``random`` runs take other paths with this bench even with no mutant
+on (seed 11 ends with 2,533 DRAM writes against 2,519), and the other ten runs
+print the same lines as before. In those runs the AXI4-Lite process and the
+cycle process of the bench both draw from one PRNG at the edges where
+``axi_clk`` and ``clk`` rise together, and Verilator runs the two processes
+in the other order in this build. The stimulus of
+the ``random`` runs therefore depends on the simulator's process order, and so
+did the catch of mutant 24. We left the bench as it is.
+
+The other builds of the model were run on the same tree.
+
+=========================================  ===================  =========
+Build                                      Result               Time
+=========================================  ===================  =========
+``make test-xcheck`` (Icarus)              XCHECK PASS, and     28 s
+                                           FAIL before reset
+``make test-codec``                        CODEC PASS on both   27 s
+                                           simulators
+``tests/slice/run_smoke.sh``               BENCH PASS           12 min 21 s
+``tests/top/run_smoke.sh``                 BENCH PASS           1 min 52 s
+``make test-scan``                         SCAN FAIL, no        3 s
+                                           netlist
+=========================================  ===================  =========
+
+``make test-scan`` stopped at ``SCAN FAIL: netlist
+build/flow/wcb_slice/final.v is missing``, because this tree had no flow
+results. The scan bench was only compiled, with its models and flags and the
+slice RTL in place of the netlist (20 s), so the scan shift with the changed
+model is unchecked. So is gatesim at both levels, where the check also runs and
+reads the instance names of the partition's netlist. The partition's draw
+(``signoff run signoff/wcb_slice.toml --only design,mutants``, 9 min 45 s)
+passes with 27 of 30 and 18 of 20 control mutants. Coverage of the partition's
+configuration and ``make ci`` as a whole were not run.
 
 Open items
 ----------
@@ -438,8 +491,12 @@ Open items
 * The bench step alone takes 16 to 21 minutes on four cores, against an aim of
   20 minutes for the whole of ``make ci``, which was not timed.
 * Survivor 23 of the second draw changes only an order that the interface
-  leaves free. Survivor 4 of the first draw changes no function, and the count
-  of bank writes that catches it is not in the repository yet.
+  leaves free.
+* Survivor 24 of the second draw was caught only in one order of the bench's
+  processes, because the ``random`` runs share one PRNG between the AXI4-Lite
+  process and the cycle process.
+* The scan shift and gatesim have not run with the memory model that counts
+  writes.
 * The interface states no bound on how long one port can wait behind the
   other at one slice, so the round robin of the slice arbiters is not tested.
 * The counters' saturation is not reached by any run.

@@ -8,7 +8,7 @@ gds = "build/flow/wcb_slice/final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["sim/fakeregfile_64x64.sv"]
+model = ["sim/wcb_macro_writes_pkg.sv", "sim/fakeregfile_64x64.sv"]
 
 [[mode]]
 name = "func"

@@ -8,7 +8,7 @@ related_clocks = [["clk", "axi_clk"]]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["sim/fakeregfile_64x64.sv"]
+model = ["sim/wcb_macro_writes_pkg.sv", "sim/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "wcb_slice"

@@ -12,6 +12,8 @@ module fakeregfile_64x64 (
   input  logic [63:0] wmask_in
 );
 
+  import wcb_macro_writes_pkg::*;
+
   logic [63:0] memory [64];
 
   always_ff @(posedge rclk) begin
@@ -23,6 +25,19 @@ module fakeregfile_64x64 (
   always_ff @(posedge wclk) begin
     if (wen_in) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // Only the top bench reads the count. It compares it with the writes that
+  // its beats and merges call for, since a write that repeats the last one
+  // shows at no port.
+  int memory_number;
+
+  initial memory_number = add_memory($sformatf("%m"));
+
+  always @(posedge wclk) begin
+    if (wen_in === 1'b1) begin
+      count_write(memory_number);
     end
   end
 

@@ -362,6 +362,32 @@ package wcb_ref_pkg;
     $display("[%0d] %s", now_cycle(), message);
   endfunction
 
+  // Instance names
+  function automatic int find(string text, string word);
+    for (int i = 0; i + word.len() <= text.len(); i++) begin
+      if (text.substr(i, i + word.len() - 1) == word) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit contains(string text, string word);
+    return find(text, word) >= 0;
+  endfunction
+
+  // The digit that follows word in an instance name, or -1
+  function automatic int digit_after(string text, string word);
+    int at;
+    byte digit;
+    at = find(text, word);
+    if (at < 0 || at + word.len() >= text.len()) begin
+      return -1;
+    end
+    digit = text.getc(at + word.len());
+    return digit >= "0" && digit <= "9" ? int'(digit - "0") : -1;
+  endfunction
+
   // xorshift64*, seeded from a plusarg so that every run repeats on any simulator
   function automatic void prng_seed(int unsigned value);
     prng_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(value) * 64'hBF58_476D_1CE4_E5B9);
@@ -491,6 +517,12 @@ package wcb_ref_pkg;
     int             dram_writes = 0;
     int             merged_writes = 0;
 
+    // Bank writes due since the core logic last left reset: a data bank takes every beat and every merged return
+    // beat, the valid bank every beat
+    longint          data_writes_due [8];
+    longint          valid_writes_due [8];
+    longint unsigned bank_writes_at_reset [$];
+
     // Scheduler knobs
     bit             sched_reads_first [8];
     int             sched_stall_percent [8];
@@ -584,6 +616,8 @@ package wcb_ref_pkg;
       int k;
       key = key_of(int'(addr[3:1]), addr[34:4]);
       half = int'(addr[0]);
+      data_writes_due[addr[3:1]]++;
+      valid_writes_due[addr[3:1]]++;
       golden_touch(key);
       g = golden[key];
       for (int j = 0; j < 32; j++) begin
@@ -745,6 +779,10 @@ package wcb_ref_pkg;
       expected_event_total = 0;
       expected_two_mark = 0;
       expected_stale = 0;
+      for (int s = 0; s < 8; s++) begin
+        data_writes_due[s] = 0;
+        valid_writes_due[s] = 0;
+      end
     endfunction
 
     // Scheduler and DRAM
@@ -1042,6 +1080,7 @@ package wcb_ref_pkg;
         expected_stale++;
         return;
       end
+      data_writes_due[slice]++;
       r = reads[slice][beat.tag];
       result = decode_beat(beat.data, map_now[slice]);
       if (result.two_mark) begin
@@ -1273,6 +1312,50 @@ package wcb_ref_pkg;
       end
       note($sformatf("final check: %0d lines, %0d DRAM writes (%0d merged), %0d wrong bytes or codewords", lines,
                      dram_writes, merged_writes, bad));
+    endfunction
+
+    // A bank is written only in a cycle in which a beat or a merge writes, so its writes must equal those due. The
+    // memory models count the writes under their instance names, and bank 8 stands for the valid bank.
+    function void bank_write_check(string names [$], longint unsigned counts [$]);
+      int slice;
+      int bank;
+      longint written;
+      longint due;
+      longint total;
+      bit seen [8][9];
+      for (int s = 0; s < 8; s++) begin
+        for (int b = 0; b < 9; b++) begin
+          seen[s][b] = 1'b0;
+        end
+      end
+      total = 0;
+      for (int m = 0; m < names.size(); m++) begin
+        slice = digit_after(names[m], "u_slice");
+        bank = digit_after(names[m], "g_bank[");
+        if (bank < 0 && contains(names[m], "u_valid_bank")) begin
+          bank = 8;
+        end
+        written = longint'(counts[m] - (m < bank_writes_at_reset.size() ? bank_writes_at_reset[m] : 0));
+        total += written;
+        if (slice < 0 || bank < 0) begin
+          fail($sformatf("memory %s is no bank of a slice", names[m]));
+        end else begin
+          seen[slice][bank] = 1'b1;
+          due = bank == 8 ? valid_writes_due[slice] : data_writes_due[slice];
+          if (written != due) begin
+            fail($sformatf("slice %0d %s bank wrote %0d times since the last core reset, expected %0d (%s)", slice,
+                           bank == 8 ? "valid" : $sformatf("data %0d", bank), written, due, names[m]));
+          end
+        end
+      end
+      for (int s = 0; s < 8; s++) begin
+        for (int b = 0; b < 9; b++) begin
+          if (!seen[s][b] && (b == 8 ? valid_writes_due[s] : data_writes_due[s]) != 0) begin
+            fail($sformatf("slice %0d bank %0d wrote nothing since the last core reset", s, b));
+          end
+        end
+      end
+      note($sformatf("bank writes: %0d since the last core reset, in %0d memories", total, names.size()));
     endfunction
 
     // A logged event must be one that the reference decoder expected; exact_ids asks for the last beat's ID

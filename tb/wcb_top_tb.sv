@@ -269,6 +269,7 @@ module wcb_top_tb;
     end else if (logic_in_reset) begin
       logic_in_reset = 1'b0;
       model.golden_rebase();
+      model.bank_writes_at_reset = wcb_macro_writes_pkg::writes;
       if (verbose) begin
         note("core logic has left reset");
       end
@@ -806,9 +807,15 @@ module wcb_top_tb;
     reg_expect(REG_STALE_RETURN_COUNT, 32'(model.expected_stale), "STALE_RETURN_COUNT");
   endtask
 
+  // The reference model's lines, then the bank writes that the memory models counted
+  function automatic void model_final_check();
+    model.final_check();
+    model.bank_write_check(wcb_macro_writes_pkg::names, wcb_macro_writes_pkg::writes);
+  endfunction
+
   task automatic final_checks(bit exact_ids = 1'b0);
     flush_and_settle();
-    model.final_check();
+    model_final_check();
     log_final(exact_ids);
     counters_check();
   endtask
@@ -1935,7 +1942,7 @@ module wcb_top_tb;
       wait_mesh_idle();
     end
     flush_and_settle();
-    model.final_check();
+    model_final_check();
   endtask
 
   // Resets: each alone, in mid-traffic, with an access at every port in the first cycle after it ends
@@ -2018,7 +2025,7 @@ module wcb_top_tb;
     reg_write(REG_AGE_PERIOD, 32'd32);
     wait_mesh_idle();
     flush_and_settle();
-    model.final_check();
+    model_final_check();
     log_final();
     counters_check();
 
@@ -2042,7 +2049,7 @@ module wcb_top_tb;
       fail("the core resets produced fewer than two SLVERR responses");
     end
     flush_and_settle();
-    model.final_check();
+    model_final_check();
     logged_events = 0;
     log_final();
 

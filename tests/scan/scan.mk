@@ -20,7 +20,7 @@ SCAN_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28
 # read_liberty leaves out the clock gate, whose statetable it cannot read, so
 # its model comes from sim/
 SCAN_MODELS := $(SCAN_DIR)/asap7_cells.v $(SCAN_DIR)/physical_cells.v \
-	sim/ICGx1_ASAP7_75t_R.sv sim/ICGx2_ASAP7_75t_SL.sv sim/fakeregfile_64x64.sv
+	sim/ICGx1_ASAP7_75t_R.sv sim/ICGx2_ASAP7_75t_SL.sv sim/wcb_macro_writes_pkg.sv sim/fakeregfile_64x64.sv
 SCAN_BENCH := tests/scan/wcb_scan_tb.sv
 SCAN_TRACE := python3 tests/scan/trace_chains.py $(foreach model,$(SCAN_MODELS),--models $(model))
 SCAN_VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps --x-initial unique \

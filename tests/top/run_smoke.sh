@@ -10,7 +10,7 @@ if [ -n "$SLICE" ]; then
   slice_files="$SLICE"
   defines=""
 else
-  slice_files="rtl/slice/wcb_gf_pkg.sv $(ls rtl/slice/*.sv | grep -v wcb_gf_pkg.sv) rtl/common/wcb_sram_64x64.sv sim/fakeregfile_64x64.sv"
+  slice_files="rtl/slice/wcb_gf_pkg.sv $(ls rtl/slice/*.sv | grep -v wcb_gf_pkg.sv) rtl/common/wcb_sram_64x64.sv sim/wcb_macro_writes_pkg.sv sim/fakeregfile_64x64.sv"
   defines="+define+REAL_SLICE"
 fi
 verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style $defines \

@@ -2,7 +2,7 @@
 # The same bench judged before reset must fail, which shows that the check can see an unknown.
 
 XCHECK_DIR := build/xcheck
-XCHECK_RTL := sim/fakeregfile_64x64.sv sim/ICGx1_ASAP7_75t_R.sv \
+XCHECK_RTL := sim/wcb_macro_writes_pkg.sv sim/fakeregfile_64x64.sv sim/ICGx1_ASAP7_75t_R.sv \
 	$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 XCHECK_BENCH := tests/xcheck/wcb_xcheck_tb.sv
 

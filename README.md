@@ -68,7 +68,7 @@ that rests on it is an estimate.
 | sustained drain of one fed slice | 32.0 GB/s | 32.0 GB/s | sign-off `bench`, `slice-final-15`; top bench in CI |
 | bench runs | all pass | 14 of 14 (partition), 16 of 16 (top) | sign-off `bench`, `slice-final-15`; CI's `signoff run signoff/wcb_top.toml --only lock,design,bench,mutants,coverage` |
 | RTL coverage, lines / branches | 90% / 90% | 100% / 98.9% (top: 718 of 718, 265 of 268), 100% / 100% (partition) | sign-off `coverage` |
-| mutants, all / control | 85% / 70% | 29 of 30 / 20 of 20 on both top draws; partition draw passes | sign-off `mutants`, `runs/coverage.rst` |
+| mutants, all / control | 85% / 70% | 30 of 30 / 20 of 20 on the default top draw, 28 of 30 / 20 of 20 on the second; partition draw passes | sign-off `mutants`, `runs/coverage.rst` |
 | gate-level simulation | all pass | 22 of 22 (partition, `slice-final-15`), 24 of 24 (top, `top-final-7`) | sign-off `gatesim` |
 | partition setup at 1.0 GHz | 0 ps | +11.7 ps | sign-off `slack`, `slice-final-15` |
 | partition hold | 0 ps | +1.8 ps | sign-off `slack`, `slice-final-15` |
