@@ -150,8 +150,11 @@ Open:
   Its last run on a routed top was `top-eco-3` (444 cells, 0.97%, no clock
   net rerouted, port 1 inputs -217.7 ps) on the first pass's database.
 - Mutants: the default draw's survivor 4 (a bank's write enable held high)
-  rewrites only bytes that the word already holds, and no test catches it
-  (`runs/coverage.rst`).
+  shows at no port and is now caught by the bench's count of each memory
+  model's writes. The second draw fell from 29 to 28 of 30 with that change,
+  because its `random` runs draw the AXI and per-cycle stimulus from one
+  generator at edges where both clocks rise, in an order the simulator
+  chooses (`runs/coverage.rst`).
 - Release 1.0 has not been made.
 
 ## Using the repository
@@ -194,7 +197,7 @@ above, and a stage is redone when the content of its inputs changes.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog: `common/` wrappers and package, `slice/` the partition, `top/` the top level |
-| `sim/` | behavioural models of the register-file macro and the clock-gate cell, for simulation |
+| `sim/` | behavioural models of the register-file macro (with a count of its writes for the bench) and the clock-gate cell, for simulation |
 | `tb/` | the self-checking top-level testbench and its reference model |
 | `tests/` | codec unit test, four-state check, scan shift, smoke benches of each level, test inputs in `tests/cases/` |
 | `constraints/` | SDC of each level for the `func` and `shift` modes |
