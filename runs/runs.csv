@@ -118,3 +118,8 @@ top-repair-12t3,2026-12-22,eco,-50.9,,-31.0,,0,,"trial on top-route-11, FLOW_ECO
 top-repair-12t4,2026-12-22,eco,,,,,,,"trial on top-route-11: 71 threshold swaps after the trim inside the global router's incremental mode; stopped, clk_registers_leaf_10_net lost its wire; runs/top_build_12.rst"
 top-repair-12t5,2026-12-22,eco,,,,,,,"trial on top-route-11 with the late swaps outside the incremental mode (7526fa9); cut off with its machine, no result; runs/top_build_12.rst"
 slice-grt-16,2026-12-22,grt,-14.1,-35.0,-6.0,0,,6539,"partition rebuilt from the checkout on a new machine, every stage on 6 threads: 31,900 cells placed (+22.9 ps), tree 37,036 cells, sinks 239.9-281.2 ps on the estimate, skew 41.3 ps; global route 37,170 cells, the same figures as slice-grt-14; detailed route running when the work was landed"
+slice-grt-17,2026-12-22,grt,-1.5,-1.5,-6.0,8,,6546,"make signoff of ed45b4a, 6 threads: global route of the same tree as slice-cts-16 (37,036 cells, sinks 239.9-281.2 ps); 37,275 cells and 8 gcells of overflow where slice-grt-16 gave 37,170 and none; the script of a2678c1 on a copy of the tree gave the same figures, so the difference comes from the machine; runs/signoff_run_13.rst"
+slice-route-17,2026-12-22,route,-1.9,-1.9,-6.0,,0,6546,"detailed route on 6 threads beside the top's route: 18,157, 3,595, 3,179, 198, 10, 2, 2, 0 violations in 8 passes, about 65 minutes; runs/signoff_run_13.rst"
+slice-eco-17,2026-12-22,eco,,,,,3526,,"full repair round on slice-route-17: before -38.6 ps setup (SS), -11.6 ps hold (FF); 158 swaps (+6.5 ps), 129 test-enable buffers, 1,946 cells changed, 36,768 nets routed again: 20,000 and 3,526 violations after two passes (slice-eco-7: 19,618 and 4,104); its process was ended in the third pass, no database; runs/signoff_run_13.rst"
+top-grt-13,2026-12-22,grt,-3.4,-3.4,-2.8,6,,7711,"global route of top-cts-13 (the figures of top-cts-12) with the repair in the router's incremental mode (20482dd): first route without overflow, 312 slew buffers, 201 resized, 5 hold buffers, 3,251 nets routed again; setup -3.4 ps, hold -2.8 ps at FF (top-grt-12: -172.7 and -38.7 ps); 48,886 cells, 6 gcells of overflow in the band; runs/signoff_run_13.rst"
+top-route-13,2026-12-22,route,,,,,30162,,"detailed route of top-grt-13 on 8 threads beside the partition's route and repair: 30,162 violations after the first pass (2 hours, 13 CPU hours), 25,547 at 20% of the second after 45 minutes; stopped; no database; runs/signoff_run_13.rst"

@@ -47,8 +47,16 @@ register-block clock trim on the routed database (`FLOW_ECO` 4, trials
 open. The top's detailed route now runs on the partition's tree-stage
 abstract, which is the routed partition's file byte for byte, so that
 `make signoff` routes the top beside the partition's route and repair; this
-order has not yet completed a run. Figures in this README come from commits
-up to `69a168b` and the runs that they name.
+order has not yet completed a run. The first run of `make signoff` in its
+three phases (`runs/signoff_run_13.rst`, from `ed45b4a`) repaired the top at
+global route with the router in its incremental mode, so that the clock nets
+kept their routes through the repair: setup -3.4 ps and hold -2.8 ps at FF
+on the global route's parasitics (`top-grt-13`), against -172.7 and -38.7 ps
+before (`top-grt-12`). Its partition routed without a violation again
+(`slice-route-17`), but the run was stopped before either level reached its
+final stage: the top's first detailed-route pass took two hours beside the
+partition's route and repair. Figures in this README come from commits up to
+`ed45b4a` and the runs that they name.
 
 ![Routed top](doc/images/top_routed.png)
 
@@ -75,7 +83,7 @@ that rests on it is an estimate.
 | repair stage on the routed partition | | -80.9 to +11.7 ps setup, -7.0 to +11.0 ps hold on its extraction; 233 swaps, 129 test-enable and 62 slew buffers, 1,887 hold buffers, every net routed again without a violation, 48 minutes | `slice-eco-7` |
 | partition clock, own tree | window of 75 ps ending by 240 ps | 237.9 to 295.5 ps routed, 57.6 ps of skew (first pass: 342.9 to 475.6) | `slice-final-15`, `runs/slice_build_13.rst` |
 | top trunk to the partition pins | 300 to 320 ps | 355.8 to 357.9 ps at the tree stage; 437 to 463 ps on the global route's parasitics (trunk on M4 and M5) | `top-cts-11`, `top-grt-10` |
-| top setup / hold | 0 ps | -143.3 ps / -75.0 ps at FF (first pass); -105.1 / -45.5 ps on the flow's extraction of the revised top | sign-off `slack`, `top-final-7`; flow figures, `top-final-11` |
+| top setup / hold | 0 ps | -143.3 ps / -75.0 ps at FF (first pass); -105.1 / -45.5 ps on the flow's extraction of the revised top; -3.4 / -2.8 ps at global route of build 13 | sign-off `slack`, `top-final-7`; flow figures, `top-final-11`, `top-grt-13` |
 | insertion delay, flat | 595 ps | 759.7 ps at SS (first pass: 903.4) | `flat-6`, `flat-5` |
 | clock skew, flat | 100 ps | 185.7 ps at SS, 145.2 ps at FF (first pass: 152.5 at SS) | `flat-6`, `flat-5` |
 | partition clock slew at TT | 60 ps | 49.7 ps | sign-off `clocks`, `slice-final-15` |
@@ -90,7 +98,7 @@ that rests on it is an estimate.
 | scan chains | all shift | partition 4 of 4 on its final netlist; top not shifted on the revised build (trace stopped on a clock buffer clone without an input); 36 of 36 on the first pass | `scan-shift-5`, `scan-shift-3` |
 | power | | partition 84.1 mW on the workload at TT | sign-off `power`, `slice-final-15` |
 | partition cells | about 30,074 synthesized | 39,248 after routing | `slice-final-15`, `doc/spec.rst` (Size) |
-| top cells (own logic) | about 24,717 synthesized | 47,648 at global route (10,247 hold buffers) | `top-grt-11` |
+| top cells (own logic) | about 24,717 synthesized | 48,886 at global route (the tree stage's 9,673 hold buffers and 5 more) | `top-grt-13` |
 
 `signoff/pending` lists every miss of the sign-off runs and of the project's
 own checks, with its figure and cause.
@@ -155,6 +163,11 @@ Open:
   because its `random` runs draw the AXI and per-cycle stimulus from one
   generator at edges where both clocks rise, in an order the simulator
   chooses (`runs/coverage.rst`).
+- `make signoff` does not yet fit one working session on this machine: in
+  build 13 the top's first detailed-route pass took two hours on 8 threads
+  beside the partition's route and repair (30,162 violations after it), and
+  the run was stopped in the top's second pass and the partition's repair
+  (`runs/signoff_run_13.rst`).
 - Release 1.0 has not been made.
 
 ## Using the repository
