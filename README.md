@@ -125,7 +125,8 @@ and a fault that keeps a 450 ps budget), the hand-off views of both
 revisions (`make handoff`) and the insertion-delay figures for the clock
 owner (`make insertion-figures`); none of these has run on a routed top of
 the revised build. CI (`.ci/run` on a clean clone) passed in 10.1 minutes on
-`6afd195` and 7.1 minutes on `ef7d2f6`, each beside routes.
+`6afd195` and 7.1 minutes on `ef7d2f6`, each beside routes, and in 19.5
+minutes on `14c963d` with the memory models' write count, on an idle machine.
 
 Open:
 
