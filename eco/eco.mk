@@ -5,7 +5,7 @@
 # copy of the base's with eco/mesh_port_move.sdc.patch applied.
 
 ECO_BUILD := $(FLOW_BUILD)/wcb_top_eco
-ECO_BASE := $(FLOW_BUILD)/wcb_top/eco.odb
+ECO_BASE := $(FLOW_BUILD)/wcb_top/slew.odb
 
 $(ECO_BUILD)/%: export FLOW_DESIGN = wcb_top
 $(ECO_BUILD)/%: export FLOW_DIR = $(ECO_BUILD)

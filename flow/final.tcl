@@ -2,7 +2,7 @@
 set ::clock_tree_built 1
 source flow/load.tcl
 source flow/report.tcl
-load_stage $out_dir/eco.odb
+load_stage $out_dir/slew.odb
 set_propagated_clock [all_clocks]
 
 # Every free site gets a filler

@@ -107,7 +107,7 @@ SLICE_FINAL_VIEWS := $(FLOW_BUILD)/wcb_slice/views
 SLICE_VIEWS_SOURCE ?= cts
 SLICE_VIEWS := $(if $(filter final,$(SLICE_VIEWS_SOURCE)),$(SLICE_FINAL_VIEWS),$(FLOW_BUILD)/wcb_slice/views_$(SLICE_VIEWS_SOURCE))
 TOP_TREE_STAGES := cts grt route
-TOP_ROUTED_STAGES := eco final
+TOP_ROUTED_STAGES := eco slew final
 $(FLOW_BUILD)/wcb_top/%: export FLOW_BLOCK_LEFS = $(SLICE_EARLY_VIEWS)/wcb_slice.lef
 $(FLOW_BUILD)/wcb_top/%: export FLOW_BLOCK_LIBS_SLOW = $(SLICE_EARLY_VIEWS)/wcb_slice_slow.lib
 $(FLOW_BUILD)/wcb_top/%: export FLOW_BLOCK_LIBS_FAST = $(SLICE_EARLY_VIEWS)/wcb_slice_fast.lib
@@ -122,6 +122,7 @@ $(foreach stage,$(TOP_ROUTED_STAGES),$(eval \
 $(FLOW_BUILD)/wcb_top/route.inputs: $(SLICE_VIEWS)/wcb_slice_slow.lib $(SLICE_VIEWS)/wcb_slice_fast.lib
 $(FLOW_BUILD)/wcb_top/eco.inputs: $(SLICE_FINAL_VIEWS)/wcb_slice_slow.lib $(SLICE_FINAL_VIEWS)/wcb_slice_fast.lib \
   $(FLOW_BUILD)/wcb_top/abstract.same
+$(FLOW_BUILD)/wcb_top/slew.inputs: $(SLICE_FINAL_VIEWS)/wcb_slice_slow.lib $(SLICE_FINAL_VIEWS)/wcb_slice_fast.lib
 # The top is routed on the tree stage's abstract and repaired on the routed one
 $(FLOW_BUILD)/wcb_top/abstract.same: $(SLICE_EARLY_VIEWS)/wcb_slice.lef $(SLICE_FINAL_VIEWS)/wcb_slice.lef
 	@cmp $^ || { echo "the partition's tree-stage and routed abstracts differ"; exit 1; }
@@ -256,7 +257,15 @@ $(FLOW_BUILD)/%/eco.inputs: $(FLOW_BUILD)/%/route.odb $(LOAD_SCRIPTS) constraint
 $(FLOW_BUILD)/%/eco.odb: $(FLOW_BUILD)/%/eco.inputs
 	$(call stage,eco,flow/eco.tcl)
 
-$(FLOW_BUILD)/%/final.inputs: $(FLOW_BUILD)/%/eco.odb $(LOAD_SCRIPTS) constraints/%.sdc flow/final.tcl FORCE
+# Slew repair on the repaired database's own extraction, with a route of the
+# changed nets among the held wiring of every other net (flow/slew.tcl)
+$(FLOW_BUILD)/%/slew.inputs: $(FLOW_BUILD)/%/eco.odb $(LOAD_SCRIPTS) constraints/%.sdc flow/slew.tcl \
+  flow/eco_route.tcl flow/routed.tcl FORCE
+	$(call checksum,$($*_ECO_PASSES))
+$(FLOW_BUILD)/%/slew.odb: $(FLOW_BUILD)/%/slew.inputs
+	$(call stage,slew,flow/slew.tcl)
+
+$(FLOW_BUILD)/%/final.inputs: $(FLOW_BUILD)/%/slew.odb $(LOAD_SCRIPTS) constraints/%.sdc flow/final.tcl FORCE
 	$(checksum)
 $(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/final.inputs
 	$(call stage,final,flow/final.tcl)
@@ -357,9 +366,10 @@ $(foreach level,$(LEVELS),$(eval cts-$(level): $(FLOW_BUILD)/wcb_$(level)/cts.od
 $(foreach level,$(LEVELS),$(eval grt-$(level): $(FLOW_BUILD)/wcb_$(level)/grt.odb))
 $(foreach level,$(LEVELS),$(eval route-$(level): $(FLOW_BUILD)/wcb_$(level)/route.odb))
 $(foreach level,$(LEVELS),$(eval eco-$(level): $(FLOW_BUILD)/wcb_$(level)/eco.odb))
+$(foreach level,$(LEVELS),$(eval slew-$(level): $(FLOW_BUILD)/wcb_$(level)/slew.odb))
 $(foreach level,$(LEVELS),$(eval final-$(level): $(FLOW_BUILD)/wcb_$(level)/final.gds))
 views-slice: $(SLICE_FINAL_VIEWS)/wcb_slice.lef
-.PHONY: $(foreach stage,synth floorplan place cts grt route eco final check-floorplan,$(addprefix $(stage)-,$(LEVELS))) \
+.PHONY: $(foreach stage,synth floorplan place cts grt route eco slew final check-floorplan,$(addprefix $(stage)-,$(LEVELS))) \
   views-slice image-slice image-top image-routed
-.PRECIOUS: $(foreach stage,synth floorplan scan pdn gplace stitch placed cts grt route eco final,$(FLOW_BUILD)/%/$(stage).inputs) \
-  $(foreach stage,floorplan scan pdn gplace stitch placed cts grt route eco final,$(FLOW_BUILD)/%/$(stage).odb) $(FLOW_BUILD)/%/synth.v
+.PRECIOUS: $(foreach stage,synth floorplan scan pdn gplace stitch placed cts grt route eco slew final,$(FLOW_BUILD)/%/$(stage).inputs) \
+  $(foreach stage,floorplan scan pdn gplace stitch placed cts grt route eco slew final,$(FLOW_BUILD)/%/$(stage).odb) $(FLOW_BUILD)/%/synth.v

@@ -21,10 +21,11 @@ name = ["mesh0_*", "mesh1_*"]
 input_ns = [0.0, 0.500]
 output_ns = [0.0, 0.500]
 
-# The revision adds buffers and wires to the base's routed database and keeps
-# its logic, clock trees, partitions and every placed cell.
+# The revision adds buffers and wires to the base's repaired routed database
+# (after its slew stage) and keeps its logic, clock trees, partitions and every
+# placed cell.
 [frozen]
-start = "build/flow/wcb_top/eco.odb"
+start = "build/flow/wcb_top/slew.odb"
 keep = ["logic", "clock_tree", "placement", "outline"]
 reason = "an ECO on the signed-off base: only port 1's pins move, reached by buffers on the existing registers"
 

@@ -1,0 +1,161 @@
+# Slew repair on the repaired database's own extraction
+# The repair stage (flow/eco.tcl) repairs slew on the wires it starts from.
+# Its full round then routes every net again, and the new wires can be slower:
+# on slice-eco-18 a BUFx16f net with 27 loads over 67 um came out of the new
+# route at 324.4 ps (SS) and 333.4 ps (FF) at its far loads against 320, and
+# the partition's sign-off run failed on those 4 to 7 pins. The resizer does
+# not see this: its repair_design estimates every net from placement again, and
+# on that estimate it buffered 9 other nets and left this one as it was
+# (slice-slew-18t1). So this stage reads the extraction of the wires as they
+# stand, takes every net with a load over the slew limit at either corner in
+# either mode, splits the net's loads by halves into groups of at most 8
+# within 30 um, as the repair stage does for the scan enable, and gives each
+# group a buffer of its own at its middle. Only the nets of the new buffers
+# and of the split nets are routed again, among every other net held as
+# special wiring (flow/routed.tcl). With no violation the database passes on
+# unchanged.
+set ::clock_tree_built 1
+source flow/load.tcl
+source flow/report.tcl
+source flow/routed.tcl
+load_stage $out_dir/eco.odb
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set started [clock seconds]
+
+# Slew and capacitance violations over both modes' case analysis
+proc electrical_counts {} {
+  unset_case_analysis [get_ports scan_en]
+  set counts [dict create slew_violations [sta::max_slew_violation_count] \
+    capacitance_violations [sta::max_capacitance_violation_count]]
+  set_case_analysis 0 [get_ports scan_en]
+  return $counts
+}
+
+# Nets with a load over the slew limit, at either corner in either mode
+proc slew_violator_nets {} {
+  set nets [dict create]
+  unset_case_analysis [get_ports scan_en]
+  foreach corner $::corners {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -corner $corner
+    set text [sta::redirect_string_end]
+    foreach line [split $text \n] {
+      if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+          error "slew: no pin $name from the slew report"
+        }
+        set net [get_nets -of_objects $pin]
+        dict set nets [get_full_name $net] 1
+      } elseif {[regexp {VIOLATED} $line]} {
+        error "slew: unread line of the slew report: $line"
+      }
+    }
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  return [dict keys $nets]
+}
+
+# Sinks split by halves along the longer side until each group has at most
+# count sinks within a span of um; a sink is {object x y}
+proc load_groups {sinks count span} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $count && max($x_span, $y_span) <= $span} {
+    return [list $sinks]
+  }
+  set axis [expr {$y_span > $x_span ? 2 : 1}]
+  set sorted [lsort -real -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $count $span] \
+    [load_groups [lrange $sorted $half end] $count $span]]
+}
+
+estimate_parasitics -placement
+read_extraction $out_dir/slew_before.spef $out_dir/eco.odb
+set before [dict merge [corner_slacks] [electrical_counts]]
+puts "slew: before $before"
+set figures [dict create]
+dict for {key value} $before {
+  dict set figures before_$key $value
+}
+
+if {![dict get $before slew_violations]} {
+  puts "slew: nothing to repair"
+  dict set figures slew_cells 0
+  dict set figures slew_nets 0
+  dict set figures split_nets 0
+  report_stage slew [dict merge $figures $before]
+  write_db $out_dir/slew.odb
+  exit
+}
+
+# Split of each violating net's loads
+set states [cell_states $block]
+set wires_before [block_wire_shapes $block]
+set dbu [$block getDbUnitsPerMicron]
+set split_nets [slew_violator_nets]
+set buffers 0
+foreach name $split_nets {
+  set net [get_nets $name]
+  if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+    error "slew: clock net $name over the slew limit"
+  }
+  set loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend loads [list $pin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  set groups [load_groups $loads 8 30.0]
+  puts "slew: $name, [llength $loads] loads in [llength $groups] groups"
+  foreach group $groups {
+    set count [llength $group]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / $count}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / $count}]
+    incr buffers
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins [lmap load $group {lindex $load 0}] \
+      -location [list $x $y] -buffer_name slew_split_$buffers -net_name slew_split_$buffers
+  }
+}
+set changed [changed_cells $block $states]
+legalize_cells $block $changed
+set changed [changed_cells $block $states]
+set nets [cell_nets $changed]
+foreach name [dict keys $nets] {
+  if {[[dict get $nets $name] getSigType] eq "CLOCK"} {
+    error "slew: the repair changed clock net $name"
+  }
+}
+puts "slew: [llength $changed] cells changed, [dict size $nets] nets to route, at\
+  [expr {[clock seconds] - $started}] s"
+lassign [route_changed_nets $block $nets $out_dir] markers nets released
+
+# Nets whose wires differ from the repaired database, and clock nets among them
+set rerouted [changed_wires $wires_before [block_wire_shapes $block]]
+set unexpected {}
+set clock_rerouted {}
+foreach name $rerouted {
+  if {![dict exists $nets $name]} {
+    lappend unexpected $name
+  }
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    lappend clock_rerouted $name
+  }
+}
+puts "slew: [llength $rerouted] nets with new wires, [llength $unexpected] of them neither changed nor released,\
+  [llength $clock_rerouted] clock nets"
+
+read_extraction $out_dir/slew_after.spef
+set after [dict merge [corner_slacks] [electrical_counts]]
+puts "slew: after $after"
+set figures [dict merge $figures $after [dict create router_markers $markers split_nets [llength $split_nets] \
+  slew_buffers $buffers slew_cells [llength $changed] \
+  slew_nets [dict size $nets] released_nets [llength $released] rerouted_nets [llength $rerouted] \
+  unchanged_rerouted [llength $unexpected] clock_rerouted [llength $clock_rerouted] \
+  seconds [expr {[clock seconds] - $started}]]]
+report_stage slew $figures
+write_db $out_dir/slew.odb
