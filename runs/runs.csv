@@ -123,3 +123,8 @@ slice-route-17,2026-12-22,route,-1.9,-1.9,-6.0,,0,6546,"detailed route on 6 thre
 slice-eco-17,2026-12-22,eco,,,,,3526,,"full repair round on slice-route-17: before -38.6 ps setup (SS), -11.6 ps hold (FF); 158 swaps (+6.5 ps), 129 test-enable buffers, 1,946 cells changed, 36,768 nets routed again: 20,000 and 3,526 violations after two passes (slice-eco-7: 19,618 and 4,104); its process was ended in the third pass, no database; runs/signoff_run_13.rst"
 top-grt-13,2026-12-22,grt,-3.4,-3.4,-2.8,6,,7711,"global route of top-cts-13 (the figures of top-cts-12) with the repair in the router's incremental mode (20482dd): first route without overflow, 312 slew buffers, 201 resized, 5 hold buffers, 3,251 nets routed again; setup -3.4 ps, hold -2.8 ps at FF (top-grt-12: -172.7 and -38.7 ps); 48,886 cells, 6 gcells of overflow in the band; runs/signoff_run_13.rst"
 top-route-13,2026-12-22,route,,,,,30162,,"detailed route of top-grt-13 on 8 threads beside the partition's route and repair: 30,162 violations after the first pass (2 hours, 13 CPU hours), 25,547 at 20% of the second after 45 minutes; stopped; no database; runs/signoff_run_13.rst"
+slice-eco-18,2026-12-23,eco,9.0,0.0,13.0,,0,6697,"full repair round on slice-route-17 in make on 14 threads: before -38.6 ps setup (SS), -11.6 ps hold (FF); 158 swaps (+6.5 ps), 129 test-enable buffers, 65 slew buffers, 1,743 hold buffers, 1,946 cells changed; every one of 36,768 signal nets routed again: 20,000, 3,853, 3,491, 179, 4, 1, 1, 0 violations in 57 minutes; 39,212 cells, 4,089 s; runs/signoff_run_14.rst"
+slice-final-18,2026-12-23,final,9.0,0.0,13.0,,0,6697,"fill, extraction, GDS and views of slice-eco-18: sinks 234.7-287.1 ps at SS, skew 52.4 ps; sign-off SIGNOFF FAIL wcb_slice, 28 passed, electrical failed: 4 pins over 320 ps at SS (worst 324.4 ps), 5 at TT, 7 at FF (333.4 ps), all loads of one BUFx16f net of 27 loads over 67 um; setup +9.0 ps, hold +7.3 ps in sign-off; 2,004 s; runs/signoff_run_14.rst"
+slice-slew-18t1,2026-12-23,slew,9.2,0.0,12.9,,0,6699,"first slew stage (repair_design at a 10% margin, then the changed nets routed in the scratch session) on slice-eco-18, by hand on 2 threads: the resizer, estimating every net from placement, buffered 9 other nets (8 buffers) and not the violating one; 16 nets routed (1 marker), then 17 with one held net released (0 markers), no clock net, no other wire changed; 7 pins still over the slew limit; 11,420 s; runs/signoff_run_14.rst"
+top-route-14,2026-12-23,route,,,,,7195,,"detailed route of top-grt-13 in make on 13 threads: 30,162 violations after the first pass (92 minutes, 13.8 hours of processor time), 7,195 after the second (129 minutes), 6,367 at 30% of the third, then stopped so that the partition's slew stage could run on the machine's threads within the session; no database; runs/signoff_run_14.rst"
+slice-slew-18,2026-12-23,slew,9.0,0.0,13.0,,0,6698,"slew stage (flow/slew.tcl, loads of each violating net split by place) on slice-eco-18 in make on 14 threads: net9670's 27 loads in 4 groups with a BUFx4f each; 5 nets routed in the scratch session (1 marker), 6 with one held net released (0 markers), no clock net and no other wire changed; slew violations 7 -> 0 on its extraction, setup +9.0 ps, hold +13.0 ps (FF); 39,216 cells, 1,130 s; final stage and sign-off not completed; runs/signoff_run_14.rst"

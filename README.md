@@ -55,8 +55,26 @@ on the global route's parasitics (`top-grt-13`), against -172.7 and -38.7 ps
 before (`top-grt-12`). Its partition routed without a violation again
 (`slice-route-17`), but the run was stopped before either level reached its
 final stage: the top's first detailed-route pass took two hours beside the
-partition's route and repair. Figures in this README come from commits up to
-`ed45b4a` and the runs that they name.
+partition's route and repair. Build 14 (`runs/signoff_run_14.rst`) resumed
+it from the cached stages: the partition's repair round routed every net
+again without a violation (`slice-eco-18`: setup +9.0 ps, hold +13.0 ps on
+its extraction), and its sign-off run failed only on slew, 4 to 7 pins at
+324 to 333 ps against 320, all loads of one net whose wire the repair's full
+route made slower (`slice-final-18`: 28 checks passed, setup +9.0 ps and
+hold +7.3 ps in sign-off). A slew stage on the repaired database's own
+extraction now follows the repair at both levels (`flow/slew.tcl`): it
+splits each violating net's loads by place and routes only the changed nets
+among the held wiring of every other net. Its first form, the resizer's
+`repair_design`, estimated every net from placement and left the violating
+net as it was (`slice-slew-18t1`); the second took the violating pins from 7 to
+none with 4 buffers, 6 nets routed again and no clock wire changed
+(`slice-slew-18`). The partition's final stage and sign-off run on it had
+not completed when the build stopped, so the partition's SIGNOFF PASS
+still stands on `slice-final-15`. The top's detailed route (`top-route-14`, 13
+threads) went from 30,162 violations after its first pass (92 minutes) to
+7,195 after its second (129 minutes) and was stopped in its third, since
+its remaining passes would have outlasted the session. Figures in this
+README come from commits up to `4f92ffd` and the runs that they name.
 
 ![Routed top](doc/images/top_routed.png)
 
@@ -164,11 +182,13 @@ Open:
   because its `random` runs draw the AXI and per-cycle stimulus from one
   generator at edges where both clocks rise, in an order the simulator
   chooses (`runs/coverage.rst`).
-- `make signoff` does not yet fit one working session on this machine: in
-  build 13 the top's first detailed-route pass took two hours on 8 threads
-  beside the partition's route and repair (30,162 violations after it), and
-  the run was stopped in the top's second pass and the partition's repair
-  (`runs/signoff_run_13.rst`).
+- `make signoff` does not yet fit one working session on this machine: the
+  detailed router is the long pole. In build 14 the partition's repair round
+  routed every net in 57 minutes on 14 threads, and the top's first route
+  pass took 92 minutes on 13 threads alone (38 minutes on 6 threads on an
+  earlier machine), so build 13's slow top route came mostly from the
+  machine, not from running beside the partition
+  (`runs/signoff_run_13.rst`, `runs/signoff_run_14.rst`).
 - Release 1.0 has not been made.
 
 ## Using the repository
@@ -186,7 +206,7 @@ ASAP7 platform at `$FLOW_HOME/platforms/asap7` (default `/opt/orfs/flow`).
 | `make test-codec` | RS(10,8) codec units against a Python reference |
 | `make test-xcheck` | four-state Icarus run: no control output of `wcb_top` unknown after reset |
 | `make place-slice`, `make place-top` | flow to a placed database (`build/flow/LEVEL/placed.odb`) |
-| `make cts-LEVEL`, `make grt-LEVEL`, `make route-LEVEL`, `make eco-LEVEL` | clock tree, global route, detailed route, timing repair on the routed database (`wcb_LEVEL_ECO`: the partition's full round, off at the top) |
+| `make cts-LEVEL`, `make grt-LEVEL`, `make route-LEVEL`, `make eco-LEVEL`, `make slew-LEVEL` | clock tree, global route, detailed route, timing repair on the routed database (`wcb_LEVEL_ECO`: the partition's full round; swaps, clock trim and a few hold buffers at the top), slew repair on the repaired database's extraction with a route of the changed nets only |
 | `make cell-kinds` | placed cells of both levels by kind |
 | `make final-LEVEL` | fill, final database, DEF, netlists, SPEF and GDS |
 | `make image-slice`, `make image-top`, `make image-routed` | layout pictures in `doc/images/` |
