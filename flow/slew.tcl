@@ -12,8 +12,10 @@
 # within 30 um, as the repair stage does for the scan enable, and gives each
 # group a buffer of its own at its middle. Only the nets of the new buffers
 # and of the split nets are routed again, among every other net held as
-# special wiring (flow/routed.tcl). With no violation the database passes on
-# unchanged.
+# special wiring (flow/routed.tcl), and then the whole block is routed in
+# place, which repairs what the scratch session did not see (below). With no
+# violation the database passes on unchanged, except at a level whose repair
+# stage routed in the scratch session, whose wiring is routed in place here.
 set ::clock_tree_built 1
 source flow/load.tcl
 source flow/report.tcl
@@ -83,11 +85,56 @@ dict for {key value} $before {
   dict set figures before_$key $value
 }
 
+# Route in place
+# The scratch session holds every other net as special wiring, against which
+# the router does not apply every rule: the sign-off run on slice-final-19
+# found 15 corner, end-of-line and spacing violations between the slew
+# stage's routed nets and held neighbours, where the scratch router had
+# reported none. The detailed router, run once more in the block's own
+# session with every wire in place, reads each net as routed, found 21
+# violations there in its first pass (trial slice-slew-19t1: 35 minutes on 3
+# threads for the partition) and repairs what it finds in the later passes.
+# Returns its marker count.
+proc route_in_place {out_dir name} {
+  set report $out_dir/${name}_drc.rpt
+  file delete $report
+  detailed_route -output_drc $report -droute_end_iter [expr {$::env(FLOW_ECO_PASSES) - 1}] -verbose 1
+  set markers 0
+  if {[file exists $report]} {
+    set channel [open $report]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+  }
+  return $markers
+}
+
+# A level whose repair stage routed its changed nets in the scratch session
+# (FLOW_ECO 1 or 4) has its wiring routed in place here even when no pin is
+# over the limit; a level whose repair routed every net in its own session
+# (FLOW_ECO 2) needs it only after this stage's own scratch route.
+set scratch_repair [expr {$::env(FLOW_ECO) in {1 4}}]
 if {![dict get $before slew_violations]} {
   puts "slew: nothing to repair"
   dict set figures slew_cells 0
   dict set figures slew_nets 0
   dict set figures split_nets 0
+  if {$scratch_repair} {
+    set wires_before [block_wire_shapes $block]
+    dict set figures router_markers [route_in_place $out_dir slew_in_place]
+    set rerouted [changed_wires $wires_before [block_wire_shapes $block]]
+    set clock_rerouted [llength [lmap name $rerouted {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+      set name
+    }]]
+    dict set figures rerouted_nets [llength $rerouted]
+    dict set figures clock_rerouted $clock_rerouted
+    puts "slew: route in place, [dict get $figures router_markers] markers, [llength $rerouted] nets with new\
+      wires, $clock_rerouted clock nets"
+    read_extraction $out_dir/slew_after.spef
+    set before [dict merge [corner_slacks] [electrical_counts]]
+  }
+  dict set figures seconds [expr {[clock seconds] - $started}]
   report_stage slew [dict merge $figures $before]
   write_db $out_dir/slew.odb
   exit
@@ -132,6 +179,9 @@ foreach name [dict keys $nets] {
 puts "slew: [llength $changed] cells changed, [dict size $nets] nets to route, at\
   [expr {[clock seconds] - $started}] s"
 lassign [route_changed_nets $block $nets $out_dir] markers nets released
+set scratch_markers $markers
+set markers [route_in_place $out_dir slew_in_place]
+puts "slew: $markers markers after the route in place ($scratch_markers in the scratch session)"
 
 # Nets whose wires differ from the repaired database, and clock nets among them
 set rerouted [changed_wires $wires_before [block_wire_shapes $block]]
@@ -152,7 +202,7 @@ puts "slew: [llength $rerouted] nets with new wires, [llength $unexpected] of th
 read_extraction $out_dir/slew_after.spef
 set after [dict merge [corner_slacks] [electrical_counts]]
 puts "slew: after $after"
-set figures [dict merge $figures $after [dict create router_markers $markers split_nets [llength $split_nets] \
+set figures [dict merge $figures $after [dict create router_markers $markers scratch_markers $scratch_markers split_nets [llength $split_nets] \
   slew_buffers $buffers slew_cells [llength $changed] \
   slew_nets [dict size $nets] released_nets [llength $released] rerouted_nets [llength $rerouted] \
   unchanged_rerouted [llength $unexpected] clock_rerouted [llength $clock_rerouted] \
