@@ -60,21 +60,26 @@ it from the cached stages: the partition's repair round routed every net
 again without a violation (`slice-eco-18`: setup +9.0 ps, hold +13.0 ps on
 its extraction), and its sign-off run failed only on slew, 4 to 7 pins at
 324 to 333 ps against 320, all loads of one net whose wire the repair's full
-route made slower (`slice-final-18`: 28 checks passed, setup +9.0 ps and
-hold +7.3 ps in sign-off). A slew stage on the repaired database's own
-extraction now follows the repair at both levels (`flow/slew.tcl`): it
-splits each violating net's loads by place and routes only the changed nets
-among the held wiring of every other net. Its first form, the resizer's
-`repair_design`, estimated every net from placement and left the violating
-net as it was (`slice-slew-18t1`); the second took the violating pins from 7 to
-none with 4 buffers, 6 nets routed again and no clock wire changed
-(`slice-slew-18`). The partition's final stage and sign-off run on it had
-not completed when the build stopped, so the partition's SIGNOFF PASS
-still stands on `slice-final-15`. The top's detailed route (`top-route-14`, 13
-threads) went from 30,162 violations after its first pass (92 minutes) to
-7,195 after its second (129 minutes) and was stopped in its third, since
-its remaining passes would have outlasted the session. Figures in this
-README come from commits up to `4f92ffd` and the runs that they name.
+route made slower. A slew stage on the repaired database's own extraction
+now follows the repair at both levels (`flow/slew.tcl`): it splits each
+violating net's loads by place and routes the changed nets among the held
+wiring of every other net (`slice-slew-18`: 7 pins to none). In build 15
+(`runs/signoff_run_15.rst`) the sign-off run on it (`slice-final-19`) passed
+slew but found 15 routing and 7 deck markers between the scratch-routed nets
+and neighbours held as special wiring, which the scratch router had not
+reported. The slew stage therefore routes the whole block in place after
+the scratch route; on the partition that took 21 violations to none and moved
+138 more wires, 16 of them clock nets (`slice-slew-19`, 9,481 s on 3
+threads). The sign-off run on it (`slice-final-20`) passed 27 checks with
+setup +9.5 ps and hold +5.0 ps and failed only on the two pending rows
+written for those markers, which had nothing left under them; the rows are
+removed, and a run without them has not been made, so the partition's SIGNOFF
+PASS still stands on `slice-final-15`. The top's detailed route
+(`top-route-15`, 12 threads beside 3-thread partition work) went 30,162,
+7,195, 5,376, 546, 202 and 56 violations over six passes (358 minutes) and
+was stopped in its seventh at the end of the build, with no database.
+Figures in this README come from commits up to the one that adds
+`runs/signoff_run_15.rst` and the runs that they name.
 
 ![Routed top](doc/images/top_routed.png)
 
@@ -182,6 +187,18 @@ Open:
   because its `random` runs draw the AXI and per-cycle stimulus from one
   generator at edges where both clocks rise, in an order the simulator
   chooses (`runs/coverage.rst`).
+- Clock budget, as read stage by stage in `runs/signoff_run_15.rst`: the
+  partition's six-stage path from its north-edge pin already reaches 236 ps
+  before any balancing, and the top's trunk costs about 0.44 ps/um on the
+  placement estimate over about 670 um from the east-edge pin to the
+  westmost partition pin (23% more on global-route parasitics), so the flat
+  595 ps needs a faster trunk layer or a shorter partition spine, a change
+  to both trees and both routes.
+- The slew stage's route in place takes a full detailed-route sweep of the
+  block (three passes, 9,481 s in all on 3 threads on the partition); at the
+  top it runs even with no slew violation, since the top's repair splices
+  its nets from the scratch session. Its cost at the top, and its effect on
+  the clock wires that the ECO revision must keep, are not yet measured.
 - `make signoff` does not yet fit one working session on this machine: the
   detailed router is the long pole. In build 14 the partition's repair round
   routed every net in 57 minutes on 14 threads, and the top's first route
