@@ -134,6 +134,13 @@ $(FLOW_BUILD)/wcb_top/abstract.same: $(SLICE_EARLY_VIEWS)/wcb_slice.lef $(SLICE_
 # 38 minutes on six threads and left 35,624 violations (top-route-9), a count
 # like the partition's first, so it runs on the same way. What a route leaves
 # stands in the router's violation report and in the sign-off DRC.
+# A route stopped part way can go on from its last saved pass: set LEVEL_ROUTE_RESUME
+# to one of build/flow/LEVEL/route_passes/*/drt_iterN.odb. The stage's inputs
+# are the same either way, so a route that went on stands for a whole one.
+wcb_top_ROUTE_RESUME ?=
+wcb_slice_ROUTE_RESUME ?=
+$(FLOW_BUILD)/wcb_top/route.odb: export FLOW_ROUTE_RESUME = $(wcb_top_ROUTE_RESUME)
+$(FLOW_BUILD)/wcb_slice/route.odb: export FLOW_ROUTE_RESUME = $(wcb_slice_ROUTE_RESUME)
 $(FLOW_BUILD)/wcb_top/%: FLOW_THREADS = $(wcb_top_THREADS)
 $(FLOW_BUILD)/wcb_slice/%: FLOW_THREADS = $(wcb_slice_THREADS)
 $(FLOW_BUILD)/wcb_top/%: export FLOW_ROUTE_PASSES = $(wcb_top_ROUTE_PASSES)
