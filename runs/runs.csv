@@ -131,5 +131,6 @@ slice-slew-18,2026-12-23,slew,9.0,0.0,13.0,,0,6698,"slew stage (flow/slew.tcl, l
 slice-final-19,2026-12-23,final,9.0,0.0,13.0,,15,6698,"final stage and views of slice-slew-18 (build 14, 14 threads); sign-off in build 15 on 3 threads, 4,330 s: SIGNOFF FAIL wcb_slice, 26 passed; electrical passes with no pin over the slew limit (pending row to remove); routing 15 markers and drc 7 (M2.S.6, M3.S.6, M5.S.2), all between the slew stage's scratch-routed nets and held neighbours; setup +9.0 ps, hold +5.4 ps in sign-off; runs/signoff_run_15.rst"
 slice-slew-19t1,2026-12-23,slew,,,,,21,,"trial by hand on 3 threads: detailed route in place on slice-slew-18's database, first pass 35 minutes, 21 violations (M2 spacing 10, M5 spacing 7, end of line 4); cut off by its time-out in the second pass; runs/signoff_run_15.rst"
 slice-slew-19,2026-12-23,slew,9.5,0.0,13.0,,0,6698,"slew stage with the route in place after the scratch route, in make on 3 threads: 4 buffers, 6 nets in the scratch session (0 markers), route in place 21, 6, ..., 0; 144 nets with new wires (138 beyond the stage's own, 16 clock nets); no pin over the slew limit; 9,481 s; runs/signoff_run_15.rst"
-slice-final-20,2026-12-23,final,9.5,0.0,13.0,,0,6698,"final stage and views of slice-slew-19 on 3 threads: sinks 236.2-288.7 ps at SS, skew 52.4 ps; sign-off SIGNOFF FAIL wcb_slice, 27 passed, routing and drc failed only on the two pending rows with nothing under them (rows removed); setup +9.5 ps, hold +5.0 ps in sign-off; runs/signoff_run_15.rst"
+slice-final-20,2026-12-23,final,9.5,0.0,13.0,,0,6698,"final stage and views of slice-slew-19 on 3 threads: sinks 236.2-288.7 ps at SS, skew 52.4 ps; sign-off SIGNOFF FAIL wcb_slice, 27 passed, routing and drc failed only on the two pending rows with nothing under them (rows removed); setup +9.5 ps, hold +5.0 ps in sign-off; second sign-off run without those rows (build 16, 3 threads, 3,985 s): SIGNOFF PASS wcb_slice, 29 passed, setup +9.5 ps, hold +5.0 ps; runs/signoff_run_15.rst, runs/signoff_run_16.rst"
 top-route-15,2026-12-23,route,,,,,56,,"detailed route of top-grt-13 in make on 12 threads beside 3-thread partition work: 30,162, 7,195, 5,376, 546, 202, 56 violations after passes of 71, 104, 75, 58, 28 and 22 minutes; stopped in the seventh pass at the end of the build; no database; runs/signoff_run_15.rst"
+top-route-16,2026-12-23,route,,,,,56,,"detailed route of top-grt-13 in make on 14 threads, every pass saved: 30,162, 7,195, 5,376, 546, 202, 56 violations after passes of 54, 88, 63, 55, 33 and 20 minutes (counts as in top-route-15); seventh pass running when the build was landed; passes 0 to 5 saved in the build folder; runs/signoff_run_16.rst"

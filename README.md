@@ -72,14 +72,16 @@ the scratch route; on the partition that took 21 violations to none and moved
 138 more wires, 16 of them clock nets (`slice-slew-19`, 9,481 s on 3
 threads). The sign-off run on it (`slice-final-20`) passed 27 checks with
 setup +9.5 ps and hold +5.0 ps and failed only on the two pending rows
-written for those markers, which had nothing left under them; the rows are
-removed, and a run without them has not been made, so the partition's SIGNOFF
-PASS still stands on `slice-final-15`. The top's detailed route
-(`top-route-15`, 12 threads beside 3-thread partition work) went 30,162,
-7,195, 5,376, 546, 202 and 56 violations over six passes (358 minutes) and
-was stopped in its seventh at the end of the build, with no database.
-Figures in this README come from commits up to the one that adds
-`runs/signoff_run_15.rst` and the runs that they name.
+written for those markers, which had nothing left under them. With the rows
+removed, the same database gives SIGNOFF PASS with 29 checks passed (build
+16, `runs/signoff_run_16.rst`, from `5db348a`), so the partition is signed
+off on the current flow. The top's detailed route went 30,162, 7,195, 5,376,
+546, 202 and 56 violations over six passes (`top-route-16`, 313 minutes on
+14 threads); the route stage now saves every pass, so that a route cut off
+by the end of a build goes on from its last pass, and this one was in its
+seventh pass when the build was landed. Figures in this README come from
+commits up to the one that adds `runs/signoff_run_16.rst` and the runs that
+they name.
 
 ![Routed top](doc/images/top_routed.png)
 
@@ -101,15 +103,15 @@ that rests on it is an estimate.
 | RTL coverage, lines / branches | 90% / 90% | 100% / 98.9% (top: 718 of 718, 265 of 268), 100% / 100% (partition) | sign-off `coverage` |
 | mutants, all / control | 85% / 70% | 30 of 30 / 20 of 20 on the default top draw, 28 of 30 / 20 of 20 on the second; partition draw passes | sign-off `mutants`, `runs/coverage.rst` |
 | gate-level simulation | all pass | 22 of 22 (partition, `slice-final-15`), 24 of 24 (top, `top-final-7`) | sign-off `gatesim` |
-| partition setup at 1.0 GHz | 0 ps | +11.7 ps | sign-off `slack`, `slice-final-15` |
-| partition hold | 0 ps | +1.8 ps | sign-off `slack`, `slice-final-15` |
+| partition setup at 1.0 GHz | 0 ps | +9.5 ps | sign-off `slack`, `slice-final-20` (build 16) |
+| partition hold | 0 ps | +5.0 ps | sign-off `slack`, `slice-final-20` (build 16) |
 | repair stage on the routed partition | | -80.9 to +11.7 ps setup, -7.0 to +11.0 ps hold on its extraction; 233 swaps, 129 test-enable and 62 slew buffers, 1,887 hold buffers, every net routed again without a violation, 48 minutes | `slice-eco-7` |
 | partition clock, own tree | window of 75 ps ending by 240 ps | 237.9 to 295.5 ps routed, 57.6 ps of skew (first pass: 342.9 to 475.6) | `slice-final-15`, `runs/slice_build_13.rst` |
 | top trunk to the partition pins | 300 to 320 ps | 355.8 to 357.9 ps at the tree stage; 437 to 463 ps on the global route's parasitics (trunk on M4 and M5) | `top-cts-11`, `top-grt-10` |
 | top setup / hold | 0 ps | -143.3 ps / -75.0 ps at FF (first pass); -105.1 / -45.5 ps on the flow's extraction of the revised top; -3.4 / -2.8 ps at global route of build 13 | sign-off `slack`, `top-final-7`; flow figures, `top-final-11`, `top-grt-13` |
 | insertion delay, flat | 595 ps | 759.7 ps at SS (first pass: 903.4) | `flat-6`, `flat-5` |
 | clock skew, flat | 100 ps | 185.7 ps at SS, 145.2 ps at FF (first pass: 152.5 at SS) | `flat-6`, `flat-5` |
-| partition clock slew at TT | 60 ps | 49.7 ps | sign-off `clocks`, `slice-final-15` |
+| partition clock slew at TT | 60 ps | 43.8 ps | sign-off `clocks`, `slice-final-20` (build 16) |
 | partition slew | 320 ps | 313.1 ps worst | sign-off `electrical`, `slice-final-15` |
 | partition die area | 17,000 um2 | 16,775 um2 | sign-off `goals`, `slice-final-15` |
 | top die area | 192,000 um2 | 188,020 um2 (608.69 x 308.88 um) | `target-check-4` |
@@ -206,6 +208,9 @@ Open:
   earlier machine), so build 13's slow top route came mostly from the
   machine, not from running beside the partition
   (`runs/signoff_run_13.rst`, `runs/signoff_run_14.rst`).
+  Alone on 14 threads the top's route took 313 minutes to 56 violations in
+  six passes (`top-route-16`). A route cut off by the end of a build goes on
+  from its last saved pass: `make wcb_top_ROUTE_RESUME=build/flow/wcb_top/route_passes/RUN/drt_iterN.odb route-top`.
 - Release 1.0 has not been made.
 
 ## Using the repository
