@@ -135,10 +135,17 @@ $(FLOW_BUILD)/wcb_top/abstract.same: $(SLICE_EARLY_VIEWS)/wcb_slice.lef $(SLICE_
 # like the partition's first, so it runs on the same way. What a route leaves
 # stands in the router's violation report and in the sign-off DRC.
 # A route stopped part way can go on from its last saved pass: set LEVEL_ROUTE_RESUME
-# to one of build/flow/LEVEL/route_passes/*/drt_iterN.odb. The stage's inputs
-# are the same either way, so a route that went on stands for a whole one.
+# to one of build/flow/LEVEL/route_passes/*/drt_iterN.odb, and the stage runs
+# flow/route_resume.tcl in place of flow/route.tcl. The stage's inputs are the
+# same either way, so a route that went on stands for a whole one.
 wcb_top_ROUTE_RESUME ?=
 wcb_slice_ROUTE_RESUME ?=
+# Window size in global-route cells and offset of the sweep that opens a route
+# going on from a saved pass (flow/route_resume.tcl, scripts/sweep_windows.py)
+wcb_top_ROUTE_SWEEP ?= 7 0
+wcb_slice_ROUTE_SWEEP ?= 7 0
+$(FLOW_BUILD)/wcb_top/route.odb: export FLOW_ROUTE_SWEEP = $(wcb_top_ROUTE_SWEEP)
+$(FLOW_BUILD)/wcb_slice/route.odb: export FLOW_ROUTE_SWEEP = $(wcb_slice_ROUTE_SWEEP)
 $(FLOW_BUILD)/wcb_top/route.odb: export FLOW_ROUTE_RESUME = $(wcb_top_ROUTE_RESUME)
 $(FLOW_BUILD)/wcb_slice/route.odb: export FLOW_ROUTE_RESUME = $(wcb_slice_ROUTE_RESUME)
 $(FLOW_BUILD)/wcb_top/%: FLOW_THREADS = $(wcb_top_THREADS)
@@ -254,7 +261,7 @@ $(FLOW_BUILD)/%/grt.odb: $(FLOW_BUILD)/%/grt.inputs
 $(FLOW_BUILD)/%/route.inputs: $(FLOW_BUILD)/%/grt.odb $(LOAD_SCRIPTS) constraints/%.sdc flow/route.tcl FORCE
 	$(call checksum,$($*_ROUTE_PASSES))
 $(FLOW_BUILD)/%/route.odb: $(FLOW_BUILD)/%/route.inputs
-	$(call stage,route,flow/route.tcl)
+	$(call stage,route,$(if $($*_ROUTE_RESUME),flow/route_resume.tcl,flow/route.tcl))
 
 # Fill, final database, DEF, netlist and SPEF
 # Timing repair on the routed database, with an incremental route of the changed nets
@@ -266,7 +273,7 @@ $(FLOW_BUILD)/%/eco.odb: $(FLOW_BUILD)/%/eco.inputs
 
 # Slew repair on the repaired database's own extraction, with a route of the
 # changed nets among the held wiring of every other net (flow/slew.tcl)
-$(FLOW_BUILD)/%/slew.inputs: $(FLOW_BUILD)/%/eco.odb $(LOAD_SCRIPTS) constraints/%.sdc flow/slew.tcl \
+$(FLOW_BUILD)/%/slew.inputs: $(FLOW_BUILD)/%/eco.odb $(LOAD_SCRIPTS) constraints/%.sdc flow/slew.tcl flow/route_steps.tcl \
   flow/eco_route.tcl flow/routed.tcl FORCE
 	$(call checksum,$($*_ECO_PASSES))
 $(FLOW_BUILD)/%/slew.odb: $(FLOW_BUILD)/%/slew.inputs

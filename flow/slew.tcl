@@ -20,6 +20,7 @@ set ::clock_tree_built 1
 source flow/load.tcl
 source flow/report.tcl
 source flow/routed.tcl
+source flow/route_steps.tcl
 load_stage $out_dir/eco.odb
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -91,21 +92,12 @@ dict for {key value} $before {
 # found 15 corner, end-of-line and spacing violations between the slew
 # stage's routed nets and held neighbours, where the scratch router had
 # reported none. The detailed router, run once more in the block's own
-# session with every wire in place, reads each net as routed, found 21
-# violations there in its first pass (trial slice-slew-19t1: 35 minutes on 3
-# threads for the partition) and repairs what it finds in the later passes.
-# Returns its marker count.
+# session with every wire in place, reads each net as routed and repairs what
+# it finds, by the schedule of flow/route_steps.tcl (one sweep, then passes at
+# violations only, at most the level's FLOW_ECO_PASSES in all).
+# Returns the router's violation count.
 proc route_in_place {out_dir name} {
-  set report $out_dir/${name}_drc.rpt
-  file delete $report
-  detailed_route -output_drc $report -droute_end_iter [expr {$::env(FLOW_ECO_PASSES) - 1}] -verbose 1
-  set markers 0
-  if {[file exists $report]} {
-    set channel [open $report]
-    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-  }
-  return $markers
+  return [route_steps $out_dir/${name}_drc.rpt $::env(FLOW_ECO_PASSES)]
 }
 
 # A level whose repair stage routed its changed nets in the scratch session
