@@ -141,11 +141,17 @@ $(FLOW_BUILD)/wcb_top/abstract.same: $(SLICE_EARLY_VIEWS)/wcb_slice.lef $(SLICE_
 wcb_top_ROUTE_RESUME ?=
 wcb_slice_ROUTE_RESUME ?=
 # Window size in global-route cells and offset of the sweep that opens a route
-# going on from a saved pass (flow/route_resume.tcl, scripts/sweep_windows.py)
+# of a routed block (flow/route_steps.tcl): in a route going on from a saved
+# pass (ROUTE_SWEEP) and in the slew stage's route in place (SLEW_SWEEP), chosen
+# with scripts/sweep_windows.tcl and .py on the database that the route starts from.
 wcb_top_ROUTE_SWEEP ?= 7 0
 wcb_slice_ROUTE_SWEEP ?= 7 0
+wcb_top_SLEW_SWEEP ?= 7 0
+wcb_slice_SLEW_SWEEP ?= 7 0
 $(FLOW_BUILD)/wcb_top/route.odb: export FLOW_ROUTE_SWEEP = $(wcb_top_ROUTE_SWEEP)
 $(FLOW_BUILD)/wcb_slice/route.odb: export FLOW_ROUTE_SWEEP = $(wcb_slice_ROUTE_SWEEP)
+$(FLOW_BUILD)/wcb_top/slew.odb: export FLOW_ROUTE_SWEEP = $(wcb_top_SLEW_SWEEP)
+$(FLOW_BUILD)/wcb_slice/slew.odb: export FLOW_ROUTE_SWEEP = $(wcb_slice_SLEW_SWEEP)
 $(FLOW_BUILD)/wcb_top/route.odb: export FLOW_ROUTE_RESUME = $(wcb_top_ROUTE_RESUME)
 $(FLOW_BUILD)/wcb_slice/route.odb: export FLOW_ROUTE_RESUME = $(wcb_slice_ROUTE_RESUME)
 $(FLOW_BUILD)/wcb_top/%: FLOW_THREADS = $(wcb_top_THREADS)
@@ -275,7 +281,7 @@ $(FLOW_BUILD)/%/eco.odb: $(FLOW_BUILD)/%/eco.inputs
 # changed nets among the held wiring of every other net (flow/slew.tcl)
 $(FLOW_BUILD)/%/slew.inputs: $(FLOW_BUILD)/%/eco.odb $(LOAD_SCRIPTS) constraints/%.sdc flow/slew.tcl flow/route_steps.tcl \
   flow/eco_route.tcl flow/routed.tcl FORCE
-	$(call checksum,$($*_ECO_PASSES))
+	$(call checksum,$($*_ECO_PASSES) $($*_SLEW_SWEEP))
 $(FLOW_BUILD)/%/slew.odb: $(FLOW_BUILD)/%/slew.inputs
 	$(call stage,slew,flow/slew.tcl)
 
