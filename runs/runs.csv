@@ -134,3 +134,11 @@ slice-slew-19,2026-12-23,slew,9.5,0.0,13.0,,0,6698,"slew stage with the route in
 slice-final-20,2026-12-23,final,9.5,0.0,13.0,,0,6698,"final stage and views of slice-slew-19 on 3 threads: sinks 236.2-288.7 ps at SS, skew 52.4 ps; sign-off SIGNOFF FAIL wcb_slice, 27 passed, routing and drc failed only on the two pending rows with nothing under them (rows removed); setup +9.5 ps, hold +5.0 ps in sign-off; second sign-off run without those rows (build 16, 3 threads, 3,985 s): SIGNOFF PASS wcb_slice, 29 passed, setup +9.5 ps, hold +5.0 ps; runs/signoff_run_15.rst, runs/signoff_run_16.rst"
 top-route-15,2026-12-23,route,,,,,56,,"detailed route of top-grt-13 in make on 12 threads beside 3-thread partition work: 30,162, 7,195, 5,376, 546, 202, 56 violations after passes of 71, 104, 75, 58, 28 and 22 minutes; stopped in the seventh pass at the end of the build; no database; runs/signoff_run_15.rst"
 top-route-16,2026-12-23,route,,,,,56,,"detailed route of top-grt-13 in make on 14 threads, every pass saved: 30,162, 7,195, 5,376, 546, 202, 56 violations after passes of 54, 88, 63, 55, 33 and 20 minutes (counts as in top-route-15); seventh pass running when the build was landed; passes 0 to 5 saved in the build folder; runs/signoff_run_16.rst"
+top-route-17a,2026-12-23,route,,,,,,,"going on from top-route-16's sixth saved pass with the router's own schedule (flow/route.tcl's resume at 5db348a) on 14 threads: its first sweep found 157 violations in the first 10% (4 minutes) and 368 at 20% (10 minutes); stopped for the step schedule; runs/signoff_run_17.rst"
+top-route-17b,2026-12-23,route,,,,,,,"step schedule going on from top-route-16's sixth pass, one sweep of 7 cells at offset 0 at the router's first iteration, 11 threads beside the partition's slew stage: stopped 31 minutes in, half way, 935 violations found, with DRT-1231 at g_request[6].u_queue.entry[31]_reg/SE (an M2 pin with its own net's wire split on it at a window edge); runs/signoff_run_17.rst"
+top-route-17c,2026-12-23,route,,,,,,,"as top-route-17b with the sweep at the router's second iteration: stopped at the same pin at the same point; runs/signoff_run_17.rst"
+top-route-17d,2026-12-23,route,,,,,,,"as top-route-17b with the sweep's window at 58 cells and offset -34 (20 pins at risk by scripts/sweep_windows.py against 363 at 7 and 0), 11 threads: stopped by the kernel at 31.9 GB beside the partition's slew stage (18 GB); runs/signoff_run_17.rst"
+slice-slew-21,2026-12-23,slew,9.7,0.0,13.0,,0,6698,"slew stage on slice-eco-18 with the route in place step by step (flow/route_steps.tcl, 378fb91), make on 3 threads: 4 buffers, 6 nets in the scratch session (0 markers in its second round), route in place 21, 7, 5, 4, 4, 0 violations; 109 nets with new wires (103 neither changed nor released, 16 clock nets); no pin over the slew limit; setup +9.7 ps (SS), hold +13.0 ps (FF); 6,170 s against 9,481 s for slice-slew-19; runs/signoff_run_17.rst"
+slice-final-21,2026-12-23,final,9.7,0.0,13.0,,0,6698,"final stage, GDS and views of slice-slew-21 on 3 threads: sinks 236.5-289.0 ps at SS (mean 260.2), skew 52.5 ps; routed abstract the tree stage's byte for byte; runs/signoff_run_17.rst"
+top-route-17,2026-12-23,route,,,,,1770,,"step schedule going on from top-route-16's sixth saved pass, sweep of 58 cells at offset -34 on 8 threads (28.1 GB): 1,770 violations after the sweep (about four hours); first pass at violations at 50% with 1,139 after 34 minutes when the build was landed; no pass saved in single-step mode; no database; runs/signoff_run_17.rst"
+signoff-slice-21,2026-12-23,signoff,9.7,0.0,4.7,,0,6622,"signoff run signoff/wcb_slice.toml -j 3 on slice-final-21: SIGNOFF PASS wcb_slice, 29 passed; setup +9.7 ps, hold +4.7 ps (FF), skew 46.5 ps, clock slew 43.8 ps at TT, IR 0.96%, power 84.1 mW; runs/signoff_run_17.rst"

@@ -13,7 +13,7 @@ the schedulers and the AXI4-Lite registers.
 
 ![Routed partition](doc/images/slice_routed.png)
 
-*Routed `wcb_slice` of run `slice-final-15` (66.10 x 253.80 um), signal
+*Routed `wcb_slice` of run `slice-final-21` (66.10 x 253.80 um), signal
 layers M2 to M6: the nine register files stand in two columns against the
 west and east edges around a central logic region of 42.5 um, the valid bank
 heading the west column and the east column one slot lower.*
@@ -23,65 +23,42 @@ at commit `b9263ab`; three changes followed, each on a failing test or a
 sign-off report (`15e4640`, `e786c92`, and `0ded8af`: plain two-flop reset
 synchronizers with every ready output gated by the registered reset of the
 logic behind it, and the nine reset retiming registers kept apart;
-`runs/rtl_freeze.rst`). The partition `wcb_slice` gives SIGNOFF PASS with 28
-checks passed (`slice-final-15`, flow of `ff768d1`, recorded in
-`runs/signoff.csv`), on the revised floorplan with a root buffer at its clock
-pin, gates of `ICGx2` in SLVT with one or two leaf buffers each, and a repair
-stage that repairs the routed database on its extraction and routes every net
-again (`runs/slice_build_13.rst`). Its routed clock still ends 55 ps past the
-specification's partition window, which sign-off does not judge there but the
-flat limit does. The top has been placed, given its revised tree and globally
-routed on that partition (`top-grt-11`, `runs/top_cts_10.rst`), and its
-detailed route converges to one violation in 20 passes (`top-route-11`:
-27,750 after the first); it has not been signed off
-since the first full pass (`top-final-7`), whose routed figures below still
-stand for the top. The figures come from the runs named in the table, each a
-row of `runs/runs.csv` with a record in `runs/`.
-A later top build (`top-cts-12` to `top-route-12`,
-`runs/top_build_12.rst`) put every top clock gate on `ICGx2` in SLVT,
-cloned the band gates by region and clocks every one of its 9,941 sinks; its
-detailed route stood at 96 violations when its machine was replaced, and no
-database of it remains. The top's repair stage makes threshold swaps and a
-register-block clock trim on the routed database (`FLOW_ECO` 4, trials
-`top-repair-12t1` to `t5` on `top-route-11`); its hold and slew repair is
-open. The top's detailed route now runs on the partition's tree-stage
-abstract, which is the routed partition's file byte for byte, so that
-`make signoff` routes the top beside the partition's route and repair; this
-order has not yet completed a run. The first run of `make signoff` in its
-three phases (`runs/signoff_run_13.rst`, from `ed45b4a`) repaired the top at
-global route with the router in its incremental mode, so that the clock nets
-kept their routes through the repair: setup -3.4 ps and hold -2.8 ps at FF
-on the global route's parasitics (`top-grt-13`), against -172.7 and -38.7 ps
-before (`top-grt-12`). Its partition routed without a violation again
-(`slice-route-17`), but the run was stopped before either level reached its
-final stage: the top's first detailed-route pass took two hours beside the
-partition's route and repair. Build 14 (`runs/signoff_run_14.rst`) resumed
-it from the cached stages: the partition's repair round routed every net
-again without a violation (`slice-eco-18`: setup +9.0 ps, hold +13.0 ps on
-its extraction), and its sign-off run failed only on slew, 4 to 7 pins at
-324 to 333 ps against 320, all loads of one net whose wire the repair's full
-route made slower. A slew stage on the repaired database's own extraction
-now follows the repair at both levels (`flow/slew.tcl`): it splits each
-violating net's loads by place and routes the changed nets among the held
-wiring of every other net (`slice-slew-18`: 7 pins to none). In build 15
-(`runs/signoff_run_15.rst`) the sign-off run on it (`slice-final-19`) passed
-slew but found 15 routing and 7 deck markers between the scratch-routed nets
-and neighbours held as special wiring, which the scratch router had not
-reported. The slew stage therefore routes the whole block in place after
-the scratch route; on the partition that took 21 violations to none and moved
-138 more wires, 16 of them clock nets (`slice-slew-19`, 9,481 s on 3
-threads). The sign-off run on it (`slice-final-20`) passed 27 checks with
-setup +9.5 ps and hold +5.0 ps and failed only on the two pending rows
-written for those markers, which had nothing left under them. With the rows
-removed, the same database gives SIGNOFF PASS with 29 checks passed (build
-16, `runs/signoff_run_16.rst`, from `5db348a`), so the partition is signed
-off on the current flow. The top's detailed route went 30,162, 7,195, 5,376,
-546, 202 and 56 violations over six passes (`top-route-16`, 313 minutes on
-14 threads); the route stage now saves every pass, so that a route cut off
-by the end of a build goes on from its last pass, and this one was in its
-seventh pass when the build was landed. Figures in this README come from
-commits up to the one that adds `runs/signoff_run_16.rst` and the runs that
-they name.
+`runs/rtl_freeze.rst`).
+
+- Partition `wcb_slice`: SIGNOFF PASS with 29 checks passed on `slice-final-21` (build 17, `runs/signoff_run_17.rst`, flow of `58af6c0`): setup +9.7 ps, hold +4.7 ps at FF, clock slew 43.8 ps at TT, IR drop 0.96%. It is built on the revised
+  floorplan (register files against the west and east edges, a central
+  logic region), with a root buffer at its clock pin and `ICGx2` gates in
+  SLVT, a repair round on the routed database that routes every net again,
+  and a slew stage that splits the loads of any net over the slew limit,
+  routes the changed nets among the held wiring of every other net and then
+  routes the whole block in place (`runs/slice_build_13.rst`,
+  `runs/signoff_run_15.rst` to `runs/signoff_run_17.rst`). Its routed clock
+  ends 49 ps past the specification's partition window, which sign-off does
+  not judge there but the flat limit does.
+- Top `wcb_top`: its detailed route went 30,162 to 56 violations in six passes (`top-route-16`); going on from the sixth saved pass (`top-route-17`), a sweep of 58-cell windows found 1,770 violations on the reloaded database and the first pass at violations was half way when build 17 was landed, so the top has no completed route of the revised build. Its repair, slew, final and sign-off stages
+  have not run on this route. The top's last sign-off run is that of the
+  first full pass (`top-final-7`), and its last final database that of
+  `top-final-11` (not signed off), whose figures stand in the table below.
+- Clock: flat insertion and skew miss their limits (`flat-6`: 759.7 ps
+  against 595, 185.7 ps against 100); the fix needs a faster trunk at the
+  top and a shorter spine in the partition, a rebuild of both trees and
+  routes, not yet made.
+- Flow time: the detailed router is the long pole. The top's route from its
+  global route takes over five hours on 14 threads (`top-route-16`). The
+  route stage saves every pass, and a route cut off by the end of a build
+  goes on from its last saved pass (`flow/route_resume.tcl`): one sweep of
+  every window to find the violations, then passes at violations only
+  (`flow/route_steps.tcl`), which the slew stage's route in place also uses
+  (`slice-slew-21`: 6,170 s against 9,481 s with the router's own schedule).
+  The sweep's window is a setting (`LEVEL_ROUTE_SWEEP`, `LEVEL_SLEW_SWEEP`),
+  since at the router's own window the top's sweep stopped with DRT-1231 at a
+  pin whose own net's M2 wire ends on it across a window edge
+  (`scripts/sweep_windows.tcl` and `.py` count such pins for each window;
+  `runs/signoff_run_17.rst`).
+
+Each figure names its run, a row of `runs/runs.csv` with a record in `runs/`.
+Figures in this README come from commits up to the one that adds
+`runs/signoff_run_17.rst`.
 
 ![Routed top](doc/images/top_routed.png)
 
@@ -98,21 +75,21 @@ that rests on it is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained drain of one fed slice | 32.0 GB/s | 32.0 GB/s | sign-off `bench`, `slice-final-15`; top bench in CI |
+| sustained drain of one fed slice | 32.0 GB/s | 32.0 GB/s | sign-off `bench`, `slice-final-21`; top bench in CI |
 | bench runs | all pass | 14 of 14 (partition), 16 of 16 (top) | sign-off `bench`, `slice-final-15`; CI's `signoff run signoff/wcb_top.toml --only lock,design,bench,mutants,coverage` |
 | RTL coverage, lines / branches | 90% / 90% | 100% / 98.9% (top: 718 of 718, 265 of 268), 100% / 100% (partition) | sign-off `coverage` |
 | mutants, all / control | 85% / 70% | 30 of 30 / 20 of 20 on the default top draw, 28 of 30 / 20 of 20 on the second; partition draw passes | sign-off `mutants`, `runs/coverage.rst` |
 | gate-level simulation | all pass | 22 of 22 (partition, `slice-final-15`), 24 of 24 (top, `top-final-7`) | sign-off `gatesim` |
-| partition setup at 1.0 GHz | 0 ps | +9.5 ps | sign-off `slack`, `slice-final-20` (build 16) |
-| partition hold | 0 ps | +5.0 ps | sign-off `slack`, `slice-final-20` (build 16) |
+| partition setup at 1.0 GHz | 0 ps | +9.7 ps | sign-off `slack`, `slice-final-21` (build 17) |
+| partition hold | 0 ps | +4.7 ps | sign-off `slack`, `slice-final-21` (build 17) |
 | repair stage on the routed partition | | -80.9 to +11.7 ps setup, -7.0 to +11.0 ps hold on its extraction; 233 swaps, 129 test-enable and 62 slew buffers, 1,887 hold buffers, every net routed again without a violation, 48 minutes | `slice-eco-7` |
 | partition clock, own tree | window of 75 ps ending by 240 ps | 237.9 to 295.5 ps routed, 57.6 ps of skew (first pass: 342.9 to 475.6) | `slice-final-15`, `runs/slice_build_13.rst` |
 | top trunk to the partition pins | 300 to 320 ps | 355.8 to 357.9 ps at the tree stage; 437 to 463 ps on the global route's parasitics (trunk on M4 and M5) | `top-cts-11`, `top-grt-10` |
 | top setup / hold | 0 ps | -143.3 ps / -75.0 ps at FF (first pass); -105.1 / -45.5 ps on the flow's extraction of the revised top; -3.4 / -2.8 ps at global route of build 13 | sign-off `slack`, `top-final-7`; flow figures, `top-final-11`, `top-grt-13` |
 | insertion delay, flat | 595 ps | 759.7 ps at SS (first pass: 903.4) | `flat-6`, `flat-5` |
 | clock skew, flat | 100 ps | 185.7 ps at SS, 145.2 ps at FF (first pass: 152.5 at SS) | `flat-6`, `flat-5` |
-| partition clock slew at TT | 60 ps | 43.8 ps | sign-off `clocks`, `slice-final-20` (build 16) |
-| partition slew | 320 ps | 313.1 ps worst | sign-off `electrical`, `slice-final-15` |
+| partition clock slew at TT | 60 ps | 43.8 ps | sign-off `clocks`, `slice-final-21` (build 17) |
+| partition slew | 320 ps | 297.3 ps worst | sign-off `electrical`, `slice-final-21` |
 | partition die area | 17,000 um2 | 16,775 um2 | sign-off `goals`, `slice-final-15` |
 | top die area | 192,000 um2 | 188,020 um2 (608.69 x 308.88 um) | `target-check-4` |
 | partition utilization | 52% | 53.4% after routing | sign-off `placement`, `slice-final-15` |
@@ -156,27 +133,24 @@ minutes on `14c963d` with the memory models' write count, on an idle machine.
 Open:
 
 - Clock budget (W1, W2 in `doc/design_review.rst`): the partition's sinks
-  lie at 237.0 to 292.5 ps routed, against a window ending by 240 ps, and the
-  top's trunk reaches the partition pins at 356 to 358 ps on the placement
-  estimate but 437 to 463 ps on the global route's parasitics, where it runs
-  on M4 and M5 (on M6 and M7 in a trial: 370 to 384 ps). Flat insertion and
-  skew will miss 595 ps and 100 ps; the register block sits outside the flat
-  window.
-- The top: its band registers spread over 713 to 889 ps on global-route
-  parasitics against 546 to 661 ps on the estimate that balanced them
-  (`top-grt-10`); a balance on the global route inside the tree stage
-  stopped with `GRT-0183` (`runs/top_cts_10.rst`). Setup -48.7 ps and hold
-  -55.1 ps at global route (`top-grt-11`), 10,247 hold buffers. Its detailed
-  route leaves one M6 spacing violation at partition 7's east edge
-  (`top-route-11`); repair on its routed database, sign-off, flat timing,
-  scan shift on the final netlists and the target checks have not completed
-  on this build. Flat timing on the revised build (`flat-6`): insertion
-  574.0 to 759.7 ps at SS against 595 ps (903.4 ps in the first pass), skew
-  185.7 ps against 100 ps, setup -105.8 ps, hold -45.5 ps at FF; the flat
-  reset paths now pass. Two sinks get no clock: the top tree stage's setup
-  repair cloned the clock buffer `clk_free_7` and left the clone's input
-  unconnected, which also stopped the scan trace of the top
-  (`scan-shift-5`; the partition's 4 chains shift clean).
+  lie at 236.5 to 289.0 ps routed (`slice-final-21`), against a window ending
+  by 240 ps, and the top's trunk reaches the partition pins at 356 to 358 ps
+  on the placement estimate but 437 to 463 ps on the global route's
+  parasitics, where it runs on M4 and M5 (on M6 and M7 in a trial: 370 to
+  384 ps). Flat timing of the revised build (`flat-6`, on `top-final-11`):
+  insertion 574.0 to 759.7 ps at SS against 595 ps, skew 185.7 ps against
+  100 ps with the top's band registers latest, setup -105.8 ps, hold -45.5 ps
+  at FF. Read stage by stage (`runs/signoff_run_15.rst`), the partition's
+  six-stage path from its north-edge pin reaches 236 ps before any balancing
+  and the trunk costs about 0.44 ps/um over about 670 um to the westmost
+  partition pin, so the flat 595 ps needs a faster trunk layer and a shorter
+  partition spine: a change to both trees and both routes.
+- The top on the revised build: route, repair on the routed database,
+  slew, final, sign-off, flat timing, scan shift on the final netlists and
+  the target checks have not all completed on one build (see the status
+  above). Two sinks behind a clock-buffer copy with an open input
+  (`flat-6`, `scan-shift-5`) are merged back by the tree stage since
+  `69a168b`; no final top has been built since to show it.
 - The ECO revision (W4): on the base tree the 500 ps budgets fail at the mesh
   beat gates' enables (-64.6 ps for port 0, -79.6 ps for port 1, before the
   move), since the gates' clocks arrive 200 ps ahead of the reference; this
@@ -189,28 +163,20 @@ Open:
   because its `random` runs draw the AXI and per-cycle stimulus from one
   generator at edges where both clocks rise, in an order the simulator
   chooses (`runs/coverage.rst`).
-- Clock budget, as read stage by stage in `runs/signoff_run_15.rst`: the
-  partition's six-stage path from its north-edge pin already reaches 236 ps
-  before any balancing, and the top's trunk costs about 0.44 ps/um on the
-  placement estimate over about 670 um from the east-edge pin to the
-  westmost partition pin (23% more on global-route parasitics), so the flat
-  595 ps needs a faster trunk layer or a shorter partition spine, a change
-  to both trees and both routes.
-- The slew stage's route in place takes a full detailed-route sweep of the
-  block (three passes, 9,481 s in all on 3 threads on the partition); at the
-  top it runs even with no slew violation, since the top's repair splices
-  its nets from the scratch session. Its cost at the top, and its effect on
-  the clock wires that the ECO revision must keep, are not yet measured.
+- The top's slew stage routes the whole top in place after its scratch
+  route, with the sweep of `flow/route_steps.tcl`; its window
+  (`wcb_top_SLEW_SWEEP`) has to be chosen on the top's repaired database with
+  `scripts/sweep_windows.tcl` and `.py`, since the router's own 7 cells at
+  offset 0 stopped on the top's routed database (DRT-1231), and a window of 58
+  cells took 28 GB on 8 threads and about four hours (`top-route-17`). Its effect on the clock
+  wires that the ECO revision must keep is not yet measured.
 - `make signoff` does not yet fit one working session on this machine: the
-  detailed router is the long pole. In build 14 the partition's repair round
-  routed every net in 57 minutes on 14 threads, and the top's first route
-  pass took 92 minutes on 13 threads alone (38 minutes on 6 threads on an
-  earlier machine), so build 13's slow top route came mostly from the
-  machine, not from running beside the partition
-  (`runs/signoff_run_13.rst`, `runs/signoff_run_14.rst`).
-  Alone on 14 threads the top's route took 313 minutes to 56 violations in
-  six passes (`top-route-16`). A route cut off by the end of a build goes on
-  from its last saved pass: `make wcb_top_ROUTE_RESUME=build/flow/wcb_top/route_passes/RUN/drt_iterN.odb route-top`.
+  detailed router is the long pole. Alone on 14 threads the top's route from
+  its global route took 313 minutes to 56 violations in six passes
+  (`top-route-16`), and the partition's slew stage takes 6,170 s on 3 threads
+  (`slice-slew-21`). A route cut off by the end of a build goes on from its
+  last saved pass:
+  `make wcb_top_ROUTE_RESUME=build/flow/wcb_top/route_passes/RUN/drt_iterN.odb "wcb_top_ROUTE_SWEEP=SIZE OFFSET" route-top`.
 - Release 1.0 has not been made.
 
 ## Using the repository
