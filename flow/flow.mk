@@ -140,6 +140,14 @@ $(FLOW_BUILD)/wcb_top/abstract.same: $(SLICE_EARLY_VIEWS)/wcb_slice.lef $(SLICE_
 # same either way, so a route that went on stands for a whole one.
 wcb_top_ROUTE_RESUME ?=
 wcb_slice_ROUTE_RESUME ?=
+# Schedule of a route from the guides: the router's own (router, flow/route.tcl,
+# every pass saved), or its first pass and then passes at violations only
+# (steps, flow/route_fresh.tcl and flow/route_steps.tcl). The scripts of the
+# steps schedule join the level's route inputs only when it is chosen.
+wcb_top_ROUTE_SCHEDULE ?= router
+wcb_slice_ROUTE_SCHEDULE ?= router
+$(foreach level,wcb_top wcb_slice,$(eval $(FLOW_BUILD)/$(level)/route.inputs: \
+  $(if $(filter steps,$($(level)_ROUTE_SCHEDULE)),flow/route_fresh.tcl flow/route_steps.tcl)))
 # Window size in global-route cells and offset of the sweep that opens a route
 # of a routed block (flow/route_steps.tcl): in a route going on from a saved
 # pass (ROUTE_SWEEP) and in the slew stage's route in place (SLEW_SWEEP), chosen
@@ -258,7 +266,7 @@ $(FLOW_BUILD)/%/cts.odb: $(FLOW_BUILD)/%/cts.inputs
 	$(call stage,cts,flow/$*/cts.tcl)
 
 # Global route
-$(FLOW_BUILD)/%/grt.inputs: $(FLOW_BUILD)/%/cts.odb $(LOAD_SCRIPTS) constraints/%.sdc flow/grt.tcl FORCE
+$(FLOW_BUILD)/%/grt.inputs: $(FLOW_BUILD)/%/cts.odb $(LOAD_SCRIPTS) constraints/%.sdc flow/grt.tcl flow/%/grt_layers.tcl FORCE
 	$(checksum)
 $(FLOW_BUILD)/%/grt.odb: $(FLOW_BUILD)/%/grt.inputs
 	$(call stage,grt,flow/grt.tcl)
@@ -267,7 +275,7 @@ $(FLOW_BUILD)/%/grt.odb: $(FLOW_BUILD)/%/grt.inputs
 $(FLOW_BUILD)/%/route.inputs: $(FLOW_BUILD)/%/grt.odb $(LOAD_SCRIPTS) constraints/%.sdc flow/route.tcl FORCE
 	$(call checksum,$($*_ROUTE_PASSES))
 $(FLOW_BUILD)/%/route.odb: $(FLOW_BUILD)/%/route.inputs
-	$(call stage,route,$(if $($*_ROUTE_RESUME),flow/route_resume.tcl,flow/route.tcl))
+	$(call stage,route,$(if $($*_ROUTE_RESUME),flow/route_resume.tcl,$(if $(filter steps,$($*_ROUTE_SCHEDULE)),flow/route_fresh.tcl,flow/route.tcl)))
 
 # Fill, final database, DEF, netlist and SPEF
 # Timing repair on the routed database, with an incremental route of the changed nets

@@ -14,27 +14,10 @@ if {$::env(FLOW_DESIGN) eq "wcb_top"} {
   set_global_routing_random -seed 7
 }
 
-# Track reserve by layer
-# The lower layers keep a quarter of their tracks for pin access and detailed
-# routing. M4 and up carry few pins and the main vertical buses run on M5, where
-# a quarter held back was the larger part of the overflow at the top of the
-# partition's macro stack, so those keep a tenth.
-# The partition routes vertically twice as much as horizontally and has only
-# M3 and M5 for it. With the reserve above, M3 took 66% and its spacing and
-# M2 end-of-line rules held the detailed router for hours, so there M3 keeps
-# 35% and M2 40%, and M4 to M6 nearly nothing. Global route then moves a sixth
-# of the M3 demand to M5.
+# Track reserve by layer: flow/LEVEL/grt_layers.tcl, a file of each level's
+# own, so that a change at one level leaves the other's stages as they are
 set top_layer $::env(FLOW_TOP_LAYER)
-if {$::env(FLOW_DESIGN) eq "wcb_slice"} {
-  set_global_routing_layer_adjustment M2 0.40
-  set_global_routing_layer_adjustment M3 0.35
-  set_global_routing_layer_adjustment M4 0.05
-  set_global_routing_layer_adjustment M5 0.0
-  set_global_routing_layer_adjustment M6 0.05
-} else {
-  set_global_routing_layer_adjustment M2-M3 0.25
-  set_global_routing_layer_adjustment M4-$top_layer 0.10
-}
+source flow/$::env(FLOW_DESIGN)/grt_layers.tcl
 # After each set of rounds that leaves overflow the router takes the
 # non-default rule off one more clock net and starts again. With ten rounds a
 # set the top had not ended after 40 minutes; with three it ended after eight

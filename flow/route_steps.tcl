@@ -38,9 +38,8 @@ proc route_steps {report passes} {
   }
   file delete $report
   detailed_route -single_step_dr -output_drc $report -verbose 1
-  # The router's costs of a shape (ROUTESHAPECOST) and of a violation (MARKERCOST)
+  # The router's costs of a shape (ROUTESHAPECOST)
   set shape 8
-  set marker 32
   # The router sets up the windows of its first iteration as for a route
   # from the guides. A first step at violations only, with none yet known,
   # opens no window and counts as that iteration, so the sweep's windows are
@@ -50,13 +49,38 @@ proc route_steps {report passes} {
   drt::step_dr 7 0 3 $shape 0 $shape 0.95 0 1
   drt::step_dr $sweep_size $sweep_offset 3 $shape 0 $shape 0.95 3 1
   puts "route steps: [detailed_route_num_drvs] violations after the sweep ($sweep_size cells at offset $sweep_offset)"
+  return [route_steps_at_violations $report $passes]
+}
+
+# Detailed route from the global route's guides, step by step: the router's own
+# first pass (every window, every net, on the guides), then only passes at
+# violations as in route_steps, leaving out the router's second and third
+# passes, which rip up and route every net of every window again. On the top
+# those two took 88 and 63 of the route's 313 minutes (top-route-16) and left
+# 7,195 and 5,376 of the first pass's 30,162 violations.
+proc route_fresh_steps {report passes} {
+  file delete $report
+  detailed_route -single_step_dr -output_drc $report -verbose 1
+  set shape 8
+  drt::step_dr 7 0 3 $shape 0 $shape 0.95 1 1
+  puts "route steps: [detailed_route_num_drvs] violations after the first pass"
+  return [route_steps_at_violations $report $passes]
+}
+
+# Passes at violations only, then the end of the router's session; returns the
+# violation count of the router's report
+proc route_steps_at_violations {report passes} {
+  # The router's costs of a shape (ROUTESHAPECOST) and of a violation (MARKERCOST)
+  set shape 8
+  set marker 32
   set pass 1
   while {[detailed_route_num_drvs] > 0 && $pass < $passes} {
     set round [expr {min(($pass - 1) / 7, 2)}]
     set drc_cost [expr {$shape * [lindex {1 2 4} $round]}]
     set fixed_cost [expr {$shape * [lindex {2 3 10} $round]}]
+    set start [clock seconds]
     drt::step_dr 7 [expr {-(($pass - 1) % 7)}] 8 $drc_cost $marker $fixed_cost 0.95 0 0
-    puts "route steps: [detailed_route_num_drvs] violations after pass $pass"
+    puts "route steps: [detailed_route_num_drvs] violations after pass $pass ([expr {[clock seconds] - $start}] s)"
     incr pass
   }
   drt::step_end
