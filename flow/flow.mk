@@ -143,7 +143,14 @@ wcb_slice_ROUTE_RESUME ?=
 # Schedule of a route from the guides: the router's own (router, flow/route.tcl,
 # every pass saved), or its first pass and then passes at violations only
 # (steps, flow/route_fresh.tcl and flow/route_steps.tcl). The scripts of the
-# steps schedule join the level's route inputs only when it is chosen.
+# steps schedule join the level's route inputs only when it is chosen. On the
+# top (top-route-18s, 8 threads) the first pass left the router's own 30,162
+# violations in 37 minutes, but the first pass at violations only was 30% of
+# the way after 28 minutes with 25,703 left, on course for about 95 minutes and
+# 16,000, where the router's own second pass leaves 7,195: with violations in
+# nearly every window of the band, a pass that rips up only the nets at them
+# costs as much as one over every net and mends less. Both levels keep the
+# router's own schedule.
 wcb_top_ROUTE_SCHEDULE ?= router
 wcb_slice_ROUTE_SCHEDULE ?= router
 $(foreach level,wcb_top wcb_slice,$(eval $(FLOW_BUILD)/$(level)/route.inputs: \

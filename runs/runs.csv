@@ -142,3 +142,12 @@ slice-slew-21,2026-12-23,slew,9.7,0.0,13.0,,0,6698,"slew stage on slice-eco-18 w
 slice-final-21,2026-12-23,final,9.7,0.0,13.0,,0,6698,"final stage, GDS and views of slice-slew-21 on 3 threads: sinks 236.5-289.0 ps at SS (mean 260.2), skew 52.5 ps; routed abstract the tree stage's byte for byte; runs/signoff_run_17.rst"
 top-route-17,2026-12-23,route,,,,,1770,,"step schedule going on from top-route-16's sixth saved pass, sweep of 58 cells at offset -34 on 8 threads (28.1 GB): 1,770 violations after the sweep (about four hours); first pass at violations at 50% with 1,139 after 34 minutes when the build was landed; no pass saved in single-step mode; no database; runs/signoff_run_17.rst"
 signoff-slice-21,2026-12-23,signoff,9.7,0.0,4.7,,0,6622,"signoff run signoff/wcb_slice.toml -j 3 on slice-final-21: SIGNOFF PASS wcb_slice, 29 passed; setup +9.7 ps, hold +4.7 ps (FF), skew 46.5 ps, clock slew 43.8 ps at TT, IR 0.96%, power 84.1 mW; runs/signoff_run_17.rst"
+slice-grt-22,2026-12-24,grt,-14.1,-35.0,-6.0,18,,6539,"partition rebuilt from an empty build folder on a new machine, make on 6 threads (flow of 9643dd9): 31,900 cells placed, tree 37,036, global route 37,170 cells, 18 gcells of overflow left to detailed routing; runs/signoff_run_18.rst"
+slice-route-22,2026-12-24,route,-14.1,-34.5,-5.9,,0,6539,"detailed route of slice-grt-22 in make on 6 threads beside the top's stages: 17,616, 3,671, 3,161, 236, 6, 3, 3, 0 violations in 8 passes, 45 minutes; runs/signoff_run_18.rst"
+slice-eco-22,2026-12-24,eco,11.7,0.0,11.0,,0,6700,"full repair round on slice-route-22, 6 threads: before -80.9 ps setup (SS), -7.0 ps hold (FF); 233 swaps, 2,083 cells changed, all 36,513 signal nets routed again with no violation left, 3,137 s; the figures of slice-eco-7; runs/signoff_run_18.rst"
+slice-slew-22,2026-12-24,slew,11.7,0.0,11.0,,0,6700,"slew stage on slice-eco-22: no pin over the slew limit on its extraction, no buffer, database passed on in 56 s; runs/signoff_run_18.rst"
+slice-final-22,2026-12-24,final,11.7,0.0,11.0,,0,6700,"final stage, GDS and views of slice-slew-22: sinks 237.9-295.5 ps at SS (mean 265.0), skew 57.6 ps, 39,248 cells (slice-final-15's figures); sign-off SIGNOFF PASS wcb_slice, 28 passed, 1,748 s on 5 cores: setup +11.7 ps, hold +1.8 ps at FF (feed_be[6] input), worst slew 313.1 ps, clock slew 49.7 ps at TT, IR 0.96%, 84.1 mW; runs/signoff_run_18.rst"
+top-cts-18,2026-12-24,cts,10.4,0.0,4.8,,,7607,"top rebuilt from an empty build folder on the views of slice-cts-22, 8 threads: 48,099 cells, 9,673 hold buffers, 9,941 sinks, partition pins 355.7-360.1 ps, band 552.5-660.6 ps (top-cts-12's figures); runs/signoff_run_18.rst"
+top-grt-18,2026-12-24,grt,-3.4,-3.4,-2.8,6,,7711,"global route of top-cts-18, 4 threads: 48,886 cells, 6 gcells of overflow in the band after the repair, 1,089,377 um in the first route (M2 25.9%, M4 30.3%, M6 29.8%), the figures of top-grt-13; runs/signoff_run_18.rst"
+top-grt-18b,2026-12-24,grt,,,,13,,,"trial on top-cts-18 with more of M2 (40%), M3 (30%) and M4 (25%) held back and M6 at 5%, to move the band's horizontal wires up: 13 gcells of overflow in the first route and 1,212,401 um of wire (+11%), M6 32.4%; stopped in its repair; reserves kept; runs/signoff_run_18.rst"
+top-route-18s,2026-12-24,route,,,,,25703,,"detailed route of top-grt-18 by the steps schedule (flow/route_fresh.tcl), 8 threads: 30,162 violations after the router's first pass (37 minutes), then the first pass at violations only 30% of the way after 28 minutes with 25,703 left, on course for about 95 minutes and 16,000 against the router's second pass's 7,195; stopped; runs/signoff_run_18.rst"

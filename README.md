@@ -13,7 +13,7 @@ the schedulers and the AXI4-Lite registers.
 
 ![Routed partition](doc/images/slice_routed.png)
 
-*Routed `wcb_slice` of run `slice-final-21` (66.10 x 253.80 um), signal
+*Routed `wcb_slice` of run `slice-final-22` (66.10 x 253.80 um), signal
 layers M2 to M6: the nine register files stand in two columns against the
 west and east edges around a central logic region of 42.5 um, the valid bank
 heading the west column and the east column one slot lower.*
@@ -25,7 +25,7 @@ synchronizers with every ready output gated by the registered reset of the
 logic behind it, and the nine reset retiming registers kept apart;
 `runs/rtl_freeze.rst`).
 
-- Partition `wcb_slice`: SIGNOFF PASS with 29 checks passed on `slice-final-21` (build 17, `runs/signoff_run_17.rst`, flow of `58af6c0`): setup +9.7 ps, hold +4.7 ps at FF, clock slew 43.8 ps at TT, IR drop 0.96%. It is built on the revised
+- Partition `wcb_slice`: SIGNOFF PASS with 28 checks passed on `slice-final-22` (build 18, rebuilt from an empty build folder, `runs/signoff_run_18.rst`, flow of `9643dd9`): setup +11.7 ps, hold +1.8 ps at FF, clock slew 49.7 ps at TT, IR drop 0.96%. Build 17 signed off `slice-final-21` with setup +9.7 ps and hold +4.7 ps. It is built on the revised
   floorplan (register files against the west and east edges, a central
   logic region), with a root buffer at its clock pin and `ICGx2` gates in
   SLVT, a repair round on the routed database that routes every net again,
@@ -58,7 +58,7 @@ logic behind it, and the nine reset retiming registers kept apart;
 
 Each figure names its run, a row of `runs/runs.csv` with a record in `runs/`.
 Figures in this README come from commits up to the one that adds
-`runs/signoff_run_17.rst`.
+`runs/signoff_run_18.rst`.
 
 ![Routed top](doc/images/top_routed.png)
 
@@ -75,31 +75,31 @@ that rests on it is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained drain of one fed slice | 32.0 GB/s | 32.0 GB/s | sign-off `bench`, `slice-final-21`; top bench in CI |
-| bench runs | all pass | 14 of 14 (partition), 16 of 16 (top) | sign-off `bench`, `slice-final-15`; CI's `signoff run signoff/wcb_top.toml --only lock,design,bench,mutants,coverage` |
+| sustained drain of one fed slice | 32.0 GB/s | 32.0 GB/s | sign-off `bench`, `slice-final-22`; top bench in CI |
+| bench runs | all pass | 14 of 14 (partition), 16 of 16 (top) | sign-off `bench`, `slice-final-22`; CI's `signoff run signoff/wcb_top.toml --only lock,design,bench,mutants,coverage` |
 | RTL coverage, lines / branches | 90% / 90% | 100% / 98.9% (top: 718 of 718, 265 of 268), 100% / 100% (partition) | sign-off `coverage` |
 | mutants, all / control | 85% / 70% | 30 of 30 / 20 of 20 on the default top draw, 28 of 30 / 20 of 20 on the second; partition draw passes | sign-off `mutants`, `runs/coverage.rst` |
-| gate-level simulation | all pass | 22 of 22 (partition, `slice-final-15`), 24 of 24 (top, `top-final-7`) | sign-off `gatesim` |
-| partition setup at 1.0 GHz | 0 ps | +9.7 ps | sign-off `slack`, `slice-final-21` (build 17) |
-| partition hold | 0 ps | +4.7 ps | sign-off `slack`, `slice-final-21` (build 17) |
+| gate-level simulation | all pass | 22 of 22 (partition, `slice-final-22`), 24 of 24 (top, `top-final-7`) | sign-off `gatesim` |
+| partition setup at 1.0 GHz | 0 ps | +11.7 ps | sign-off `slack`, `slice-final-22` (build 18) |
+| partition hold | 0 ps | +1.8 ps at FF (`feed_be[6]` input) | sign-off `slack`, `slice-final-22` (build 18) |
 | repair stage on the routed partition | | -80.9 to +11.7 ps setup, -7.0 to +11.0 ps hold on its extraction; 233 swaps, 129 test-enable and 62 slew buffers, 1,887 hold buffers, every net routed again without a violation, 48 minutes | `slice-eco-7` |
-| partition clock, own tree | window of 75 ps ending by 240 ps | 237.9 to 295.5 ps routed, 57.6 ps of skew (first pass: 342.9 to 475.6) | `slice-final-15`, `runs/slice_build_13.rst` |
+| partition clock, own tree | window of 75 ps ending by 240 ps | 237.9 to 295.5 ps routed, 57.6 ps of skew (first pass: 342.9 to 475.6) | `slice-final-15`, `slice-final-22`, `runs/slice_build_13.rst` |
 | top trunk to the partition pins | 300 to 320 ps | 355.8 to 357.9 ps at the tree stage; 437 to 463 ps on the global route's parasitics (trunk on M4 and M5) | `top-cts-11`, `top-grt-10` |
 | top setup / hold | 0 ps | -143.3 ps / -75.0 ps at FF (first pass); -105.1 / -45.5 ps on the flow's extraction of the revised top; -3.4 / -2.8 ps at global route of build 13 | sign-off `slack`, `top-final-7`; flow figures, `top-final-11`, `top-grt-13` |
 | insertion delay, flat | 595 ps | 759.7 ps at SS (first pass: 903.4) | `flat-6`, `flat-5` |
 | clock skew, flat | 100 ps | 185.7 ps at SS, 145.2 ps at FF (first pass: 152.5 at SS) | `flat-6`, `flat-5` |
-| partition clock slew at TT | 60 ps | 43.8 ps | sign-off `clocks`, `slice-final-21` (build 17) |
-| partition slew | 320 ps | 297.3 ps worst | sign-off `electrical`, `slice-final-21` |
-| partition die area | 17,000 um2 | 16,775 um2 | sign-off `goals`, `slice-final-15` |
+| partition clock slew at TT | 60 ps | 49.7 ps | sign-off `clocks`, `slice-final-22` (build 18) |
+| partition slew | 320 ps | 313.1 ps worst | sign-off `electrical`, `slice-final-22` |
+| partition die area | 17,000 um2 | 16,775 um2 | sign-off `goals`, `slice-final-22` |
 | top die area | 192,000 um2 | 188,020 um2 (608.69 x 308.88 um) | `target-check-4` |
 | partition utilization | 52% | 53.4% after routing | sign-off `placement`, `slice-final-15` |
 | SLVT share | 32% of cells | 9.8% partition (`slice-final-15`), 5.0% top (`top-grt-11`) | flow figures |
-| static IR drop | 1% partition, 2% top | 0.96% partition (`slice-final-15`); 1.87% top (`top-final-7`) | sign-off `ir` |
+| static IR drop | 1% partition, 2% top | 0.96% partition (`slice-final-22`); 1.87% top (`top-final-7`) | sign-off `ir` |
 | detailed route | no violation | partition: 0 after 8 passes, and 0 after the repair stage's 8; top: 1 after 20 passes (27,750 after the first; first full pass: 36,484 after one) | `slice-route-14`, `slice-eco-7`, `top-route-11`, `top-route-7` |
-| DRC, LVS | clean | partition: clean; top: 11,873 markers and 1,185 shorts (first pass) | sign-off `drc`, `lvs`, `slice-final-15`, `top-final-7` |
+| DRC, LVS | clean | partition: clean; top: 11,873 markers and 1,185 shorts (first pass) | sign-off `drc`, `lvs`, `slice-final-22`, `top-final-7` |
 | scan chains | all shift | partition 4 of 4 on its final netlist; top not shifted on the revised build (trace stopped on a clock buffer clone without an input); 36 of 36 on the first pass | `scan-shift-5`, `scan-shift-3` |
-| power | | partition 84.1 mW on the workload at TT | sign-off `power`, `slice-final-15` |
-| partition cells | about 30,074 synthesized | 39,248 after routing | `slice-final-15`, `doc/spec.rst` (Size) |
+| power | | partition 84.1 mW on the workload at TT | sign-off `power`, `slice-final-22` |
+| partition cells | about 30,074 synthesized | 39,248 after routing | `slice-final-22`, `doc/spec.rst` (Size) |
 | top cells (own logic) | about 24,717 synthesized | 48,886 at global route (the tree stage's 9,673 hold buffers and 5 more) | `top-grt-13` |
 
 `signoff/pending` lists every miss of the sign-off runs and of the project's
@@ -133,7 +133,7 @@ minutes on `14c963d` with the memory models' write count, on an idle machine.
 Open:
 
 - Clock budget (W1, W2 in `doc/design_review.rst`): the partition's sinks
-  lie at 236.5 to 289.0 ps routed (`slice-final-21`), against a window ending
+  lie at 237.9 to 295.5 ps routed (`slice-final-22`), against a window ending
   by 240 ps, and the top's trunk reaches the partition pins at 356 to 358 ps
   on the placement estimate but 437 to 463 ps on the global route's
   parasitics, where it runs on M4 and M5 (on M6 and M7 in a trial: 370 to
