@@ -485,6 +485,105 @@ reads the instance names of the partition's netlist. The partition's draw
 passes with 27 of 30 and 18 of 20 control mutants. Coverage of the partition's
 configuration and ``make ci`` as a whole were not run.
 
+Short-reset rounds checked one by one
+-------------------------------------
+
+We ran the seed-2 draw on 9643dd9, then changed the ``short_reset`` case and
+ran the draw again on 24840ad, whose RTL and bench are those of 9643dd9. The
+checks of ``make ci-bench`` were run on 24840ad with the changed bench and with
+its own. Every run used three cores (``taskset -c 12-14``, ``-j 3``) while a
+detailed route ran on the other cores, each into its own folder under
+``build/check/``::
+
+    signoff run signoff/wcb_top.toml --only lock,design,mutants --seed 2 -j 3
+    signoff run signoff/wcb_top.toml --only lock,design,bench,mutants,coverage -j 3
+
+The draw on 9643dd9 catches 28 of 30 and 20 of 20 control mutants, and its
+survivors are 23 and 24, as on ed45b4a. Mutant 27, which leaves the targets of
+spine 0's middle stage out of the core reset, is caught by the ``resets`` run,
+but only through the last of the six short-reset rounds::
+
+    [382] MISMATCH slice 3 read of line 186b5c0ea, which has no beat since its last write
+
+To trace it we built the bench with Verilator (``--timing``, with the flags
+that ``signoff`` uses) under ``build/check/`` twice: once on the RTL with a
+probe module bound into ``wcb_spine`` that prints the targets in the spine's
+reset cycle, and once on the draw's mutated netlist, where
+``+signoff_mutant=27`` turns the mutant on. In the reset cycle of the logic,
+spine 0's launch stage holds a beat for slice 3 in rounds 0, 2, 4 and 5, and
+spine 1's in rounds 1 and 3, because in the first four rounds the arbiter of
+slice 3 alternates between the ports. With mutant 27 each of rounds 0, 2, 4 and
+5 sends its beat into slice 3 after the reset. No round read or drained
+anything, though, so the next round's reset cleared the entry that the stray
+beat had taken before any port could show it. Only the beat of the last round
+reached the final flush. The catch of mutant 27 therefore rested on round 5
+alone, and a like fault in spine 1 would not be seen at all. The probe also
+shows that the last of the first four rounds holds port 1's beat, not port
+0's, so four rounds alone would not catch mutant 27 on this RTL. We did not run
+that case.
+
+Each round of ``short_reset`` now ends with ``flush_and_settle`` and the final
+check of the lines and bank writes, so a stray beat is read, drained and found
+before the next reset. On the mutated netlist with mutant 27 on, rounds 0, 2,
+4 and 5 each fail their own check (``+test=short_reset +seed=13``, round 5 by
+its wrong bytes)::
+
+    [124] MISMATCH slice 3 read of line 1d487c010, which has no beat since its last write
+    [684] MISMATCH slice 3 read of line 1c4714052, which has no beat since its last write
+    [1248] MISMATCH slice 3 read of line 1f2a340a6, which has no beat since its last write
+    [1705] final check: 224 lines, 74 DRAM writes (74 merged), 9 wrong bytes or codewords
+
+With no mutant, all twelve runs pass on that build from a random start, and
+so do ``short_reset`` (seed 13) and ``resets`` (seeds 21 and 22).
+``short_reset`` and ``resets`` (seeds 13 and 7) also pass from a zero start.
+The case grows from 555 to 1,705 cycles, and the ``resets`` run (seed 7) from
+8,083 to 9,539.
+
+==========================  ==========  ====================  ====================
+Check                       Bar         bench of 24840ad      changed bench
+==========================  ==========  ====================  ====================
+seed-2 draw, all            26 of 30    28 of 30              28 of 30
+seed-2 draw, control        14 of 20    20 of 20              20 of 20
+seed-2 survivors                        23, 24                23, 24
+mutant 27 first seen                    cycle 382, round 5    cycle 124, round 0
+seed-2 mutants check                    757 s                 679 s
+seed-2 whole run                        12 min 41 s           11 min 23 s
+bench                       every run   16 of 16, 32 GB/s     16 of 16, 32 GB/s
+coverage, lines             90%         718 of 718            718 of 718
+coverage, branches          90%         265 of 268            265 of 268
+default draw, all           26 of 30    30 of 30              30 of 30
+default draw, control       14 of 20    20 of 20              20 of 20
+simulation of twelve runs               6.3 s                 6.4 s
+bench check                             251 s                 250 s
+coverage check                          270 s                 265 s
+mutants check                           810 s                 802 s
+``make ci-bench`` checks                13 min 32 s           13 min 25 s
+==========================  ==========  ====================  ====================
+
+The seed-2 draw before the change ran on 9643dd9. The simulation time is the
+``rtl_simulation_s`` figure of the report. The two seed-2 draws give every
+mutant the same verdict and credit it to the same run.
+
+Survivor 23 inverts the priority bit of slice 0's arbiter where it is read.
+That bit is low after a core reset, so the first time both ports offer a beat
+for slice 0 after it, the RTL takes port 0's beat first and then alternates
+while both wait. With the mutant, the port that won keeps winning while both
+wait, so the other port waits until the winner has no beat for slice 0.
+Slice 0 still takes one beat in every cycle, and every beat is taken. The
+interface specification (Where requests meet) leaves the order of two ports'
+beats to one slice free, and where both write the same bytes of one line in
+one cycle, it leaves free which value remains. The reference model keeps the
+other port's byte as an allowed value in that case (``golden_write``). The
+interface states no bound on how long one port can wait behind the other, so
+we added no check, and the mutant stays a survivor. All twelve runs pass with
+it on, in the draw and on our build.
+
+Survivor 24 is the ``write_last`` mutant described above, and the change does
+not touch it. All twelve runs pass with it on, on our build as in the draw. We
+did not run a fault in spine 1's middle stage, which is not in either draw.
+An Icarus build of the changed bench, gate simulation, the partition's
+configuration and ``make ci`` as a whole were not run either.
+
 Open items
 ----------
 
@@ -499,6 +598,8 @@ Open items
   writes.
 * The interface states no bound on how long one port can wait behind the
   other at one slice, so the round robin of the slice arbiters is not tested.
+* No fault in spine 1's middle stage has been run against the short-reset
+  rounds, although rounds 1 and 3 put a beat in its launch stage.
 * The counters' saturation is not reached by any run.
 * The RTL assertions of ``wcb_slice.sv`` fire from a random start before the
   reset acts.

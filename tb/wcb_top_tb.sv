@@ -1917,7 +1917,8 @@ module wcb_top_tb;
   // port 0 feeds slice 3 alone at one beat per cycle and port 1 feeds slice 4, so spine 0's launch stage holds a
   // beat at the edge before the reset edge, which the middle stage must drop. The slices neither drain nor read
   // meanwhile, because a request or drain beat between the pin and the logic's own reset would meet schedulers
-  // already reset. The resets run starts with this case; +test=short_reset runs it alone.
+  // already reset. Each round ends with a flush and the final check, because the next round's reset would clear a
+  // stray beat before any port showed it. The resets run starts with this case; +test=short_reset runs it alone.
   task automatic test_short_reset();
     watchdog_cycles = 6000;
     for (int round = 0; round < short_reset_rounds; round++) begin
@@ -1940,9 +1941,9 @@ module wcb_top_tb;
       core_reset_pulse();
       wait_core_out_of_reset();
       wait_mesh_idle();
+      flush_and_settle();
+      model_final_check();
     end
-    flush_and_settle();
-    model_final_check();
   endtask
 
   // Resets: each alone, in mid-traffic, with an access at every port in the first cycle after it ends
