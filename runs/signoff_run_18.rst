@@ -98,11 +98,37 @@ over every net and repairs less, so the run was stopped and both levels keep
 the router's own schedule.
 
 The top's detailed route by the router's own schedule (``top-route-18``,
-make on 12 threads, every pass saved) started at the end of the steps trial
-and was running when this record was written.
+make on 12 threads, every pass saved) converged to no violation in ten
+passes and 2 hours 59 minutes, the first complete route of the revised top.
+Its first six passes repeat ``top-route-16`` count for count:
+
+=====  ==========  ==========  =========================
+pass   violations  minutes     minutes, top-route-16
+=====  ==========  ==========  =========================
+0      30,162      35.4        54
+1      7,195       43.4        88
+2      5,376       30.6        63
+3      546         21.4        55
+4      202         10.9        33
+5      56          7.5         20
+6      11          15.1
+7      4           5.1
+8      4           3.7
+9      0           5.9
+=====  ==========  ==========  =========================
+
+``top-route-16`` ran on 14 threads on the earlier machine. On this one the
+first pass took 37.2 minutes on 8 threads (``top-route-18s``) and 35.4 on 12,
+with the partition's sign-off run and a mutant draw beside it, so the router
+gains little past 8 threads on this block; the time went mostly into the
+last windows of each pass, when the load fell to a few cores. After the route,
+setup reads -3.7 ps and hold -2.5 ps at FF on the global route's estimate.
 
 What was not run
 ----------------
 
-The top's repair, slew, final and sign-off stages, flat timing, scan shift,
-the target checks and the ECO revision did not run in this build.
+The top's repair stage (FLOW_ECO 4) was started on ``top-route-18`` at the
+end of the build; its slew, final and sign-off stages, flat timing, scan
+shift, the target checks and the ECO revision did not run in this build.
+``make ci`` from a clean clone of ``aa909be`` (``.ci/run`` on 4 cores beside
+the top's route) passed in 12 minutes 33 seconds.

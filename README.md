@@ -35,9 +35,13 @@ logic behind it, and the nine reset retiming registers kept apart;
   `runs/signoff_run_15.rst` to `runs/signoff_run_17.rst`). Its routed clock
   ends 49 ps past the specification's partition window, which sign-off does
   not judge there but the flat limit does.
-- Top `wcb_top`: its detailed route went 30,162 to 56 violations in six passes (`top-route-16`); going on from the sixth saved pass (`top-route-17`), a sweep of 58-cell windows found 1,770 violations on the reloaded database and the first pass at violations was half way when build 17 was landed, so the top has no completed route of the revised build. Its repair, slew, final and sign-off stages
-  have not run on this route. The top's last sign-off run is that of the
-  first full pass (`top-final-7`), and its last final database that of
+- Top `wcb_top`: rebuilt from an empty build folder in build 18, its
+  detailed route converged to no violation in ten passes and 2 hours 59
+  minutes on 12 threads (`top-route-18`: 30,162, 7,195, 5,376, 546, 202, 56,
+  11, 4, 4, 0), the first complete route of the revised top. Its repair
+  stage was started at the end of the build; its slew, final and sign-off
+  stages have not run on this route. The top's last sign-off run is that of
+  the first full pass (`top-final-7`), and its last final database that of
   `top-final-11` (not signed off), whose figures stand in the table below.
 - Clock: flat insertion and skew miss their limits (`flat-6`: 759.7 ps
   against 595, 185.7 ps against 100); the fix needs a faster trunk at the
@@ -95,7 +99,7 @@ that rests on it is an estimate.
 | partition utilization | 52% | 53.4% after routing | sign-off `placement`, `slice-final-15` |
 | SLVT share | 32% of cells | 9.8% partition (`slice-final-15`), 5.0% top (`top-grt-11`) | flow figures |
 | static IR drop | 1% partition, 2% top | 0.96% partition (`slice-final-22`); 1.87% top (`top-final-7`) | sign-off `ir` |
-| detailed route | no violation | partition: 0 after 8 passes, and 0 after the repair stage's 8; top: 1 after 20 passes (27,750 after the first; first full pass: 36,484 after one) | `slice-route-14`, `slice-eco-7`, `top-route-11`, `top-route-7` |
+| detailed route | no violation | partition: 0 after 8 passes, and 0 after the repair stage's full round; top: 0 after 10 passes (30,162 after the first; first full pass: 36,484 after one) | `slice-route-22`, `slice-eco-22`, `top-route-18`, `top-route-7` |
 | DRC, LVS | clean | partition: clean; top: 11,873 markers and 1,185 shorts (first pass) | sign-off `drc`, `lvs`, `slice-final-22`, `top-final-7` |
 | scan chains | all shift | partition 4 of 4 on its final netlist; top not shifted on the revised build (trace stopped on a clock buffer clone without an input); 36 of 36 on the first pass | `scan-shift-5`, `scan-shift-3` |
 | power | | partition 84.1 mW on the workload at TT | sign-off `power`, `slice-final-22` |
@@ -157,12 +161,13 @@ Open:
   needs a change to the base, which the ECO rules do not allow afterwards.
   Its last run on a routed top was `top-eco-3` (444 cells, 0.97%, no clock
   net rerouted, port 1 inputs -217.7 ps) on the first pass's database.
-- Mutants: the default draw's survivor 4 (a bank's write enable held high)
-  shows at no port and is now caught by the bench's count of each memory
-  model's writes. The second draw fell from 29 to 28 of 30 with that change,
-  because its `random` runs draw the AXI and per-cycle stimulus from one
-  generator at edges where both clocks rise, in an order the simulator
-  chooses (`runs/coverage.rst`).
+- Mutants: the default draw catches 30 of 30. The second draw catches 28 of
+  30; its survivors are 23 (the slice 0 arbiter's priority inverted, an order
+  of two ports' beats that the interface leaves free) and 24 (its `random`
+  runs draw the AXI and per-cycle stimulus from one generator at edges where
+  both clocks rise, in an order the simulator chooses). Mutant 27 is caught
+  in every short-reset round that holds a beat in spine 0's launch stage; no
+  fault in spine 1's middle stage has been run (`runs/coverage.rst`).
 - The top's slew stage routes the whole top in place after its scratch
   route, with the sweep of `flow/route_steps.tcl`; its window
   (`wcb_top_SLEW_SWEEP`) has to be chosen on the top's repaired database with
@@ -170,12 +175,18 @@ Open:
   offset 0 stopped on the top's routed database (DRT-1231), and a window of 58
   cells took 28 GB on 8 threads and about four hours (`top-route-17`). Its effect on the clock
   wires that the ECO revision must keep is not yet measured.
-- `make signoff` does not yet fit one working session on this machine: the
-  detailed router is the long pole. Alone on 14 threads the top's route from
-  its global route took 313 minutes to 56 violations in six passes
-  (`top-route-16`), and the partition's slew stage takes 6,170 s on 3 threads
-  (`slice-slew-21`). A route cut off by the end of a build goes on from its
-  last saved pass:
+- `make signoff` has not yet run in one working session. In build 18, from
+  an empty build folder, the partition reached SIGNOFF PASS in about 2 hours
+  45 minutes (every stage on 6 threads, sign-off on 5 cores), and the top's
+  route was complete 5 hours 17 minutes after the start (about 75 minutes
+  of it spent on the trials below and a second global route), with its
+  repair, slew, final and sign-off stages still to run. The top's route gains little
+  past 8 threads: its first pass took 37 minutes on 8 threads and 35 on 12
+  (`top-route-18s`, `top-route-18`). Holding back more of the band's M2 to M4
+  overflowed at global route (`top-grt-18b`), and passes at violations only
+  after the first pass mended less per minute than the router's own second
+  pass (`top-route-18s`), so both were left out (`runs/signoff_run_18.rst`).
+  A route cut off by the end of a build goes on from its last saved pass:
   `make wcb_top_ROUTE_RESUME=build/flow/wcb_top/route_passes/RUN/drt_iterN.odb "wcb_top_ROUTE_SWEEP=SIZE OFFSET" route-top`.
 - Release 1.0 has not been made.
 
