@@ -152,3 +152,4 @@ top-grt-18,2026-12-24,grt,-3.4,-3.4,-2.8,6,,7711,"global route of top-cts-18, 4 
 top-grt-18b,2026-12-24,grt,,,,13,,,"trial on top-cts-18 with more of M2 (40%), M3 (30%) and M4 (25%) held back and M6 at 5%, to move the band's horizontal wires up: 13 gcells of overflow in the first route and 1,212,401 um of wire (+11%), M6 32.4%; stopped in its repair; reserves kept; runs/signoff_run_18.rst"
 top-route-18s,2026-12-24,route,,,,,25703,,"detailed route of top-grt-18 by the steps schedule (flow/route_fresh.tcl), 8 threads: 30,162 violations after the router's first pass (37 minutes), then the first pass at violations only 30% of the way after 28 minutes with 25,703 left, on course for about 95 minutes and 16,000 against the router's second pass's 7,195; stopped; runs/signoff_run_18.rst"
 top-route-18,2026-12-24,route,-3.7,-3.7,-2.5,,0,7711,"detailed route of top-grt-18 by the router's own schedule in make on 12 threads, every pass saved: 30,162, 7,195, 5,376, 546, 202, 56, 11, 4, 4, 0 violations in passes of 35, 43, 31, 21, 11, 8, 15, 5, 4 and 6 minutes, 2 h 59 min; first complete route of the revised top; runs/signoff_run_18.rst"
+top-eco-18,2026-12-24,eco,5.7,0.0,-1.6,,0,7711,"repair stage on top-route-18 (FLOW_ECO 4) in make on 12 threads with the routed partition's views: on its extraction setup -86.6 -> +5.7 ps (SS), hold -11.3 -> -1.6 ps (FF); register-block clock trim (3 cells a side, band 607.3 ps, clk and axi_clk sides 629.9 ps at SS), 672 threshold swaps, 6 cells changed, 8 clock nets routed in the scratch session with no marker; 1,016 hold endpoints under the margin, so no hold buffer; 570 s; runs/signoff_run_18.rst"

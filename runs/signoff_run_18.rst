@@ -127,8 +127,14 @@ setup reads -3.7 ps and hold -2.5 ps at FF on the global route's estimate.
 What was not run
 ----------------
 
-The top's repair stage (FLOW_ECO 4) was started on ``top-route-18`` at the
-end of the build; its slew, final and sign-off stages, flat timing, scan
-shift, the target checks and the ECO revision did not run in this build.
+The top's repair stage (FLOW_ECO 4, ``top-eco-18``) ran on ``top-route-18``
+in 570 s with the routed partition's views. On its extraction it took setup
+from -86.6 to +5.7 ps at SS by the register block's clock trim and 672
+threshold swaps, and hold at FF from -11.3 to -1.6 ps. With 1,016 endpoints
+under the hold margin, more than the stage's 150, it added no hold buffer, so
+hold at FF stays open for the slew stage or a full repair round. The 8 clock
+nets of the trim were routed in the scratch session with no marker. The
+top's slew, final and sign-off stages, flat timing, scan shift, the target
+checks and the ECO revision did not run in this build.
 ``make ci`` from a clean clone of ``aa909be`` (``.ci/run`` on 4 cores beside
 the top's route) passed in 12 minutes 33 seconds.

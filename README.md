@@ -39,8 +39,10 @@ logic behind it, and the nine reset retiming registers kept apart;
   detailed route converged to no violation in ten passes and 2 hours 59
   minutes on 12 threads (`top-route-18`: 30,162, 7,195, 5,376, 546, 202, 56,
   11, 4, 4, 0), the first complete route of the revised top. Its repair
-  stage was started at the end of the build; its slew, final and sign-off
-  stages have not run on this route. The top's last sign-off run is that of
+  stage (`top-eco-18`, 570 s) took setup on the extraction from -86.6 to
+  +5.7 ps and hold at FF from -11.3 to -1.6 ps (1,016 endpoints under the
+  margin, so no hold buffer); its slew, final and sign-off stages have not
+  run on this route. The top's last sign-off run is that of
   the first full pass (`top-final-7`), and its last final database that of
   `top-final-11` (not signed off), whose figures stand in the table below.
 - Clock: flat insertion and skew miss their limits (`flat-6`: 759.7 ps
