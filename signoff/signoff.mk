@@ -26,12 +26,13 @@ ci-early: ci-flow
 #    is routed, repaired and finished; the partition's sign-off run follows its
 #    build and runs beside the top's route.
 # 2. The sign-off runs of the base and the ECO revision of the top side by side
-#    (each writes build/signoff/NAME/), then scan shift and flat timing.
+#    (each writes build/signoff/NAME/), then scan shift, flat timing and the
+#    four-state simulation of the top's RTL (test-xcheck).
 # 3. The target checks, which read both levels' sign-off reports, the clock
 #    owner's insertion figures of both revisions and the hand-off views.
 # The failed goals are read from make's own error lines in each phase's log.
 SIGNOFF_BUILDS := final-slice views-slice final-top final-top-eco
-SIGNOFF_PHASES := $(SIGNOFF_BUILDS) signoff-slice-built|signoff-top signoff-top-eco test-scan flat-timing|check-targets \
+SIGNOFF_PHASES := $(SIGNOFF_BUILDS) signoff-slice-built|signoff-top signoff-top-eco test-scan flat-timing test-xcheck|check-targets \
   insertion-figures insertion-figures-eco handoff
 
 .PHONY: signoff signoff-slice signoff-slice-built signoff-top signoff-top-eco

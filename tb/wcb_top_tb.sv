@@ -36,6 +36,8 @@ module wcb_top_tb;
 
   // Entries of each slice, as the specification sets ENTRIES
   localparam int SLICE_ENTRIES = 48;
+  // CONTROL after reset: HIGH_WATERMARK eight below the table size
+  localparam logic [31:0] CONTROL_RESET = 32'(SLICE_ENTRIES - 8);
 
   localparam logic [1:0] RESP_OKAY = 2'd0;
   localparam logic [1:0] RESP_SLVERR = 2'd2;
@@ -404,6 +406,13 @@ module wcb_top_tb;
   int          axi_next_id = 0;
   int          axi_reset_trigger_id = -1;
   int          axi_ready_delay_max = 0;
+  // Ready of a response held low while an access waits, and driven while no access waits
+  bit          hold_bready = 1'b0;
+  bit          hold_rready = 1'b0;
+  bit          idle_bready = 1'b0;
+  bit          idle_rready = 1'b0;
+  // The previous axi_clk edge sampled axi_rst_n low: the master was in reset in the cycle just ended
+  bit          axi_reset_prev_edge = 1'b0;
   axi_op_t     edge_read_op;
   bit          edge_read_pending = 1'b0;
   int          edge_read_wait = 0;
@@ -468,6 +477,10 @@ module wcb_top_tb;
                        s_axil_arready));
       end
     end
+    // Response valids are low while the channel logic is in reset, so that a response is lost with the reset
+    if (reset_checks_armed && axi_rst_pipe[2] == 1'b0 && (s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0)) begin
+      fail($sformatf("AXI response valid in the channel's reset (bvalid %b rvalid %b)", s_axil_bvalid, s_axil_rvalid));
+    end
     if (s_axil_arready !== 1'b1) begin
       arready_low_cycle = now_cycle();
     end
@@ -529,13 +542,18 @@ module wcb_top_tb;
             model.map_write_done(map_slice(write_op.addr), s_axil_bresp == RESP_OKAY && write_op.strb[0],
                                  write_op.data[7:0]);
           end
+        end else if (hold_bready) begin
+          s_axil_bready <= 1'b0;
         end else if (bready_wait > 0) begin
           bready_wait--;
         end else begin
           s_axil_bready <= 1'b1;
         end
-      end else if (s_axil_bvalid === 1'b1) begin
+      end else if (s_axil_bvalid === 1'b1 && !axi_reset_prev_edge) begin
         fail("AXI B with no write outstanding");
+      end
+      if (!write_busy) begin
+        s_axil_bready <= idle_bready;
       end
       if (!write_busy && axi_write_queue.size() > 0) begin
         write_op = axi_write_queue.pop_front();
@@ -550,7 +568,7 @@ module wcb_top_tb;
         s_axil_wvalid <= write_op.data_skew <= 0;
         s_axil_wdata <= write_op.data;
         s_axil_wstrb <= write_op.strb;
-        s_axil_bready <= bready_wait == 0;
+        s_axil_bready <= bready_wait == 0 && !hold_bready;
         if (is_map_register(write_op.addr)) begin
           model.map_write_started(map_slice(write_op.addr));
         end
@@ -593,13 +611,18 @@ module wcb_top_tb;
           axi_result_data[read_op.id] = s_axil_rdata;
           read_busy = 1'b0;
           s_axil_rready <= 1'b0;
+        end else if (hold_rready) begin
+          s_axil_rready <= 1'b0;
         end else if (rready_wait > 0) begin
           rready_wait--;
         end else begin
           s_axil_rready <= 1'b1;
         end
-      end else if (s_axil_rvalid === 1'b1) begin
+      end else if (s_axil_rvalid === 1'b1 && !axi_reset_prev_edge) begin
         fail("AXI R with no read outstanding");
+      end
+      if (!read_busy) begin
+        s_axil_rready <= idle_rready;
       end
       if (!read_busy && axi_read_queue.size() > 0) begin
         read_op = axi_read_queue.pop_front();
@@ -609,13 +632,14 @@ module wcb_top_tb;
         rready_wait = axi_ready_delay_max > 0 ? int'(prng() % (axi_ready_delay_max + 1)) : 0;
         s_axil_arvalid <= 1'b1;
         s_axil_araddr <= read_op.addr;
-        s_axil_rready <= rready_wait == 0;
+        s_axil_rready <= rready_wait == 0 && !hold_rready;
         if (read_op.id == axi_reset_trigger_id) begin
           axi_reset_trigger_id = -1;
           trigger_core_reset();
         end
       end
     end
+    axi_reset_prev_edge = !axi_rst_n;
   end
 
   // Sequencer tasks: they act between clock edges
@@ -1024,7 +1048,7 @@ module wcb_top_tb;
     flush_request();
     wait_mesh_idle();
     flush_and_settle();
-    reg_write(REG_CONTROL, 32'h38);
+    reg_write(REG_CONTROL, CONTROL_RESET);
 
     // A line filled by four partial beats waits while the receiver holds every buffer
     reg_write(REG_AGE_PERIOD, 32'd16);
@@ -1265,7 +1289,7 @@ module wcb_top_tb;
     end
     wait_settled();
 
-    reg_write(REG_CONTROL, 32'h38);
+    reg_write(REG_CONTROL, CONTROL_RESET);
     reg_write(REG_AGE_PERIOD, 32'h400);
     final_checks();
   endtask
@@ -1462,7 +1486,7 @@ module wcb_top_tb;
     log_drain(1'b1);
     set_map(7, 4'd15, 4'd15);
 
-    reg_write(REG_CONTROL, 32'h38);
+    reg_write(REG_CONTROL, CONTROL_RESET);
     reg_write(REG_AGE_PERIOD, 32'h400);
     final_checks(1'b1);
   endtask
@@ -1947,6 +1971,40 @@ module wcb_top_tb;
   endtask
 
   // Resets: each alone, in mid-traffic, with an access at every port in the first cycle after it ends
+  // A response waiting at an AXI reset that one axi_clk edge samples is lost with it: the master, reset with the
+  // channel logic, raises its ready in its first cycle out of reset and must be offered nothing
+  task automatic case_response_across_axi_reset(bit write);
+    int id;
+    int waited;
+    hold_bready = write;
+    hold_rready = !write;
+    id = write ? axi_start(1'b1, REG_AGE_PERIOD, 32'h400, 4'hF) : axi_start(1'b0, REG_CONTROL, 32'h0, 4'h0);
+    waited = 0;
+    while ((write ? s_axil_bvalid : s_axil_rvalid) !== 1'b1 && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 200) begin
+      fail($sformatf("the %s before the AXI reset got no response", write ? "write" : "read"));
+    end
+    wait_cycles(6);
+    idle_bready = write;
+    idle_rready = !write;
+    set_axi_reset(1'b0);
+    set_axi_reset(1'b1);
+    hold_bready = 1'b0;
+    hold_rready = 1'b0;
+    wait_cycles(20);
+    idle_bready = 1'b0;
+    idle_rready = 1'b0;
+    if (axi_result_resp.exists(id)) begin
+      fail($sformatf("the %s response that waited at an AXI reset was transferred after it", write ? "B" : "R"));
+    end else if (!axi_result_dropped.exists(id)) begin
+      fail($sformatf("the %s cut by the AXI reset was not dropped by the master", write ? "write" : "read"));
+    end
+    reg_expect(REG_AGE_PERIOD, 32'h400, "AGE_PERIOD after a response lost to an AXI reset");
+  endtask
+
   task automatic test_resets();
     int id_edge;
     longint reset_fall_cycle;
@@ -1956,6 +2014,8 @@ module wcb_top_tb;
     longint lines_before;
     logic [31:0] data;
     watchdog_cycles = 20000;
+    case_response_across_axi_reset(1'b0);
+    case_response_across_axi_reset(1'b1);
     case_reset_drops_read();
     case_reset_drops_write();
 
@@ -2002,9 +2062,9 @@ module wcb_top_tb;
       fail($sformatf("an AXI write pending at a core reset was answered %0d, expected SLVERR",
                      axi_result_resp[id_write]));
     end
-    if (axi_result_resp[id_after] != RESP_OKAY || axi_result_data[id_after] != 32'h38) begin
-      fail($sformatf("the AXI read waiting across the core reset got %0d data %h, expected OKAY and 0x38",
-                     axi_result_resp[id_after], axi_result_data[id_after]));
+    if (axi_result_resp[id_after] != RESP_OKAY || axi_result_data[id_after] != CONTROL_RESET) begin
+      fail($sformatf("the AXI read waiting across the core reset got %0d data %h, expected OKAY and %h",
+                     axi_result_resp[id_after], axi_result_data[id_after], CONTROL_RESET));
     end
     if (!read_first_ready.exists(id_after) || !read_first_ready[id_after]) begin
       fail("the AXI read waiting across the core reset was not taken in the first cycle of ready after it");
@@ -2170,7 +2230,7 @@ module wcb_top_tb;
     wait_cycles(300);
     set_axi_reset(1'b1);
     wait_settled();
-    reg_write(REG_CONTROL, 32'h38);
+    reg_write(REG_CONTROL, CONTROL_RESET);
     reg_write(REG_AGE_PERIOD, 32'h400);
     final_checks();
     if (model.bound_checks == 0) begin
@@ -2306,19 +2366,51 @@ module wcb_top_tb;
       wait_settled();
     end
     reg_write(REG_AGE_PERIOD, 32'h400);
-    reg_write(REG_CONTROL, 32'h38);
+    reg_write(REG_CONTROL, CONTROL_RESET);
   endtask
 
   // Register block: reset values, read and write masks, byte strobes, unmapped addresses and side effects
+  // HIGH_WATERMARK at its reset value with ageing stopped: a slice that port 1 fills with partial lines drains from
+  // the watermark on, so the port moves on to the whole line behind them
+  task automatic case_watermark_at_reset();
+    longint reads_before;
+    longint taken_before;
+    int waited;
+    reg_expect(REG_CONTROL, CONTROL_RESET, "CONTROL before the fill");
+    reg_write(REG_AGE_PERIOD, 32'd0);
+    reads_before = model.read_requests_seen[2];
+    taken_before = model.mesh_taken[1];
+    for (int n = 0; n < 60; n++) begin
+      model.send_beat(1, key_of(2, fresh_tag(1)), 0, random_data(), 32'h7FFF_FFFF);
+    end
+    model.send_line(1, key_of(3, fresh_tag(1)));
+    waited = 0;
+    while ((model.mesh_queue[1].size() > 0 || mesh_valid[1]) && waited < 3000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 3000) begin
+      fail($sformatf("port 1 stood still behind slice 2 with CONTROL at its reset value and ageing stopped: %0d of 62 beats taken in 3,000 cycles",
+                     model.mesh_taken[1] - taken_before));
+    end
+    if (model.read_requests_seen[2] == reads_before) begin
+      fail("slice 2 filled with partial lines sent no read with CONTROL at its reset value and ageing stopped");
+    end
+    note($sformatf("the fill of slice 2 at the reset watermark passed port 1 in %0d cycles with %0d reads",
+                   waited, model.read_requests_seen[2] - reads_before));
+    flush_and_settle();
+    reg_write(REG_AGE_PERIOD, 32'h400);
+  endtask
+
   task automatic test_registers();
     logic [11:0] unmapped [$];
     logic [31:0] data;
     key_t key;
     longint reads_before;
-    watchdog_cycles = 16000;
+    watchdog_cycles = 20000;
 
     // Reset values
-    reg_expect(REG_CONTROL, 32'h38, "CONTROL reset");
+    reg_expect(REG_CONTROL, CONTROL_RESET, "CONTROL reset");
     reg_expect(REG_AGE_PERIOD, 32'h400, "AGE_PERIOD reset");
     reg_expect(REG_FLUSH, 32'h0, "FLUSH reset");
     for (int s = 0; s < 8; s++) begin
@@ -2328,6 +2420,7 @@ module wcb_top_tb;
     reg_expect(REG_LOG_INFO, 32'h0, "LOG_INFO reset");
     reg_expect(REG_LOG_TAG, 32'h0, "LOG_TAG reset");
     reg_expect(REG_LOG_POP, 32'h0, "LOG_POP read");
+    case_watermark_at_reset();
     reg_expect(REG_LOG_OVERFLOW, 32'h0, "LOG_OVERFLOW reset");
     reg_expect(REG_TWO_MARK_COUNT, 32'h0, "TWO_MARK_COUNT reset");
     reg_expect(REG_STALE_RETURN_COUNT, 32'h0, "STALE_RETURN_COUNT reset");
@@ -2501,7 +2594,7 @@ module wcb_top_tb;
     if (model.read_requests_seen[3] == reads_before) begin
       fail("slice 3 did not drain at HIGH_WATERMARK 6");
     end
-    reg_write(REG_CONTROL, 32'h38);
+    reg_write(REG_CONTROL, CONTROL_RESET);
     flush_and_settle();
 
     // Counters: stale returns count, a write clears
@@ -2896,7 +2989,7 @@ module wcb_top_tb;
     model.match_event(info, tag, 1'b0);
     logged_events++;
 
-    reg_write(REG_CONTROL, 32'h38);
+    reg_write(REG_CONTROL, CONTROL_RESET);
     reg_write(REG_AGE_PERIOD, 32'h400);
     final_checks(1'b1);
   endtask

@@ -12,13 +12,17 @@ package wcb_pkg;
   localparam int CODED_BEAT_BITS = 320;
   localparam int ENTRY_INDEX_WIDTH = 6;
 
+  // Entries of a slice's table, as wcb_slice's ENTRIES sets them (48 to 64)
+  localparam int ENTRIES = 48;
+
   // Credits each sender holds after reset
   localparam int INGRESS_CREDITS = 8;
   localparam int REQUEST_CREDITS = 8;
   localparam int DRAIN_CREDITS = 8;
 
   // Register reset values
-  localparam logic [6:0] WATERMARK_RESET = 7'd56;
+  // HIGH_WATERMARK eight below the table size, so that a full slice drains
+  localparam logic [6:0] WATERMARK_RESET = 7'(ENTRIES - 8);
   localparam logic [15:0] AGE_PERIOD_RESET = 16'd1024;
   localparam logic [3:0] NO_MARK = 4'hF;
 

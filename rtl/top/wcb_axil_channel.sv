@@ -61,6 +61,8 @@ module wcb_axil_channel (
   logic respond_write;
   logic respond_read;
   logic respond_error;
+  logic bvalid_q;
+  logic rvalid_q;
   logic aw_held_next;
   logic w_held_next;
   logic ar_held_next;
@@ -76,6 +78,12 @@ module wcb_axil_channel (
   assign s_axil_awready = awready_q & ports_open;
   assign s_axil_wready = wready_q & ports_open;
   assign s_axil_arready = arready_q & ports_open;
+
+  // Response valids, closed by the same registered reset, so that a response
+  // waiting at the reset is lost with it and is never taken by a master that
+  // was reset with this logic
+  assign s_axil_bvalid = bvalid_q & rst_n;
+  assign s_axil_rvalid = rvalid_q & rst_n;
 
   assign aw_fire = s_axil_awvalid & s_axil_awready;
   assign w_fire = s_axil_wvalid & s_axil_wready;
@@ -96,7 +104,7 @@ module wcb_axil_channel (
   end
 
   // Next access, reads first
-  assign idle = ~sent & ~s_axil_bvalid & ~s_axil_rvalid;
+  assign idle = ~sent & ~bvalid_q & ~rvalid_q;
   assign start_read = idle & ar_held;
   assign start_write = idle & ~ar_held & aw_held & w_held;
   assign answered = sent & (ack_toggle == request_toggle);
@@ -150,22 +158,22 @@ module wcb_axil_channel (
   // Responses
   always_ff @(posedge axi_clk) begin
     if (!rst_n) begin
-      s_axil_bvalid <= 1'b0;
+      bvalid_q <= 1'b0;
       s_axil_bresp <= OKAY;
-      s_axil_rvalid <= 1'b0;
+      rvalid_q <= 1'b0;
       s_axil_rresp <= OKAY;
     end else begin
       if (respond_write) begin
-        s_axil_bvalid <= 1'b1;
+        bvalid_q <= 1'b1;
         s_axil_bresp <= respond_error ? SLVERR : OKAY;
       end else if (s_axil_bready) begin
-        s_axil_bvalid <= 1'b0;
+        bvalid_q <= 1'b0;
       end
       if (respond_read) begin
-        s_axil_rvalid <= 1'b1;
+        rvalid_q <= 1'b1;
         s_axil_rresp <= respond_error ? SLVERR : OKAY;
       end else if (s_axil_rready) begin
-        s_axil_rvalid <= 1'b0;
+        rvalid_q <= 1'b0;
       end
     end
   end
