@@ -234,7 +234,7 @@ Resets
 
 ``rst_n`` resets the core logic on ``clk`` and ``axi_rst_n`` the AXI4-Lite
 channel logic on ``axi_clk``. Both are active low, may be asserted at any
-time and are synchronized inside the block by two flops in their own
+time, ``rst_n`` for at least five ``clk`` edges, and are synchronized inside the block by two flops in their own
 domain. No port takes a transfer while the logic behind it is in reset, and
 every ready output changes only at a clock edge. The exact cycles are in the
 Resets section of :doc:`interface`.
@@ -248,8 +248,8 @@ Reset alone      At the ports
                  and it answers SLVERR with read data 0 to every access that the
                  registers have not done. Every register, the map included, returns to
                  its reset value, and each slice holds 8 drain credits again.
-``axi_rst_n``    The register port's ready outputs are low while its channel logic is
-                 in reset, and a response still owed is lost. The registers, the map
+``axi_rst_n``    The register port's ready outputs and response valids are low while
+                 its channel logic is in reset, and a response still owed is lost. The registers, the map
                  and all traffic on the other ports go on unchanged.
 ===============  ========================================================================
 

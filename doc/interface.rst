@@ -224,14 +224,14 @@ AXI4-Lite port lives on ``axi_clk`` under ``axi_rst_n``.
 =======  ======================  ======  ==========  ==================================================
 Offset   Register                Access  Reset       Fields
 =======  ======================  ======  ==========  ==================================================
-0x000    ``CONTROL``             RW      0x00000038  ``[6:0]`` HIGH_WATERMARK
+0x000    ``CONTROL``             RW      0x00000028  ``[6:0]`` HIGH_WATERMARK, ``ENTRIES`` - 8 after reset
 0x004    ``AGE_PERIOD``          RW      0x00000400  ``[15:0]`` cycles of ``clk`` per age step, 0 stops ageing
 0x008    ``FLUSH``               RW      0x00000000  ``[0]`` write 1 to start a flush; reads 1 while a flush is in progress
 0x010    ``MAP0`` to ``MAP7``    RW      0x000000FF  ``[3:0]`` MARK0, ``[7:4]`` MARK1 of slice ``s`` at 0x010 + 4s
 0x040    ``LOG_COUNT``           RO      0x00000000  ``[4:0]`` events held, 0 to 16
 0x044    ``LOG_INFO``            RO      0x00000000  head event: ``[0]`` VALID, ``[3:1]`` SLICE, ``[11:4]`` ID, ``[21:12]`` DEVICES, ``[22]`` UNCORRECTABLE
 0x048    ``LOG_TAG``             RO      0x00000000  head event: ``[30:0]`` TAG
-0x04C    ``LOG_POP``             WO      none        a write removes the head event
+0x04C    ``LOG_POP``             WO      none        a write with any byte lane enabled removes the head event, whatever its data
 0x050    ``LOG_OVERFLOW``        RW      0x00000000  events lost; a write clears it
 0x054    ``TWO_MARK_COUNT``      RW      0x00000000  return beats decoded with two marks; a write clears it
 0x058    ``STALE_RETURN_COUNT``  RW      0x00000000  return beats dropped; a write clears it
@@ -239,9 +239,10 @@ Offset   Register                Access  Reset       Fields
 0x064    ``IRQ_STATUS``          RW      0x00000000  ``[0]`` LOG, high while the log holds an event; ``[1]`` OVERFLOW, set when an event is lost, write 1 to clear
 =======  ======================  ======  ==========  ==================================================
 
-Fields not listed read as 0. The three counters are 32 bits wide and stop at
-their largest value. A write that clears a counter sets it to the number of
-increments of that same cycle.
+Fields not listed read as 0. With the log empty, ``LOG_INFO`` and ``LOG_TAG``
+read 0. The three counters are 32 bits wide and stop at their largest value.
+A write with any byte lane enabled clears the whole counter. A write that
+clears a counter sets it to the number of increments of that same cycle.
 
 A map write takes effect for return beats that arrive 8 or more cycles of
 ``clk`` after its B transfer. A beat that arrives earlier may be decoded with
@@ -249,11 +250,12 @@ the old or the new map.
 
 The log holds up to 16 events. An event is made for each merged line in which
 at least one codeword had a non-zero syndrome. DEVICES has a bit for each
-device whose byte was changed in any codeword of the line. UNCORRECTABLE is
+device whose byte was changed in any codeword of the line, whether or not a
+beat had written that byte. UNCORRECTABLE is
 set when any codeword of the line was uncorrectable. ID is that of the last
 beat written to the entry before the merge ended. An event is lost when its
 slice already holds one event that the log has not taken, or when the log is
-full. Every lost event adds one to ``LOG_OVERFLOW``. So the events logged plus
+full. An event is kept when the held one moves in the same cycle. Every lost event adds one to ``LOG_OVERFLOW``. So the events logged plus
 those lost equal the merged lines with a non-zero syndrome.
 
 Operation
@@ -284,7 +286,8 @@ rank the entry with the highest age and then the lowest index goes first.
 Each entry has an age of 0 to 3. It is 0 at allocation and rises by one every
 ``AGE_PERIOD`` cycles on a step counter common to the slice, stopping at 3.
 An entry of age 3 has timed out, which happens between 2 and 3 times
-``AGE_PERIOD`` cycles after its allocation.
+``AGE_PERIOD`` cycles after its allocation. After a change of ``AGE_PERIOD``
+the next step comes within the new period.
 
 The chosen entry is locked and its line is read once every beat already taken
 for it has been written. A line with all 64 bytes written drains and sends a
@@ -300,14 +303,16 @@ is unlocked, ranks first for drain, and drains as a whole line, possibly with
 poisoned codewords. Beats that arrive after the merge combine as usual. With
 a request and a drain credit free and no other merged entry waiting, the first
 drain beat of a merged line leaves at most 16 cycles after its last return
-beat.
+beat, plus one cycle for each other return beat that arrives in that time.
 
 Flush
 ~~~~~
 
 A write of 1 to ``FLUSH`` marks every entry present in every slice. ``FLUSH``
 reads 1 until each marked entry has drained. Entries allocated later do not
-hold it.
+hold it. A beat still waiting in a slice's queue is in no entry, so the flush
+does not cover it, even when the block took it before the write. No register
+shows whether the queues are empty.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -318,6 +323,8 @@ Case                                                      Outcome
 Both mesh ports send to one slice in one cycle            Both beats are taken. The order between them is free.
 Both ports write the same bytes of one line in one cycle  The value that remains is the one of the beat written last. Which one that is, is free.
 Both ports send to different slices in one cycle          Both proceed in the same cycle.
+Both ports write the same bytes in different cycles       The order is free, and each beat lands whole. A port's beat can wait
+                                                          behind that port's blocked beats while a later beat of the other port goes ahead.
 A beat matches a locked entry                             It waits until the merge ends (then it combines) or the line drains (then it allocates).
 A beat finds no free entry                                It waits until an entry is freed.
 Merge write and a beat want the write port                The merge goes first. The beat waits one cycle.
@@ -347,8 +354,9 @@ Reset                What it clears
 ===================  ==================================================================================================
 
 No port takes a transfer while the logic behind it is in reset. Each ready
-output is the AND of its own register and the registered reset of the logic
-behind the port, so it changes only at a clock edge.
+output, and each response valid of the register port, is the AND of its own
+register and the registered reset of the logic behind the port, so it
+changes only at a clock edge.
 
 Let the ``clk`` edges n to k be those that sample ``rst_n`` low. The core logic
 takes its reset at edges n+4 to k+4, so it is in reset in the cycles that start
@@ -359,10 +367,15 @@ taken at edge n+3 or earlier is lost with the reset. For example, with
 are closed from edge 13, the logic takes its last reset at edge 18, and the
 first beat after the reset can be taken at edge 20.
 
+``rst_n`` must stay low for at least five ``clk`` edges (k >= n+4). The block
+can still send a request up to edge n+3 and a drain beat up to edge n+4, which
+the schedulers and drain receivers, in reset from edge n, drop.
+
 Let the ``axi_clk`` edges a to j be those that sample ``axi_rst_n`` low. The
 channel logic takes its reset at the ``axi_clk`` edges a+2 to j+2, counted in
-``axi_clk`` cycles, and its ready outputs are low in the ``axi_clk`` cycles that
-start at edges a+1 to j+1. They rise at edge j+3 at the earliest. An access
+``axi_clk`` cycles, and its ready outputs, ``RVALID`` and ``BVALID`` are low in
+the ``axi_clk`` cycles that start at edges a+1 to j+1. The ready outputs rise at
+edge j+3 at the earliest. An access
 that the channel passed to the registers at edge a or earlier completes there,
 and its response is lost with the channel's reset.
 
@@ -373,7 +386,8 @@ with SLVERR every access that the registers have not done. The registers do no
 access from edge n+4 until the channel has seen the reset end. So an access
 that the port takes at an ``axi_clk`` edge up to n, with the channel idle, is
 done before the reset and answered OKAY, and one taken after n and before the
-ready outputs fall is answered with SLVERR. Every response given at an
+ready outputs fall is answered with SLVERR. A response is given at the
+``axi_clk`` edge after which its VALID is first high. Every response given at an
 ``axi_clk`` edge from n+6 to k+7 is SLVERR with read data 0, and every other
 response is OKAY.
 
@@ -440,14 +454,16 @@ Port                     Dir    Bits  Meaning
 ``event_id``             out    8     ID of the last beat written
 ``event_devices``        out    10    devices corrected
 ``event_uncorrectable``  out    1     a codeword of the line was uncorrectable
-``event_dropped``        out    1     one-cycle pulse: an event was lost here
+``event_dropped``        out    1     one-cycle pulse: an event was lost here, only when ``event_valid`` is high and ``event_ready`` low in the cycle in which it is formed
 ``two_mark_decode``      out    1     one-cycle pulse: a return beat was decoded with two marks
 ``stale_return``         out    1     one-cycle pulse: a return beat was dropped
 =======================  =====  ====  ======================================================
 
 ``feed_valid`` carries one beat in each cycle in which it is high and has no
 ready: the top sends a beat only while it holds an ingress credit. Each credit
-pulse returns one. Requests work the same way with ``req_credit``. An event
+pulse returns one. Requests work the same way with ``req_credit``. A return
+beat is decoded with the marks that ``map_mark0`` and ``map_mark1`` held in the
+cycle before it. An event
 moves in a cycle in which ``event_valid`` and ``event_ready`` are both high.
 Every output and every input of the north edge is a register output on the
 driving side.

@@ -40,7 +40,8 @@ Stage                     Work
 ========================  ===============================================================================
 ingress queue             Beats from the top enter a queue whose depth covers the counted credit round
                           trip to the crossbar arbiter plus one. Each pop returns one credit.
-head                      The queue's head is a register of its own, so the match starts from a flop.
+head                      The queue's head is a register beside the 8 queue slots, so the match starts
+                          from a flop. The pop that fills it returns the credit.
 match                     The head beat is compared with every valid entry's tag. A hit on an unlocked
                           entry writes. A hit on a locked entry, a miss with no free entry, or a write port
                           taken by the merge holds the head. A miss allocates the lowest free entry. Tag,
