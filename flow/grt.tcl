@@ -44,11 +44,13 @@ proc route_overflow {file} {
 # The scan enable is held low by case analysis in the func mode, where its
 # nets then have no slew; it is freed for the repair, since the cloned clock
 # gates' test enables had grown to 338 ps at sign-off (slice-final-11).
-# At the top, with no overflow left by the first route, the repair runs in the
-# router's incremental mode and only the nets it changes are routed again.
-# Routed afresh after the repair, the clock nets took other paths, and hold
-# that the repair had met (+3.2 ps in top-grt-11) read -55.1 ps at FF.
-set incremental [expr {$::env(FLOW_DESIGN) eq "wcb_top" && [route_overflow $out_dir/grt_usage.rpt] == 0}]
+# A level whose grt_layers.tcl sets grt_repair_incremental to 1 repairs in the
+# router's incremental mode when the first route leaves no overflow, so that
+# only the nets the repair changes are routed again. Routed afresh after the
+# repair, the top's clock nets once took other paths, and hold that the repair
+# had met (+3.2 ps in top-grt-11) read -55.1 ps at FF.
+set incremental [expr {[info exists grt_repair_incremental] && $grt_repair_incremental
+  && [route_overflow $out_dir/grt_usage.rpt] == 0}]
 puts "grt: repair with the router in incremental mode: $incremental"
 if {$incremental} {
   global_route -start_incremental -allow_congestion
