@@ -42,7 +42,7 @@ is not yet measured on a routed database.
 Changes after the freeze
 ------------------------
 
-Three RTL changes followed the freeze, each on a failing test or check:
+Four RTL changes followed the freeze, each on a failing test or check:
 
 ==========  ===============================================================
 Commit      Change and reason
@@ -83,6 +83,21 @@ Commit      Change and reason
             the cycle, outside its 400 ps budget. Synthesis had also merged
             the retiming registers into ``east_retime_n_reg``, which missed
             its flat reset path to ``u_slice0`` by 0.6 ps (``flat-5``).
+``d8f2676`` ``WATERMARK_RESET`` is ``ENTRIES`` - 8 (40, ``CONTROL`` resets to
+            0x28), from the new package constant ``ENTRIES`` (48, as
+            ``wcb_slice`` sets it); it was 56, set for 64 entries, which a
+            48-entry slice never reaches, so with ageing stopped a slice
+            full of partial lines sent nothing and held its port.
+            ``s_axil_rvalid`` and ``s_axil_bvalid`` are ``valid_q &
+            axi_logic_rst_n``, so a response waiting at an AXI reset is lost
+            with it, where before it outlived a reset that one edge sampled
+            and was taken by the reset master. Reason: the bench cases
+            ``case_watermark_at_reset`` (``+test=registers``) and
+            ``case_response_across_axi_reset`` (``+test=resets``) failed on
+            the RTL before it (port 1 held with 59 of 62 beats taken and no
+            read in 3,000 cycles; ``AXI response valid in the channel's
+            reset``), against the interface specification (Registers, Drain
+            selection, Resets) and AMBA AXI4's reset rule.
 ==========  ===============================================================
 
 The second change adds no cell: the register that arms the assertions is
@@ -97,6 +112,10 @@ the ``clk`` edges n to k sampling ``rst_n`` low, the core logic takes its reset
 at edges n+4 to k+4, the mesh ports are closed in the cycles that start at
 edges n+3 to k+3, and ``mesh{p}_ready`` rises again at edge k+5, where the old
 design closed them from edge n on.
+
+The fourth change touches the top's own logic only: the package constant
+is read by the register block alone, and the partition synthesized from it
+is byte for byte the netlist synthesized before it.
 
 The second build on ``e786c92`` synthesized the partition to 30,083 cells,
 which sized its outline at 66.096 x 253.800 um (core area 16,485.43 um2) and
