@@ -1,5 +1,5 @@
 name,figure,value
-wcb_slice,bench_cycles,6577
+wcb_slice,bench_cycles,6547
 wcb_slice,bench_drain_gbyte_s,32
 wcb_slice,bench_ingress_beats_per_cycle,1
 wcb_slice,cell_area_um2,6624.07
@@ -9,7 +9,7 @@ wcb_slice,excepted_endpoints,0
 wcb_slice,exceptions,2
 wcb_slice,hold_slack_ns,0.001768
 wcb_slice,period_ns,1
-wcb_slice,power_mw,84.1479
+wcb_slice,power_mw,84.1907
 wcb_slice,setup_slack_ns,0.011716
 wcb_slice,synth_cells,30074
 wcb_slice,timed_endpoints,39140

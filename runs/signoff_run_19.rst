@@ -54,6 +54,16 @@ routed again, 3,247 s). The slew stage found no pin over the limit. The final
 stage gives sinks at 237.9 to 295.5 ps (skew 57.6 ps) and 39,248 cells, the
 figures of ``slice-final-22``.
 
+The partition's sign-off run on ``slice-final-23`` (``signoff run
+signoff/wcb_slice.toml -j 5 --record``, about 37 minutes beside the top's
+route) gives ``SIGNOFF PASS wcb_slice: 28 passed``, with setup +11.7 ps, hold
++1.8 ps at FF (input ``feed_be[6]``), worst slew 313.1 ps, clock slew 49.7 ps
+at TT, skew 49.7 ps and IR drop 0.96%, the figures of ``slice-final-22``.
+Two recorded figures moved with the RTL change, which the partition's bench
+runs at the top's registers: ``bench_cycles`` 6,577 to 6,547, since the
+workload's slices now drain from 40 entries on, and the workload's power
+84.15 to 84.19 mW (``runs/signoff.csv``).
+
 Top: global route
 -----------------
 
