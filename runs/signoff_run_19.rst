@@ -97,3 +97,21 @@ clock arrives 81 ps after the channel's, which the repair stage's clock trim
 (``flow/wcb_top/clock_trim.tcl``) is there to close. Build 18 stood at
 -3.4 ps and -2.8 ps at this point; the tree and the placement differ from
 build 18's on the changed RTL.
+
+Top: detailed route
+-------------------
+
+The route of ``top-grt-19b`` ran in make on 8 threads beside the
+partition's stages and sign-off run, every pass saved
+(``build/flow/wcb_top/route_passes/``)::
+
+   27,806  4,340  2,687  322  155  130  113  42  8  8  8      violations after each pass
+   41      59     39     21   12   10   10   8   13 8  8       minutes
+
+After its first three passes it stood well below build 18's route (30,162,
+7,195 and 5,376 after the same passes on 12 threads), then slowed: the last
+eight violations (on M4, M6 and M7: three shorts on M6 and M7, one on M4,
+one M4 spacing and two M7 end-of-line keep-outs) stood through three passes
+of the router's stubborn-tile schedule. The route was still running, 3 hours
+53 minutes after it started, when this record was written; its repair,
+slew, final and sign-off stages have not run.

@@ -19,13 +19,17 @@ west and east edges around a central logic region of 42.5 um, the valid bank
 heading the west column and the east column one slot lower.*
 
 **Status: the partition is signed off; the top is not.** The RTL was frozen
-at commit `b9263ab`; three changes followed, each on a failing test or a
-sign-off report (`15e4640`, `e786c92`, and `0ded8af`: plain two-flop reset
+at commit `b9263ab`; four changes followed, each on a failing test or a
+sign-off report (`15e4640`, `e786c92`; `0ded8af`: plain two-flop reset
 synchronizers with every ready output gated by the registered reset of the
-logic behind it, and the nine reset retiming registers kept apart;
-`runs/rtl_freeze.rst`).
+logic behind it, and the nine reset retiming registers kept apart; and
+`d8f2676`: `HIGH_WATERMARK` resets to `ENTRIES` - 8 = 40, where 56 was out of
+a 48-entry slice's reach, and the register port's `RVALID` and `BVALID` are
+closed by the channel logic's registered reset like its ready outputs;
+`runs/rtl_freeze.rst`). The last change touches the top's logic only; the
+partition's synthesized netlist is the same byte for byte.
 
-- Partition `wcb_slice`: SIGNOFF PASS with 28 checks passed on `slice-final-22` (build 18, rebuilt from an empty build folder, `runs/signoff_run_18.rst`, flow of `9643dd9`): setup +11.7 ps, hold +1.8 ps at FF, clock slew 49.7 ps at TT, IR drop 0.96%. Build 17 signed off `slice-final-21` with setup +9.7 ps and hold +4.7 ps. It is built on the revised
+- Partition `wcb_slice`: SIGNOFF PASS with 28 checks passed on `slice-final-23` (build 19, rebuilt from an empty build folder on RTL `d8f2676`, `runs/signoff_run_19.rst`): setup +11.7 ps, hold +1.8 ps at FF, clock slew 49.7 ps at TT, IR drop 0.96%, the figures of build 18 (`slice-final-22`). Build 17 signed off `slice-final-21` with setup +9.7 ps and hold +4.7 ps. It is built on the revised
   floorplan (register files against the west and east edges, a central
   logic region), with a root buffer at its clock pin and `ICGx2` gates in
   SLVT, a repair round on the routed database that routes every net again,
@@ -35,16 +39,24 @@ logic behind it, and the nine reset retiming registers kept apart;
   `runs/signoff_run_15.rst` to `runs/signoff_run_17.rst`). Its routed clock
   ends 49 ps past the specification's partition window, which sign-off does
   not judge there but the flat limit does.
-- Top `wcb_top`: rebuilt from an empty build folder in build 18, its
-  detailed route converged to no violation in ten passes and 2 hours 59
-  minutes on 12 threads (`top-route-18`: 30,162, 7,195, 5,376, 546, 202, 56,
-  11, 4, 4, 0), the first complete route of the revised top. Its repair
-  stage (`top-eco-18`, 570 s) took setup on the extraction from -86.6 to
-  +5.7 ps and hold at FF from -11.3 to -1.6 ps (1,016 endpoints under the
-  margin, so no hold buffer); its slew, final and sign-off stages have not
-  run on this route. The top's last sign-off run is that of
-  the first full pass (`top-final-7`), and its last final database that of
-  `top-final-11` (not signed off), whose figures stand in the table below.
+- Top `wcb_top`: not signed off on any revised build. Build 19 rebuilds it
+  from an empty build folder on RTL `d8f2676` (`runs/signoff_run_19.rst`).
+  Its first global route left no overflow, and the router's incremental
+  mode then stopped the repair with GRT-0229, a usage count run below zero
+  (`top-grt-19`); the top's repair now always runs on a fresh route
+  (`f320e58`), which gives 49,938 cells, setup -35.4 ps and hold -15.8 ps at
+  FF with no overflow (`top-grt-19b`). Its detailed route on 8 threads
+  (`top-route-19`) went 27,806, 4,340, 2,687, 322, 155, 130, 113, 42, 8, 8
+  and 8 violations in eleven passes and 3 h 53 min, and was still running
+  when these figures were taken (8 on M4, M6 and M7: shorts, a spacing and
+  two end-of-line keep-outs); every pass is saved in the build folder. Build 18's route of the RTL before
+  `d8f2676` converged to no violation in ten passes (`top-route-18`), and its
+  repair stage took setup on the extraction from -86.6 to +5.7 ps and hold
+  at FF from -11.3 to -1.6 ps (`top-eco-18`). The top's slew, final and
+  sign-off stages have not run on either build. Its last sign-off run is
+  that of the first full pass (`top-final-7`), and its last final database
+  that of `top-final-11` (not signed off), whose figures stand in the table
+  below.
 - Clock: flat insertion and skew miss their limits (`flat-6`: 759.7 ps
   against 595, 185.7 ps against 100); the fix needs a faster trunk at the
   top and a shorter spine in the partition, a rebuild of both trees and
@@ -63,8 +75,8 @@ logic behind it, and the nine reset retiming registers kept apart;
   `runs/signoff_run_17.rst`).
 
 Each figure names its run, a row of `runs/runs.csv` with a record in `runs/`.
-Figures in this README come from commits up to the one that adds
-`runs/signoff_run_18.rst`.
+Figures in this README come from commits up to the one that completes
+`runs/signoff_run_19.rst` (build 19, at `ab92e34` and after).
 
 ![Routed top](doc/images/top_routed.png)
 
@@ -86,27 +98,27 @@ that rests on it is an estimate.
 | RTL coverage, lines / branches | 90% / 90% | 100% / 98.9% (top: 718 of 718, 265 of 268), 100% / 100% (partition) | sign-off `coverage` |
 | mutants, all / control | 85% / 70% | 30 of 30 / 20 of 20 on the default top draw, 28 of 30 / 20 of 20 on the second; partition draw passes | sign-off `mutants`, `runs/coverage.rst` |
 | gate-level simulation | all pass | 22 of 22 (partition, `slice-final-22`), 24 of 24 (top, `top-final-7`) | sign-off `gatesim` |
-| partition setup at 1.0 GHz | 0 ps | +11.7 ps | sign-off `slack`, `slice-final-22` (build 18) |
-| partition hold | 0 ps | +1.8 ps at FF (`feed_be[6]` input) | sign-off `slack`, `slice-final-22` (build 18) |
+| partition setup at 1.0 GHz | 0 ps | +11.7 ps | sign-off `slack`, `slice-final-23` (build 19) and `slice-final-22` (build 18) |
+| partition hold | 0 ps | +1.8 ps at FF (`feed_be[6]` input) | sign-off `slack`, `slice-final-23` (build 19) and `slice-final-22` (build 18) |
 | repair stage on the routed partition | | -80.9 to +11.7 ps setup, -7.0 to +11.0 ps hold on its extraction; 233 swaps, 129 test-enable and 62 slew buffers, 1,887 hold buffers, every net routed again without a violation, 48 minutes | `slice-eco-7` |
 | partition clock, own tree | window of 75 ps ending by 240 ps | 237.9 to 295.5 ps routed, 57.6 ps of skew (first pass: 342.9 to 475.6) | `slice-final-15`, `slice-final-22`, `runs/slice_build_13.rst` |
 | top trunk to the partition pins | 300 to 320 ps | 355.8 to 357.9 ps at the tree stage; 437 to 463 ps on the global route's parasitics (trunk on M4 and M5) | `top-cts-11`, `top-grt-10` |
-| top setup / hold | 0 ps | -143.3 ps / -75.0 ps at FF (first pass); -105.1 / -45.5 ps on the flow's extraction of the revised top; -3.4 / -2.8 ps at global route of build 13 | sign-off `slack`, `top-final-7`; flow figures, `top-final-11`, `top-grt-13` |
+| top setup / hold | 0 ps | -143.3 ps / -75.0 ps at FF (first pass); -105.1 / -45.5 ps on the flow's extraction of the revised top; +5.7 / -1.6 ps after the repair stage of build 18; -35.4 / -15.8 ps at global route of build 19 (RTL `d8f2676`) | sign-off `slack`, `top-final-7`; flow figures, `top-final-11`, `top-eco-18`, `top-grt-19b` |
 | insertion delay, flat | 595 ps | 759.7 ps at SS (first pass: 903.4) | `flat-6`, `flat-5` |
 | clock skew, flat | 100 ps | 185.7 ps at SS, 145.2 ps at FF (first pass: 152.5 at SS) | `flat-6`, `flat-5` |
-| partition clock slew at TT | 60 ps | 49.7 ps | sign-off `clocks`, `slice-final-22` (build 18) |
+| partition clock slew at TT | 60 ps | 49.7 ps | sign-off `clocks`, `slice-final-23` (build 19) |
 | partition slew | 320 ps | 313.1 ps worst | sign-off `electrical`, `slice-final-22` |
 | partition die area | 17,000 um2 | 16,775 um2 | sign-off `goals`, `slice-final-22` |
 | top die area | 192,000 um2 | 188,020 um2 (608.69 x 308.88 um) | `target-check-4` |
 | partition utilization | 52% | 53.4% after routing | sign-off `placement`, `slice-final-15` |
 | SLVT share | 32% of cells | 9.8% partition (`slice-final-15`), 5.0% top (`top-grt-11`) | flow figures |
 | static IR drop | 1% partition, 2% top | 0.96% partition (`slice-final-22`); 1.87% top (`top-final-7`) | sign-off `ir` |
-| detailed route | no violation | partition: 0 after 8 passes, and 0 after the repair stage's full round; top: 0 after 10 passes (30,162 after the first; first full pass: 36,484 after one) | `slice-route-22`, `slice-eco-22`, `top-route-18`, `top-route-7` |
+| detailed route | no violation | partition: 0 after 8 passes, and 0 after the repair stage's full round; top: 0 after 10 passes in build 18 (30,162 after the first), 8 after 11 passes of build 19's route, still running (27,806 after the first); first full pass: 36,484 after one | `slice-route-23`, `slice-eco-23`, `top-route-18`, `top-route-19`, `top-route-7` |
 | DRC, LVS | clean | partition: clean; top: 11,873 markers and 1,185 shorts (first pass) | sign-off `drc`, `lvs`, `slice-final-22`, `top-final-7` |
 | scan chains | all shift | partition 4 of 4 on its final netlist; top not shifted on the revised build (trace stopped on a clock buffer clone without an input); 36 of 36 on the first pass | `scan-shift-5`, `scan-shift-3` |
 | power | | partition 84.1 mW on the workload at TT | sign-off `power`, `slice-final-22` |
 | partition cells | about 30,074 synthesized | 39,248 after routing | `slice-final-22`, `doc/spec.rst` (Size) |
-| top cells (own logic) | about 24,717 synthesized | 48,886 at global route (the tree stage's 9,673 hold buffers and 5 more) | `top-grt-13` |
+| top cells (own logic) | about 24,717 synthesized | 49,938 at global route of build 19 (the tree stage's 9,285 hold buffers among them) | `top-grt-19b` |
 
 `signoff/pending` lists every miss of the sign-off runs and of the project's
 own checks, with its figure and cause.
@@ -118,7 +130,7 @@ integration notes (`doc/integration.rst`), the design review with the
 revision's findings V1 to V7 and the findings W1 to W12 on the clock trees as
 built (`doc/design_review.rst`), the Murphi models, the RTL of both levels,
 the self-checking bench with its reference model, the codec test and the
-four-state check, the constraints of both modes, and the flow of every stage
+four-state check (run by `make signoff` too), the constraints of both modes, and the flow of every stage
 to GDS. The partition's revised floorplan routes without a violation, and its
 sign-off run gives SIGNOFF PASS (`slice-final-15`). Its repair stage
 repairs the routed database on its extraction and routes every net again
@@ -154,7 +166,8 @@ Open:
 - The top on the revised build: route, repair on the routed database,
   slew, final, sign-off, flat timing, scan shift on the final netlists and
   the target checks have not all completed on one build (see the status
-  above). Two sinks behind a clock-buffer copy with an open input
+  above), and since RTL `d8f2676` every one of them must run on the new
+  build. Two sinks behind a clock-buffer copy with an open input
   (`flat-6`, `scan-shift-5`) are merged back by the tree stage since
   `69a168b`; no final top has been built since to show it.
 - The ECO revision (W4): on the base tree the 500 ps budgets fail at the mesh
@@ -203,7 +216,7 @@ ASAP7 platform at `$FLOW_HOME/platforms/asap7` (default `/opt/orfs/flow`).
 | command | what it does |
 |---|---|
 | `make ci` | the test command: bench with coverage and mutants, codec unit test, slice flow through placement with the floorplan check, and early sign-off runs of both levels, side by side |
-| `make signoff` | every level to GDS with the ECO revision, the three sign-off runs, scan shift, flat timing, the target checks, the insertion figures and the hand-off views, in three phases (builds two at a time with the partition's sign-off beside the top's route; the top's two sign-off runs side by side with scan shift and flat timing; the target checks, insertion figures and hand-off views), each phase's log in `build/signoff.phaseN.log`; takes hours |
+| `make signoff` | every level to GDS with the ECO revision, the three sign-off runs, scan shift, flat timing, the four-state check, the target checks, the insertion figures and the hand-off views, in three phases (builds two at a time with the partition's sign-off beside the top's route; the top's two sign-off runs side by side with scan shift, flat timing and `test-xcheck`; the target checks, insertion figures and hand-off views), each phase's log in `build/signoff.phaseN.log`; takes hours |
 | `make test-codec` | RS(10,8) codec units against a Python reference |
 | `make test-xcheck` | four-state Icarus run: no control output of `wcb_top` unknown after reset |
 | `make place-slice`, `make place-top` | flow to a placed database (`build/flow/LEVEL/placed.odb`) |
