@@ -105,13 +105,15 @@ The route of ``top-grt-19b`` ran in make on 8 threads beside the
 partition's stages and sign-off run, every pass saved
 (``build/flow/wcb_top/route_passes/``)::
 
-   27,806  4,340  2,687  322  155  130  113  42  8  8  8      violations after each pass
-   41      59     39     21   12   10   10   8   13 8  8       minutes
+   27,806  4,340  2,687  322  155  130  113  42  8  8  8  0   violations after each pass
+   41      59     39     21   12   10   10   8   13 8  8  11  minutes
 
 After its first three passes it stood well below build 18's route (30,162,
 7,195 and 5,376 after the same passes on 12 threads), then slowed: the last
 eight violations (on M4, M6 and M7: three shorts on M6 and M7, one on M4,
 one M4 spacing and two M7 end-of-line keep-outs) stood through three passes
-of the router's stubborn-tile schedule. The route was still running, 3 hours
-53 minutes after it started, when this record was written; its repair,
-slew, final and sign-off stages have not run.
+of the router's stubborn-tile schedule before the twelfth pass cleared them.
+The route took 3 hours 59 minutes from the global route's database and
+reads setup -35.5 ps and hold -17.1 ps at FF on the global route's estimate,
+with no router marker. Its repair stage was started on 12 threads at the end
+of the build; the slew, final and sign-off stages have not run.

@@ -46,10 +46,10 @@ partition's synthesized netlist is the same byte for byte.
   (`top-grt-19`); the top's repair now always runs on a fresh route
   (`f320e58`), which gives 49,938 cells, setup -35.4 ps and hold -15.8 ps at
   FF with no overflow (`top-grt-19b`). Its detailed route on 8 threads
-  (`top-route-19`) went 27,806, 4,340, 2,687, 322, 155, 130, 113, 42, 8, 8
-  and 8 violations in eleven passes and 3 h 53 min, and was still running
-  when these figures were taken (8 on M4, M6 and M7: shorts, a spacing and
-  two end-of-line keep-outs); every pass is saved in the build folder. Build 18's route of the RTL before
+  (`top-route-19`) converged to no violation in twelve passes and just
+  under four hours (27,806, 4,340, 2,687, 322, 155, 130, 113, 42, 8, 8, 8,
+  0), with setup -35.5 ps and hold -17.1 ps at FF on the global route's
+  estimate; its repair stage was started at the end of this build. Build 18's route of the RTL before
   `d8f2676` converged to no violation in ten passes (`top-route-18`), and its
   repair stage took setup on the extraction from -86.6 to +5.7 ps and hold
   at FF from -11.3 to -1.6 ps (`top-eco-18`). The top's slew, final and
@@ -113,7 +113,7 @@ that rests on it is an estimate.
 | partition utilization | 52% | 53.4% after routing | sign-off `placement`, `slice-final-15` |
 | SLVT share | 32% of cells | 9.8% partition (`slice-final-15`), 5.0% top (`top-grt-11`) | flow figures |
 | static IR drop | 1% partition, 2% top | 0.96% partition (`slice-final-22`); 1.87% top (`top-final-7`) | sign-off `ir` |
-| detailed route | no violation | partition: 0 after 8 passes, and 0 after the repair stage's full round; top: 0 after 10 passes in build 18 (30,162 after the first), 8 after 11 passes of build 19's route, still running (27,806 after the first); first full pass: 36,484 after one | `slice-route-23`, `slice-eco-23`, `top-route-18`, `top-route-19`, `top-route-7` |
+| detailed route | no violation | partition: 0 after 8 passes, and 0 after the repair stage's full round; top: 0 after 10 passes in build 18 (30,162 after the first), 0 after 12 passes in build 19 (27,806 after the first); first full pass: 36,484 after one | `slice-route-23`, `slice-eco-23`, `top-route-18`, `top-route-19`, `top-route-7` |
 | DRC, LVS | clean | partition: clean; top: 11,873 markers and 1,185 shorts (first pass) | sign-off `drc`, `lvs`, `slice-final-22`, `top-final-7` |
 | scan chains | all shift | partition 4 of 4 on its final netlist; top not shifted on the revised build (trace stopped on a clock buffer clone without an input); 36 of 36 on the first pass | `scan-shift-5`, `scan-shift-3` |
 | power | | partition 84.1 mW on the workload at TT | sign-off `power`, `slice-final-22` |
