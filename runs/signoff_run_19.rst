@@ -115,5 +115,19 @@ one M4 spacing and two M7 end-of-line keep-outs) stood through three passes
 of the router's stubborn-tile schedule before the twelfth pass cleared them.
 The route took 3 hours 59 minutes from the global route's database and
 reads setup -35.5 ps and hold -17.1 ps at FF on the global route's estimate,
-with no router marker. Its repair stage was started on 12 threads at the end
-of the build; the slew, final and sign-off stages have not run.
+with no router marker.
+
+Top: repair stage
+-----------------
+
+The repair stage (``top-eco-19``, ``FLOW_ECO`` 4, 12 threads, 775 s) left the
+top worse than build 18's did. On its extraction, setup at SS went from
+-77.1 to -50.3 ps (still ``sched5_ready`` to ``sched5_tag[2]``), hold at FF
+from -6.8 to -14.5 ps and hold at SS from +14.3 to -43.2 ps. The register
+block's clock trim moved the ``clk`` side from 556.1 to 638.0 ps and the
+``axi_clk`` side from 512.6 to 636.9 ps at SS, against a band at 615.3 ps. In
+build 18 the two sides started 17 ps apart; here they started 44 ps apart,
+and hold on the crossing between them went negative at SS. With 973
+endpoints under the hold margin the stage added no hold buffer, by design.
+The paths were not read further in this build. The slew, final and
+sign-off stages have not run.

@@ -49,7 +49,10 @@ partition's synthesized netlist is the same byte for byte.
   (`top-route-19`) converged to no violation in twelve passes and just
   under four hours (27,806, 4,340, 2,687, 322, 155, 130, 113, 42, 8, 8, 8,
   0), with setup -35.5 ps and hold -17.1 ps at FF on the global route's
-  estimate; its repair stage was started at the end of this build. Build 18's route of the RTL before
+  estimate. Its repair stage (`top-eco-19`) left setup at -50.3 ps and hold
+  at -14.5 ps at FF and -43.2 ps at SS, worse than build 18's, after the
+  register block's clock trim moved its two clock sides by different amounts
+  (`runs/signoff_run_19.rst`). Build 18's route of the RTL before
   `d8f2676` converged to no violation in ten passes (`top-route-18`), and its
   repair stage took setup on the extraction from -86.6 to +5.7 ps and hold
   at FF from -11.3 to -1.6 ps (`top-eco-18`). The top's slew, final and
