@@ -125,9 +125,10 @@ top worse than build 18's did. On its extraction, setup at SS went from
 -77.1 to -50.3 ps (still ``sched5_ready`` to ``sched5_tag[2]``), hold at FF
 from -6.8 to -14.5 ps and hold at SS from +14.3 to -43.2 ps. The register
 block's clock trim moved the ``clk`` side from 556.1 to 638.0 ps and the
-``axi_clk`` side from 512.6 to 636.9 ps at SS, against a band at 615.3 ps. In
-build 18 the two sides started 17 ps apart; here they started 44 ps apart,
-and hold on the crossing between them went negative at SS. With 973
+``axi_clk`` side from 512.6 to 636.9 ps at SS, against a band at 615.3 ps,
+so the two sides, 43.5 ps apart before, moved by 81.9 and 124.3 ps. The
+worst hold path at FF runs across them, from ``response_data[8]_reg``
+(``clk``) to ``s_axil_rdata[8]_reg`` (``axi_clk``). With 973
 endpoints under the hold margin the stage added no hold buffer, by design.
 The paths were not read further in this build. The slew, final and
 sign-off stages have not run.
