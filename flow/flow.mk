@@ -161,7 +161,14 @@ $(foreach level,wcb_top wcb_slice,$(eval $(FLOW_BUILD)/$(level)/route.inputs: \
 # with scripts/sweep_windows.tcl and .py on the database that the route starts from.
 wcb_top_ROUTE_SWEEP ?= 7 0
 wcb_slice_ROUTE_SWEEP ?= 7 0
-wcb_top_SLEW_SWEEP ?= 7 0
+# The top is not routed in place ("none"): every window size from 5 to 20
+# cells leaves 106 to 414 pins at risk of DRT-1231 on top-route-19
+# (scripts/sweep_windows.py), the 7-cell sweep stopped half way on
+# top-route-16's sixth pass (top-route-17b, 17c), and the 58-cell sweep took
+# over four hours on 8 threads (top-route-17). Its repair and slew stages'
+# changed nets keep the scratch session's wires, which the sign-off DRC and
+# routing checks judge.
+wcb_top_SLEW_SWEEP ?= none
 wcb_slice_SLEW_SWEEP ?= 7 0
 $(FLOW_BUILD)/wcb_top/route.odb: export FLOW_ROUTE_SWEEP = $(wcb_top_ROUTE_SWEEP)
 $(FLOW_BUILD)/wcb_slice/route.odb: export FLOW_ROUTE_SWEEP = $(wcb_slice_ROUTE_SWEEP)
@@ -207,9 +214,9 @@ $(FLOW_BUILD)/wcb_top/cts.inputs: $(FLOW_BUILD)/wcb_slice/$(SLICE_VIEWS_SOURCE).
 # keeps the margin that the revision needs on those paths.
 $(FLOW_BUILD)/wcb_top/cts.inputs: $(FLOW_BUILD)/wcb_top_eco/wcb_top.sdc
 $(FLOW_BUILD)/wcb_top/cts.odb: export FLOW_REPAIR_SDC = $(FLOW_BUILD)/wcb_top_eco/wcb_top.sdc
-$(FLOW_BUILD)/wcb_top/eco.inputs: $(FLOW_BUILD)/wcb_top_eco/wcb_top.sdc flow/wcb_top/clock_trim.tcl
+$(FLOW_BUILD)/wcb_top/eco.inputs: $(FLOW_BUILD)/wcb_top_eco/wcb_top.sdc flow/wcb_top/eco_hook.tcl flow/wcb_top/clock_trim.tcl
 $(FLOW_BUILD)/wcb_top/eco.odb: export FLOW_REPAIR_SDC = $(FLOW_BUILD)/wcb_top_eco/wcb_top.sdc
-$(FLOW_BUILD)/wcb_top/eco.odb: export FLOW_ECO_HOOK = flow/wcb_top/clock_trim.tcl
+$(FLOW_BUILD)/wcb_top/eco.odb: export FLOW_ECO_HOOK = flow/wcb_top/eco_hook.tcl
 $(FLOW_BUILD)/wcb_slice/%: export FLOW_REPAIR_SDC =
 $(FLOW_BUILD)/wcb_slice/%: export FLOW_ECO_HOOK =
 $(FLOW_BUILD)/wcb_top/floorplan.inputs: $(SLICE_EARLY_VIEWS)/wcb_slice.lef $(SLICE_EARLY_VIEWS)/wcb_slice_slow.lib \

@@ -96,7 +96,14 @@ dict for {key value} $before {
 # it finds, by the schedule of flow/route_steps.tcl (one sweep, then passes at
 # violations only, at most the level's FLOW_ECO_PASSES in all).
 # Returns the router's violation count.
+# A level whose sweep is "none" (LEVEL_SLEW_SWEEP in flow/flow.mk) is not
+# routed in place: its changed nets keep the scratch session's wires, and
+# returns -1 in place of a violation count.
 proc route_in_place {out_dir name} {
+  if {$::env(FLOW_ROUTE_SWEEP) eq "none"} {
+    puts "slew: no route in place at this level (sweep none)"
+    return -1
+  }
   return [route_steps $out_dir/${name}_drc.rpt $::env(FLOW_ECO_PASSES)]
 }
 

@@ -49,10 +49,27 @@ proc trim_sinks_below {inst} {
   return $sinks
 }
 
+# Mean latest rising arrival of clock at the pins for one corner, in ps
+# The timing is brought up to date once for the whole set: pin_clock_arrival
+# (flow/report.tcl) does so for each pin, which after a change to the clock
+# walks the whole graph each time, and over the band's sinks that stalled
+# the refinement below for half an hour.
 proc trim_mean {pins clock corner} {
+  sta::worst_slack_cmd max
   set times {}
   foreach pin $pins {
-    set time [pin_clock_arrival $pin $clock $corner]
+    set time ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp "^\\S+ $corner \\S+ $clock \\^" [$path tag]]} {
+        set arrival [sta::time_sta_ui [$path arrival]]
+        if {$time eq "" || $arrival > $time} {
+          set time $arrival
+        }
+      }
+    }
+    $paths finish
     if {$time ne ""} {
       lappend times $time
     }
@@ -178,6 +195,48 @@ proc trim_apply {root probe chain} {
   return [llength $chain]
 }
 
+# The trim cells in front of root, nearest the root first
+proc trim_chain_cells {root count} {
+  set cells {}
+  set pin [$root findITerm A]
+  for {set i 0} {$i < $count} {incr i} {
+    set driver ""
+    foreach iterm [[$pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clk_trim_* [$driver getName]]} {
+      break
+    }
+    lappend cells $driver
+    set pin [$driver findITerm A]
+  }
+  return $cells
+}
+
+# Each trim cell in front of root takes, in turn, the candidate that leaves
+# the least cost as measured by the procedure named; returns that cost
+proc trim_refine {root count cost_proc} {
+  set cost [$cost_proc]
+  foreach inst [trim_chain_cells $root $count] {
+    set kept [[$inst getMaster] getName]
+    foreach name $::trim_candidates {
+      if {$name eq $kept} {
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster $name]
+      set tried [$cost_proc]
+      if {$tried < $cost - 0.01} {
+        set cost $tried
+        set kept $name
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $kept]
+  }
+  return $cost
+}
+
 set trim_before [trim_report "before"]
 
 # Register block, clk side, to the band's mean at the slow corner
@@ -196,6 +255,19 @@ if {$need > 10.0} {
   }
   set trim_clk_cells [trim_apply $trim_clk_root $probe $best]
   puts [format "clock trim: clk side needs %.1f ps, chain {%s}" $need $best]
+  # The chain's cells do not add up to the sum of their probes here either:
+  # on top-route-19 a chain chosen for 59.2 ps gave 81.9 ps at the slow corner,
+  # which put the register block's clk side 22.7 ps after the band and broke
+  # hold on the scan paths into it (-43.2 ps at SS, top-eco-19). So each cell
+  # is refined in turn as measured, as on the axi_clk side below.
+  # The band's mean is measured once with the chain in place.
+  set trim_band_slow [trim_mean $trim_band clk slow]
+  proc trim_clk_cost {} {
+    return [expr {abs($::trim_band_slow - [trim_mean $::trim_clk_sinks clk slow])}]
+  }
+  set cost [trim_refine $trim_clk_root $trim_clk_cells trim_clk_cost]
+  puts [format "clock trim: clk chain refined to {%s}, %.1f ps from the band at the slow corner" \
+    [join [lmap inst [trim_chain_cells $trim_clk_root $trim_clk_cells] {[$inst getMaster] getName}] " "] $cost]
 }
 set trim_middle [trim_report "clk side trimmed"]
 
@@ -222,21 +294,6 @@ if {max(abs($need_slow) / 30.0, abs($need_fast) / 20.0) > 0.25} {
   # The cells of a chain do not add up exactly (on top-route-11 a chain chosen
   # for 185.7 / 115.1 ps gave 215.6 / 112.7), so each cell of the chain then
   # takes, in turn, the candidate that leaves the least cost as measured.
-  set chain_cells {}
-  set cell [$trim_axi_root findITerm A]
-  for {set i 0} {$i < $trim_axi_cells} {incr i} {
-    set driver ""
-    foreach iterm [[$cell getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match clk_trim_* [$driver getName]]} {
-      break
-    }
-    lappend chain_cells $driver
-    set cell [$driver findITerm A]
-  }
   proc trim_axi_cost {} {
     set clk_slow [trim_mean $::trim_clk_sinks clk slow]
     set clk_fast [trim_mean $::trim_clk_sinks clk fast]
@@ -244,22 +301,8 @@ if {max(abs($need_slow) / 30.0, abs($need_fast) / 20.0) > 0.25} {
     set axi_fast [trim_mean $::trim_axi_sinks axi_clk fast]
     return [expr {max(abs($clk_slow - $axi_slow) / 30.0, abs($clk_fast - $axi_fast) / 20.0)}]
   }
-  set cost [trim_axi_cost]
-  foreach inst $chain_cells {
-    set kept [[$inst getMaster] getName]
-    foreach name $trim_candidates {
-      if {$name eq $kept} {
-        continue
-      }
-      $inst swapMaster [[ord::get_db] findMaster $name]
-      set tried [trim_axi_cost]
-      if {$tried < $cost - 0.01} {
-        set cost $tried
-        set kept $name
-      }
-    }
-    $inst swapMaster [[ord::get_db] findMaster $kept]
-  }
+  set cost [trim_refine $trim_axi_root $trim_axi_cells trim_axi_cost]
+  set chain_cells [trim_chain_cells $trim_axi_root $trim_axi_cells]
   puts [format "clock trim: axi_clk chain refined to {%s}, cost %.2f" \
     [join [lmap inst $chain_cells {[$inst getMaster] getName}] " "] $cost]
 }
