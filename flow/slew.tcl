@@ -140,6 +140,17 @@ if {![dict get $before slew_violations]} {
 }
 
 # Split of each violating net's loads
+# On the top the nets over the limit were mostly long rather than wide: 86
+# nets on top-eco-20, most of them a placement buffer (BUFx2 to BUFx5) or an
+# INVx1 or INVx2 with one to four loads 77 to 222 um away, at 351 to 433 ps.
+# A buffer at the loads alone left the driver on the same wire, and the
+# group buffers' inputs then read up to 1,062 ps (top-slew-20). So a group
+# farther than slew_segment um from the driver also gets repeaters along the
+# way: 70 um, half the shortest single-load net over the limit there (an
+# INVx2 at 134 um, 368.9 ps), since a wire's own slew grows with the square
+# of its length. The partition's slew stage found no pin over the limit in
+# builds 18 and 19, so its result does not change.
+set slew_segment 70.0
 set states [cell_states $block]
 set wires_before [block_wire_shapes $block]
 set dbu [$block getDbUnitsPerMicron]
@@ -156,14 +167,29 @@ foreach name $split_nets {
     lappend loads [list $pin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   }
   set groups [load_groups $loads 8 30.0]
+  set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+  set driver_x [expr {double($driver_x) / $dbu}]
+  set driver_y [expr {double($driver_y) / $dbu}]
   puts "slew: $name, [llength $loads] loads in [llength $groups] groups"
   foreach group $groups {
     set count [llength $group]
     set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / $count}]
     set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / $count}]
     incr buffers
-    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins [lmap load $group {lindex $load 0}] \
-      -location [list $x $y] -buffer_name slew_split_$buffers -net_name slew_split_$buffers
+    set inst [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins [lmap load $group {lindex $load 0}] \
+      -location [list $x $y] -buffer_name slew_split_$buffers -net_name slew_split_$buffers]
+    # A group far from the driver gets repeaters on the straight line between
+    # them, no segment longer than slew_segment um, nearest the group first.
+    set length [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    set segments [expr {int(ceil($length / $slew_segment))}]
+    for {set k [expr {$segments - 1}]} {$k >= 1} {incr k -1} {
+      incr buffers
+      set inst [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins [list [get_pins [get_full_name $inst]/A]] \
+        -location [list [expr {$driver_x + ($x - $driver_x) * $k / $segments}] \
+        [expr {$driver_y + ($y - $driver_y) * $k / $segments}]] \
+        -buffer_name slew_split_$buffers -net_name slew_split_$buffers]
+    }
   }
 }
 set changed [changed_cells $block $states]
