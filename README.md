@@ -39,31 +39,35 @@ partition's synthesized netlist is the same byte for byte.
   `runs/signoff_run_15.rst` to `runs/signoff_run_17.rst`). Its routed clock
   ends 49 ps past the specification's partition window, which sign-off does
   not judge there but the flat limit does.
-- Top `wcb_top`: not signed off on any revised build. Build 19 rebuilds it
-  from an empty build folder on RTL `d8f2676` (`runs/signoff_run_19.rst`).
-  Its first global route left no overflow, and the router's incremental
-  mode then stopped the repair with GRT-0229, a usage count run below zero
-  (`top-grt-19`); the top's repair now always runs on a fresh route
-  (`f320e58`), which gives 49,938 cells, setup -35.4 ps and hold -15.8 ps at
-  FF with no overflow (`top-grt-19b`). Its detailed route on 8 threads
-  (`top-route-19`) converged to no violation in twelve passes and just
-  under four hours (27,806, 4,340, 2,687, 322, 155, 130, 113, 42, 8, 8, 8,
-  0), with setup -35.5 ps and hold -17.1 ps at FF on the global route's
-  estimate. Its repair stage (`top-eco-19`) left setup at -50.3 ps and hold
-  at -14.5 ps at FF and -43.2 ps at SS, worse than build 18's, after the
-  register block's clock trim moved its two clock sides by different amounts
-  (`runs/signoff_run_19.rst`). Build 18's route of the RTL before
-  `d8f2676` converged to no violation in ten passes (`top-route-18`), and its
-  repair stage took setup on the extraction from -86.6 to +5.7 ps and hold
-  at FF from -11.3 to -1.6 ps (`top-eco-18`). The top's slew, final and
-  sign-off stages have not run on either build. Its last sign-off run is
-  that of the first full pass (`top-final-7`), and its last final database
-  that of `top-final-11` (not signed off), whose figures stand in the table
-  below.
-- Clock: flat insertion and skew miss their limits (`flat-6`: 759.7 ps
-  against 595, 185.7 ps against 100); the fix needs a faster trunk at the
-  top and a shorter spine in the partition, a rebuild of both trees and
-  routes, not yet made.
+- Top `wcb_top`: not signed off. Build 19 rebuilt it from an empty build
+  folder on RTL `d8f2676`; its detailed route converged to no violation in
+  twelve passes and just under four hours on 8 threads (`top-route-19`).
+  Build 20 (`runs/signoff_run_20.rst`) took it through the repair, slew,
+  final and sign-off stages for the first time on a revised build. The
+  repair stage now refines the register block's clock trim as measured and
+  adds hold buffers at an 8 ps margin (`top-eco-20`: hold at FF -6.8 to
+  +5.8 ps on its extraction); the slew stage puts repeaters on long nets
+  (`top-slew-20b`: 148 pins over the limit to 10). The sign-off run on
+  `top-final-20` gives `SIGNOFF FAIL` with 21 checks passed (bench, gate
+  simulation, equivalence, IR drop, power, placement, grid, timing corners
+  and SDC among them) and hold passing in every mode and corner (worst
+  +0.16 ps). Open on the top: setup -79.5 ps at SS on the scheduler port 5
+  input paths, whose registers the placer put 285 to 387 um from their port;
+  10 M2 shorts between the repair stage's hold buffers' nets and clock leaf
+  nets, 311 markers of the DRC deck in the band (corner-to-corner and M4
+  spacing) and 420 breaks in the routing check, where the repair and slew
+  stages route their changed nets in a scratch session and the top is not
+  routed in place; 3 wires missing from the GDS; 11 clock pins at 250.8 ps of slew behind one leaf buffer that the tree
+  put 150 um from its sinks; and the core reset synchronizer's first stage
+  feeding a scan lockup latch. The causes and the mends are in
+  `signoff/pending`. The sign-off run on `top-final-20b` (after the slew
+  stage's repeaters) is recorded in `runs/signoff_run_20.rst`. Scan shift
+  passes on the top's 36 chains (`scan-shift-6`).
+- Clock: flat skew now meets its limit and flat insertion does not
+  (`flat-7` on `slice-final-23` and `top-final-20b`: skew 83.1 ps at SS
+  against 100, insertion 585.6 to 668.7 ps against 595; 759.7 ps in
+  `flat-6`); the insertion needs a faster trunk at the top and a shorter
+  spine in the partition, a rebuild of both trees and routes, not yet made.
 - Flow time: the detailed router is the long pole. The top's route from its
   global route takes over five hours on 14 threads (`top-route-16`). The
   route stage saves every pass, and a route cut off by the end of a build
@@ -79,13 +83,14 @@ partition's synthesized netlist is the same byte for byte.
 
 Each figure names its run, a row of `runs/runs.csv` with a record in `runs/`.
 Figures in this README come from commits up to the one that completes
-`runs/signoff_run_19.rst` (build 19, at `ab92e34` and after).
+`runs/signoff_run_20.rst` (build 20: the partition of build 19 at `d8f2676`
+and after, the top's later stages at `20c0b35`).
 
 ![Routed top](doc/images/top_routed.png)
 
-*`wcb_top` of run `top-final-11` (608.69 x 308.88 um), routed to one
-violation: eight partitions in a row under the band along the north edge
-that holds the top's logic, and the port strip along the south edge.*
+*`wcb_top` of run `top-final-20b` (608.69 x 308.88 um), signal layers M2
+to M7: eight partitions in a row under the band along the north edge that
+holds the top's logic, and the port strip along the south edge.*
 
 ## Targets and measured results
 
@@ -100,28 +105,28 @@ that rests on it is an estimate.
 | bench runs | all pass | 14 of 14 (partition), 16 of 16 (top) | sign-off `bench`, `slice-final-22`; CI's `signoff run signoff/wcb_top.toml --only lock,design,bench,mutants,coverage` |
 | RTL coverage, lines / branches | 90% / 90% | 100% / 98.9% (top: 718 of 718, 265 of 268), 100% / 100% (partition) | sign-off `coverage` |
 | mutants, all / control | 85% / 70% | 30 of 30 / 20 of 20 on the default top draw, 28 of 30 / 20 of 20 on the second; partition draw passes | sign-off `mutants`, `runs/coverage.rst` |
-| gate-level simulation | all pass | 22 of 22 (partition, `slice-final-22`), 24 of 24 (top, `top-final-7`) | sign-off `gatesim` |
+| gate-level simulation | all pass | 22 of 22 (partition, `slice-final-22`), 24 of 24 (top, `top-final-20`) | sign-off `gatesim` |
 | partition setup at 1.0 GHz | 0 ps | +11.7 ps | sign-off `slack`, `slice-final-23` (build 19) and `slice-final-22` (build 18) |
 | partition hold | 0 ps | +1.8 ps at FF (`feed_be[6]` input) | sign-off `slack`, `slice-final-23` (build 19) and `slice-final-22` (build 18) |
 | repair stage on the routed partition | | -80.9 to +11.7 ps setup, -7.0 to +11.0 ps hold on its extraction; 233 swaps, 129 test-enable and 62 slew buffers, 1,887 hold buffers, every net routed again without a violation, 48 minutes | `slice-eco-7` |
 | partition clock, own tree | window of 75 ps ending by 240 ps | 237.9 to 295.5 ps routed, 57.6 ps of skew (first pass: 342.9 to 475.6) | `slice-final-15`, `slice-final-22`, `runs/slice_build_13.rst` |
 | top trunk to the partition pins | 300 to 320 ps | 355.8 to 357.9 ps at the tree stage; 437 to 463 ps on the global route's parasitics (trunk on M4 and M5) | `top-cts-11`, `top-grt-10` |
-| top setup / hold | 0 ps | -143.3 ps / -75.0 ps at FF (first pass); -105.1 / -45.5 ps on the flow's extraction of the revised top; +5.7 / -1.6 ps after the repair stage of build 18; -35.4 / -15.8 ps at global route of build 19 (RTL `d8f2676`) | sign-off `slack`, `top-final-7`; flow figures, `top-final-11`, `top-eco-18`, `top-grt-19b` |
-| insertion delay, flat | 595 ps | 759.7 ps at SS (first pass: 903.4) | `flat-6`, `flat-5` |
-| clock skew, flat | 100 ps | 185.7 ps at SS, 145.2 ps at FF (first pass: 152.5 at SS) | `flat-6`, `flat-5` |
+| top setup / hold | 0 ps | -79.5 ps (scheduler port 5 inputs) / +0.16 ps worst (build 20, RTL `d8f2676`); -143.3 / -75.0 ps at FF on the first pass | sign-off `slack`, `top-final-20`, `top-final-7` |
+| insertion delay, flat | 595 ps | 668.7 ps at SS (`flat-6`: 759.7, first pass: 903.4) | `flat-7`, `flat-6`, `flat-5` |
+| clock skew, flat | 100 ps | 83.1 ps at SS, 72.5 ps at FF (`flat-6`: 185.7 at SS) | `flat-7`, `flat-6` |
 | partition clock slew at TT | 60 ps | 49.7 ps | sign-off `clocks`, `slice-final-23` (build 19) |
 | partition slew | 320 ps | 313.1 ps worst | sign-off `electrical`, `slice-final-22` |
 | partition die area | 17,000 um2 | 16,775 um2 | sign-off `goals`, `slice-final-22` |
 | top die area | 192,000 um2 | 188,020 um2 (608.69 x 308.88 um) | `target-check-4` |
 | partition utilization | 52% | 53.4% after routing | sign-off `placement`, `slice-final-15` |
 | SLVT share | 32% of cells | 9.8% partition (`slice-final-15`), 5.0% top (`top-grt-11`) | flow figures |
-| static IR drop | 1% partition, 2% top | 0.96% partition (`slice-final-22`); 1.87% top (`top-final-7`) | sign-off `ir` |
+| static IR drop | 1% partition, 2% top | 0.96% partition (`slice-final-22`); 1.94% top (`top-final-20`) | sign-off `ir` |
 | detailed route | no violation | partition: 0 after 8 passes, and 0 after the repair stage's full round; top: 0 after 10 passes in build 18 (30,162 after the first), 0 after 12 passes in build 19 (27,806 after the first); first full pass: 36,484 after one | `slice-route-23`, `slice-eco-23`, `top-route-18`, `top-route-19`, `top-route-7` |
-| DRC, LVS | clean | partition: clean; top: 11,873 markers and 1,185 shorts (first pass) | sign-off `drc`, `lvs`, `slice-final-22`, `top-final-7` |
-| scan chains | all shift | partition 4 of 4 on its final netlist; top not shifted on the revised build (trace stopped on a clock buffer clone without an input); 36 of 36 on the first pass | `scan-shift-5`, `scan-shift-3` |
-| power | | partition 84.1 mW on the workload at TT | sign-off `power`, `slice-final-22` |
+| DRC, LVS | clean | partition: clean; top: 311 markers in the deck's sampled windows, 10 shorts and 3 wires missing from the GDS (`top-final-20`; first pass: 11,873 markers and 1,185 shorts) | sign-off `drc`, `lvs`, `slice-final-22`, `top-final-20`, `top-final-7` |
+| scan chains | all shift | partition 4 of 4 on its final netlist; top 36 of 36 on `top-final-20` | `scan-shift-5`, `scan-shift-6` |
+| power | | partition 84.19 mW, top 699.5 mW with its eight partitions, on the workload at TT | sign-off `power`, `slice-final-23`, `top-final-20` |
 | partition cells | about 30,074 synthesized | 39,248 after routing | `slice-final-22`, `doc/spec.rst` (Size) |
-| top cells (own logic) | about 24,717 synthesized | 49,938 at global route of build 19 (the tree stage's 9,285 hold buffers among them) | `top-grt-19b` |
+| top cells (own logic) | about 24,717 synthesized | 50,889 after the slew stage of build 20 (49,938 at global route, the tree stage's 9,285 hold buffers among them) | `top-final-20b`, `top-grt-19b` |
 
 `signoff/pending` lists every miss of the sign-off runs and of the project's
 own checks, with its figure and cause.
@@ -166,13 +171,16 @@ Open:
   and the trunk costs about 0.44 ps/um over about 670 um to the westmost
   partition pin, so the flat 595 ps needs a faster trunk layer and a shorter
   partition spine: a change to both trees and both routes.
-- The top on the revised build: route, repair on the routed database,
-  slew, final, sign-off, flat timing, scan shift on the final netlists and
-  the target checks have not all completed on one build (see the status
-  above), and since RTL `d8f2676` every one of them must run on the new
-  build. Two sinks behind a clock-buffer copy with an open input
-  (`flat-6`, `scan-shift-5`) are merged back by the tree stage since
-  `69a168b`; no final top has been built since to show it.
+- The top (build 20, `signoff/pending`): setup on the scheduler port 5
+  inputs needs a new placement that keeps the scheduler ports' logic near
+  their pins on the west edge; the shorts and spacings of the scratch-session
+  routes need those nets routed again in the top's own session (the router's
+  checker, `drt::check_drc`, takes about 8 minutes on the whole top and
+  names them); the reset synchronizer's first stage needs its own second
+  stage after it in its scan chain (`flow/stitch.tcl`); the long clock leaf
+  needs its buffer near its sinks (tree stage). The placement, stitch and
+  tree changes come before the route, so the top is placed and routed again
+  for them.
 - The ECO revision (W4): on the base tree the 500 ps budgets fail at the mesh
   beat gates' enables (-64.6 ps for port 0, -79.6 ps for port 1, before the
   move), since the gates' clocks arrive 200 ps ahead of the reference; this
@@ -186,13 +194,11 @@ Open:
   both clocks rise, in an order the simulator chooses). Mutant 27 is caught
   in every short-reset round that holds a beat in spine 0's launch stage; no
   fault in spine 1's middle stage has been run (`runs/coverage.rst`).
-- The top's slew stage routes the whole top in place after its scratch
-  route, with the sweep of `flow/route_steps.tcl`; its window
-  (`wcb_top_SLEW_SWEEP`) has to be chosen on the top's repaired database with
-  `scripts/sweep_windows.tcl` and `.py`, since the router's own 7 cells at
-  offset 0 stopped on the top's routed database (DRT-1231), and a window of 58
-  cells took 28 GB on 8 threads and about four hours (`top-route-17`). Its effect on the clock
-  wires that the ECO revision must keep is not yet measured.
+- The top is not routed in place after its repair and slew stages
+  (`wcb_top_SLEW_SWEEP` none): every sweep window of 5 to 20 cells leaves
+  106 to 414 pins at risk of DRT-1231 on the top's routed database
+  (`scripts/sweep_windows.py`), and a window of 58 cells took 28 GB on 8
+  threads and about four hours (`top-route-17`).
 - `make signoff` has not yet run in one working session. In build 18, from
   an empty build folder, the partition reached SIGNOFF PASS in about 2 hours
   45 minutes (every stage on 6 threads, sign-off on 5 cores), and the top's
