@@ -185,8 +185,39 @@ Skew now meets its limit (185.7 ps in ``flat-6``, on ``top-final-11``); the
 causes of the change between the two builds were not read.
 
 ``make test-scan-top`` on the final netlists of ``slice-final-23`` and
-``top-final-20``: ``SCAN PASS``, 36 chains (``scan-shift-6``).
+``top-final-20``, and again with ``top-final-20b``: ``SCAN PASS``, 36 chains,
+both times (``scan-shift-6``).
 
 A second sign-off run, on ``top-final-20b``, was stopped by the kernel's
 memory limit 10 minutes in, with ``make flat-timing``, a scan build and the
 first sign-off run beside it, and was started again alone.
+
+Top: sign-off run on ``top-final-20b`` (``signoff-top-20b``)
+------------------------------------------------------------
+
+``signoff run signoff/wcb_top.toml --out build/signoff/wcb_top-20b -j 6
+--record``, started again alone at 03:43 UTC with the pending rows rewritten.
+When this build was landed its DRC check had read 179 of its 379 windows
+after 70 minutes, and every other check had ended:
+
+- Passed: lock, size, structure, design, equivalence, bench (16 of 16), RTL,
+  placement, coverage, gate simulation (24 of 24), grid, power, parasitics,
+  corners, macros, IR, mutants, exceptions, constrained and SDC.
+- Setup -83.9 ps at SS, 65 endpoints, worst ``sched5_ready`` to
+  ``sched5_tag[2]_reg/D``; hold -0.86 ps at FF at 5 endpoints, worst
+  ``u_axil_channel.write_data[6]_reg`` (``axi_clk``) to ``age_period[6]_reg``
+  (``clk``), in both modes.
+- Slew: 10 pins over 320 ps at SS (worst 364.4 ps at ``place10812/A``), 2 at
+  TT (106 and 62 on ``top-final-20``).
+- Clock slew 248.3 ps at TT at the same 11 pins.
+- LVS: 14 shorts (the 10 of ``top-final-20`` and 4 on the slew stage's new
+  nets, its scratch session's 4 markers) and the same 3 wires missing from
+  the GDS.
+- Routing: 12 of the rule items listed in the log fail, 93 M2 and 257 M3
+  corner spacings, 54 M4 end-of-line keep-outs, 17 M4 end-of-line spacings
+  and others, with 2 more items in the run's report.
+- Crossings: the reset synchronizer item as on ``top-final-20``.
+
+So the repeaters took the slew misses from 106 pins to 10 and cost 4 ps of
+setup and 1 ps of hold at FF, and their scratch route added 4 shorts. The
+run's verdict and figures were not written before the build was landed.
