@@ -232,7 +232,7 @@ ASAP7 platform at `$FLOW_HOME/platforms/asap7` (default `/opt/orfs/flow`).
 | `make test-codec` | RS(10,8) codec units against a Python reference |
 | `make test-xcheck` | four-state Icarus run: no control output of `wcb_top` unknown after reset |
 | `make place-slice`, `make place-top` | flow to a placed database (`build/flow/LEVEL/placed.odb`) |
-| `make cts-LEVEL`, `make grt-LEVEL`, `make route-LEVEL`, `make eco-LEVEL`, `make slew-LEVEL` | clock tree, global route, detailed route, timing repair on the routed database (`wcb_LEVEL_ECO`: the partition's full round; swaps, clock trim and a few hold buffers at the top), slew repair on the repaired database's extraction with a route of the changed nets only |
+| `make cts-LEVEL`, `make grt-LEVEL`, `make route-LEVEL`, `make eco-LEVEL`, `make slew-LEVEL` | clock tree, global route, detailed route, timing repair on the routed database (`wcb_LEVEL_ECO`: the partition's full round; swaps, clock trim, hold buffers at an 8 ps margin and setup sizing at the top), slew repair on the repaired database's extraction with a route of the changed nets only |
 | `make cell-kinds` | placed cells of both levels by kind |
 | `make final-LEVEL` | fill, final database, DEF, netlists, SPEF and GDS |
 | `make image-slice`, `make image-top`, `make image-routed` | layout pictures in `doc/images/` |
