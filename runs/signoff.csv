@@ -17,16 +17,16 @@ wcb_slice,wire_length_um,462885
 wcb_top,bench_cycles,6547
 wcb_top,bench_drain_gbyte_s,32
 wcb_top,bench_ingress_beats_per_cycle,1
-wcb_top,cell_area_um2,7823.64
+wcb_top,cell_area_um2,7842.54
 wcb_top,core_area_um2,187088
 wcb_top,die_area_um2,188012
 wcb_top,excepted_endpoints,80
 wcb_top,exceptions,6
-wcb_top,hold_slack_ns,0.000159
+wcb_top,hold_slack_ns,-0.000861
 wcb_top,max_delays_ns,0.5
 wcb_top,period_ns,1
-wcb_top,power_mw,699.457
-wcb_top,setup_slack_ns,-0.079489
+wcb_top,power_mw,699.456
+wcb_top,setup_slack_ns,-0.083867
 wcb_top,synth_cells,24972
 wcb_top,timed_endpoints,58220
-wcb_top,wire_length_um,1.05712e+06
+wcb_top,wire_length_um,1.05893e+06

@@ -196,13 +196,18 @@ Top: sign-off run on ``top-final-20b`` (``signoff-top-20b``)
 ------------------------------------------------------------
 
 ``signoff run signoff/wcb_top.toml --out build/signoff/wcb_top-20b -j 6
---record``, started again alone at 03:43 UTC with the pending rows rewritten.
-When this build was landed its DRC check had read 179 of its 379 windows
-after 70 minutes, and every other check had ended:
+--record``, started again alone at 03:43 UTC with the pending rows rewritten,
+5,061 s::
+
+   SIGNOFF OPEN wcb_top (not signed off): 22 passed; open: crossings, routing,
+   drc, lvs, slack, clocks, electrical
+
+Every failed item is on the pending list (``signoff/pending``).
 
 - Passed: lock, size, structure, design, equivalence, bench (16 of 16), RTL,
-  placement, coverage, gate simulation (24 of 24), grid, power, parasitics,
-  corners, macros, IR, mutants, exceptions, constrained and SDC.
+  placement, coverage, gate simulation (24 of 24), grid, power (699.5 mW),
+  parasitics, corners, macros, IR (1.94%), mutants, exceptions, constrained,
+  SDC, levels and goals.
 - Setup -83.9 ps at SS, 65 endpoints, worst ``sched5_ready`` to
   ``sched5_tag[2]_reg/D``; hold -0.86 ps at FF at 5 endpoints, worst
   ``u_axil_channel.write_data[6]_reg`` (``axi_clk``) to ``age_period[6]_reg``
@@ -213,11 +218,14 @@ after 70 minutes, and every other check had ended:
 - LVS: 14 shorts (the 10 of ``top-final-20`` and 4 on the slew stage's new
   nets, its scratch session's 4 markers) and the same 3 wires missing from
   the GDS.
-- Routing: 12 of the rule items listed in the log fail, 93 M2 and 257 M3
-  corner spacings, 54 M4 end-of-line keep-outs, 17 M4 end-of-line spacings
-  and others, with 2 more items in the run's report.
+- Routing: 470 breaks, among them 93 M2 and 257 M3 corner spacings, 54 M4
+  end-of-line keep-outs and 17 M4 end-of-line spacings.
+- DRC: 77 M2.S.6 and 234 M3.S.6 corner-to-corner spacings and 34 M4.S.2
+  spacings (345) in 379 of 1,891 windows, and the 3 wires missing from the
+  GDS.
 - Crossings: the reset synchronizer item as on ``top-final-20``.
 
 So the repeaters took the slew misses from 106 pins to 10 and cost 4 ps of
-setup and 1 ps of hold at FF, and their scratch route added 4 shorts. The
-run's verdict and figures were not written before the build was landed.
+setup and 1 ps of hold at FF, and their scratch route added 4 shorts, 34 DRC
+markers and 50 routing breaks. The run's ``--record`` wrote its figures to
+``runs/signoff.csv``.

@@ -61,10 +61,11 @@ partition's synthesized netlist is the same byte for byte.
   put 150 um from its sinks; and the core reset synchronizer's first stage
   feeding a scan lockup latch. The causes and the mends are in
   `signoff/pending`. The sign-off run on `top-final-20b` (after the slew
-  stage's repeaters) had not completed its DRC check when this build was
-  landed; every other check had ended, with 10 slew pins over the limit
-  (106 on `top-final-20`), setup -83.9 ps, hold -0.86 ps at FF at 5
-  endpoints and 14 shorts (`runs/signoff_run_20.rst`). Scan shift
+  stage's repeaters) gives `SIGNOFF OPEN` with 22 checks passed and every
+  failed item on the pending list: 10 slew pins over the limit (106 on
+  `top-final-20`), setup -83.9 ps, hold -0.86 ps at FF at 5 endpoints, 14
+  shorts, 345 DRC markers and 470 routing breaks
+  (`runs/signoff_run_20.rst`). Scan shift
   passes on the top's 36 chains (`scan-shift-6`).
 - Clock: flat skew now meets its limit and flat insertion does not
   (`flat-7` on `slice-final-23` and `top-final-20b`: skew 83.1 ps at SS
